@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------------
+// dfp_reset_sync.sv : reset synchronizer with scan-mode bypass
+// ----------------------------------------------------------------------------
+
+module dfp_reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  input  logic scan_mode,
+  output logic sync_rst_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // Asynchronous assertion, release after two edges
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      first_stage  <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage  <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // Scan shift and capture drive the reset straight from the pin
+  assign sync_rst_n = scan_mode ? async_rst_n : second_stage;
+
+endmodule
