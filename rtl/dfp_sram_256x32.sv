@@ -19,9 +19,7 @@ module dfp_sram_256x32 (
   // rising edge and returns read data after the falling edge, so the data is
   // registered here at the next rising edge. A read in the same edge as a
   // write to the same word returns the old word.
-  sky130_sram_1kbyte_1rw1r_32x256_8 #(
-    .VERBOSE (0)
-  ) u_macro (
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0   (clk),
     .csb0   (~write_en),
     .web0   (~write_en),
