@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# dfp_flow.sdc : implementation constraints, scan controls left free
+# ----------------------------------------------------------------------------
+
+# Periods
+if {![info exists clk_period]} {
+    set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 13.0}]
+}
+set pclk_period 40.0
+set clocks_asynchronous 1
+
+set constraint_dir [file dirname [file normalize [info script]]]
+source [file join $constraint_dir dfp_clocks.sdc]
+source [file join $constraint_dir dfp_interfaces.sdc]

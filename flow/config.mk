@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# config.mk : flow settings of the dfp, by stage
+# ----------------------------------------------------------------------------
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+DFP_BUILD   ?= $(PROJECT_DIR)/build/dfp
+
+# Design
+export DESIGN_NAME     = dfp
+export DESIGN_NICKNAME = dfp
+export PLATFORM        = sky130hd
+
+# Threads and seed
+export NUM_CORES ?= 8
+export OR_SEED   ?= 1
+
+# Kit views
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_NAME    = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_LIB = $(DFP_BUILD)/views/$(SRAM_NAME)_TT_1p8V_25C.lib
+export SRAM_LEF = $(DFP_BUILD)/views/$(SRAM_NAME).lef
+
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export ADDITIONAL_GDS  = $(SRAM_KIT_DIR)/gds/$(SRAM_NAME).gds
+
+# Corners (the SRAM has a typical view only, used at both)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES  = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+
+# Synthesis
+export SYNTH_NETLIST_FILES = $(DFP_BUILD)/synth/dfp.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/dfp_flow.sdc
+export DFP_SDC             = $(SDC_FILE)
+export CLK_PERIOD         ?= 13.0
+
+# Floorplan
+-include $(DFP_BUILD)/floorplan.mk
+export FASTROUTE_TCL       = $(FLOW_DIR)/routing_layers.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MACRO_HALO          = 10.0
+
+# Routing layers (met5 carries supply only)
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Placement
+export PLACE_DENSITY          = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/tie_padding.tcl
+export DONT_USE_CELLS        += sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
+
+# Clock tree
+export PRE_CTS_TCL            = $(FLOW_DIR)/tie_padding.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16 \
+                                -sink_clustering_size 40 -sink_clustering_max_diameter 100 \
+                                -max_slew 0.5 -max_skew 0.4 -apply_ndr half
+export HOLD_SLACK_MARGIN      = 0.15
+export SETUP_SLACK_MARGIN     = 0.0
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl

@@ -1,0 +1,218 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl : eight scan chains stitched by location
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set chain_count 8
+
+# Port of the clock that reaches a pin, through buffers, inverters and gates
+proc clock_source {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set next "NULL"
+        foreach pin {CLK A} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL"} { set next [$input getNet]; break }
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc output_net {block inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Scan flops and their clock domains
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} { set clock_pin [$inst findITerm CLK_N] }
+    set domain [clock_source [$clock_pin getNet]]
+    if {$domain eq ""} {
+        utl::error FLW 920 "no clock port found for [$inst getName]"
+    }
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $domain $x $y]
+}
+set total [llength $flops]
+if {$total < $chain_count} {
+    utl::error FLW 921 "$total scan flops for $chain_count chains"
+}
+
+# Synchronizer pairs: the first stage is followed by the flop that its Q feeds
+set second_stage {}
+foreach entry $flops {
+    set inst [lindex $entry 0]
+    if {![string match *first_stage* [$inst getName]]} continue
+    set net [[$inst findITerm Q] getNet]
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [string match sky130_fd_sc_hd__sdf* [[$load getMaster] getName]]} {
+            dict set second_stage $inst $load
+        }
+    }
+    if {![dict exists $second_stage $inst]} {
+        utl::error FLW 922 "synchronizer stage [$inst getName] feeds no flop"
+    }
+}
+set followers [dict values $second_stage]
+
+# Chains are horizontal bands of equal count, each running east along its
+# lower half and back west along its upper half, so both ends are at the
+# west edge with the scan ports.
+set flops [lsort -integer -index 3 [lsort -integer -index 2 $flops]]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last  [expr {($chain + 1) * $total / $chain_count - 1}]
+    set band  [lrange $flops $first $last]
+    set half  [expr {[llength $band] / 2}]
+    set order [concat \
+        [lsort -integer -increasing -index 2 [lrange $band 0 $half-1]] \
+        [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
+
+    # One pass per domain, the westmost domain first, so a chain crosses
+    # domains at most once
+    set domains {}
+    foreach entry $order {
+        dict lappend domains [lindex $entry 1] [lindex $entry 2]
+    }
+    set ranked [lsort -real -index 1 [lmap {domain xs} $domains {
+        list $domain [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    }]]
+    set grouped {}
+    foreach pair $ranked {
+        foreach entry $order {
+            if {[lindex $entry 1] eq [lindex $pair 0]} { lappend grouped $entry }
+        }
+    }
+    lappend chains [lmap entry $grouped { lindex $entry 0 }]
+}
+
+# Second stages move to just behind their first stage, and a first stage
+# never starts a chain or a domain's run, where its scan input would be a
+# second foreign signal.
+set domain_of {}
+foreach entry $flops { dict set domain_of [lindex $entry 0] [lindex $entry 1] }
+set chains [lmap chain $chains {
+    lmap inst $chain { if {$inst in $followers} continue; set inst }
+}]
+set placed {}
+foreach chain $chains {
+    set result {}
+    set held {}
+    foreach inst $chain {
+        if {[dict exists $second_stage $inst]} {
+            set previous [lindex $result end]
+            if {$previous eq "" || [dict get $domain_of $previous] ne [dict get $domain_of $inst]} {
+                lappend held $inst
+                continue
+            }
+            lappend result $inst [dict get $second_stage $inst]
+        } else {
+            lappend result $inst
+            if {[llength $held] && [dict get $domain_of $inst] eq [dict get $domain_of [lindex $held 0]]} {
+                foreach stage $held { lappend result $stage [dict get $second_stage $stage] }
+                set held {}
+            }
+        }
+    }
+    foreach stage $held {
+        utl::error FLW 923 "no place in its chain for synchronizer stage [$stage getName]"
+    }
+    lappend placed $result
+}
+set chains $placed
+
+# Wiring: scan input port, flop to flop, lockup latch at each domain change,
+# last flop to the scan output port
+set latch_master  [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_4]
+set core [$block getCoreArea]
+set latches 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+
+    # The scan input drove nothing until now, so it gets its port buffer here
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_$chain"]
+        $scan_in connect $port_net
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    $buffer setLocation [$core xMin] [[$scan_in getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $port_net
+    set source [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm X] connect $source
+    set previous ""
+    foreach inst $members {
+        if {$previous ne "" && [dict get $domain_of $previous] ne [dict get $domain_of $inst]} {
+            # Lockup latch, open while the launching clock is low
+            set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
+            lassign [$previous getLocation] x y
+            $latch setLocation $x $y
+            $latch setPlacementStatus PLACED
+            [$latch findITerm D] connect $source
+            set clock_pin [$previous findITerm CLK]
+            if {$clock_pin eq "NULL"} { set clock_pin [$previous findITerm CLK_N] }
+            [$latch findITerm GATE_N] connect [$clock_pin getNet]
+            set source [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
+            [$latch findITerm Q] connect $source
+            incr latches
+        }
+        set scan_data [$inst findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $source
+        set source [output_net $block $inst Q]
+        set previous $inst
+    }
+
+    # The scan output was tied low; its tie's loads move to the last flop
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    set tie ""
+    foreach iterm [$tied getITerms] {
+        if {[$iterm isOutputSignal]} { set tie [$iterm getInst] }
+    }
+    if {$tie ne "" && [string match *buf* [[$tie getMaster] getName]]} {
+        set tied [[$tie findITerm A] getNet]
+        set tie ""
+        foreach iterm [$tied getITerms] {
+            if {[$iterm isOutputSignal]} { set tie [$iterm getInst] }
+        }
+    }
+    if {$tie eq "" || ![string match *conb* [[$tie getMaster] getName]]} {
+        utl::error FLW 924 "scan_out\[$chain\] is not tied low as expected"
+    }
+    foreach iterm [$tied getITerms] {
+        if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $source }
+    }
+    foreach bterm [$tied getBTerms] { $bterm disconnect; $bterm connect $source }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tied
+
+    puts [format "Scan chain %d: %d flops" $chain [llength $members]]
+}
+# Supplies of the lockup latches
+global_connect
+
+puts "Scan stitch: $total flops in $chain_count chains, $latches lockup latches"
