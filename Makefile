@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Settings
-NUM_BANKS   ?= 4
+NUM_BANKS   ?= 2
 NUM_CORES   ?= 8
 CLK_PERIOD  ?= 13.0
 BUILD_DIR   ?= build/dfp
@@ -108,7 +108,7 @@ place: $(RESULTS)/3_place.odb
 # Trial clock tree
 CLOCK_REPORT = $(SLOW_LIBS) SDC_FILE=$(CURDIR)/constraints/dfp_flow.sdc PLATFORM_DIR=$(PLATFORM)
 
-$(RESULTS)/4_cts.odb: $(call hashed,$(RESULTS)/3_place.odb flow/post_cts.tcl)
+$(RESULTS)/4_cts.odb: $(call hashed,$(RESULTS)/3_place.odb flow/clock_tree.tcl flow/post_cts.tcl)
 	$(ORFS) do-cts
 	$(call save_def,$@)
 

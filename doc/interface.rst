@@ -134,7 +134,7 @@ on either period, from several lanes in one cycle.
 3.4 Queues and drops
 --------------------
 
-Columns are interleaved over ``NUM_BANKS`` banks (4 in this design): column
+Columns are interleaved over ``NUM_BANKS`` banks (2 in this design): column
 ``x`` belongs to bank ``x mod NUM_BANKS``. Each bank accepts one event each
 cycle. Each bank keeps a first-in first-out queue of 4 events for each lane,
 and the events of all lanes reach the queues with the same delay from the

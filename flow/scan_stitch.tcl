@@ -115,6 +115,7 @@ set chains [lmap chain $chains {
     lmap inst $chain { if {$inst in $followers} continue; set inst }
 }]
 set placed {}
+set orphans {}
 foreach chain $chains {
     set result {}
     set held {}
@@ -134,12 +135,32 @@ foreach chain $chains {
             }
         }
     }
-    foreach stage $held {
-        utl::error FLW 923 "no place in its chain for synchronizer stage [$stage getName]"
-    }
+    lappend orphans {*}$held
     lappend placed $result
 }
 set chains $placed
+
+# A band may hold a synchronizer but no other flop of its domain. Such a
+# pair goes behind the first flop of its domain in any chain instead.
+foreach stage $orphans {
+    set domain [dict get $domain_of $stage]
+    set home -1
+    for {set chain 0} {$chain < $chain_count && $home < 0} {incr chain} {
+        set members [lindex $chains $chain]
+        for {set index 0} {$index < [llength $members]} {incr index} {
+            set inst [lindex $members $index]
+            if {$inst in $followers || [dict exists $second_stage $inst]} continue
+            if {[dict get $domain_of $inst] eq $domain} {
+                set home $chain
+                break
+            }
+        }
+    }
+    if {$home < 0} {
+        utl::error FLW 923 "no flop of its domain to precede synchronizer stage [$stage getName]"
+    }
+    lset chains $home [linsert $members [expr {$index + 1}] $stage [dict get $second_stage $stage]]
+}
 
 # Wiring: scan input port, flop to flop, lockup latch at each domain change,
 # last flop to the scan output port

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 `ifndef DFP_NUM_BANKS
-`define DFP_NUM_BANKS 4
+`define DFP_NUM_BANKS 2
 `endif
 
 package dfp_pkg;
@@ -22,6 +22,9 @@ package dfp_pkg;
   localparam int WORD_BITS   = 6;
   localparam int QUEUE_DEPTH = 4;
   localparam int SPILL_BASE  = 64;
+
+  // Depth stage, from its period-1 beat to its result
+  localparam int DEPTH_LATENCY = 13;
 
   // Register offsets (byte addresses)
   localparam logic [11:0] ADDR_ID          = 12'h000;

@@ -1,0 +1,92 @@
+======================================
+Depth fusion processor: design review
+======================================
+
+1. Method
+=========
+
+The plan was reviewed three times by readers who had no part in it and who
+had only the requirements and the plan. Each worked concrete cases through the
+plan step by step and reported the faults that they could show. The first
+review covered the original plan (R1 to R10), the second the plan as then
+fixed (S1 to S3), and the third the plan with spill words and the corrected
+reset rules (T1 to T5). Every serious finding names the test or run that would
+fail without its fix. Bench runs are named by their plusargs in
+``design.json``.
+
+2. First review
+===============
+
+The table lists the findings on the original plan.
+
+.. table:: First review
+
+   ==== ========================================================= ======== =================================================== ===============================
+   No.  Failing case                                              Severity Fix                                                 Covered by
+   ==== ========================================================= ======== =================================================== ===============================
+   R1   event on period 1 forwarded the period 0 sum of the same  serious  compare target SRAM, half and word; forward valid    bench ``test=hazard``, unit
+        pixel issued one cycle earlier; stale forward registers            bits expire after two cycles                         test of the bank
+        matched events far apart
+   R2   an event in the last cycle of a row was written after the serious  events carry their half; a pass starts only when    bench ``test=rowend``
+        drain had read its word                                            no stage holds an event of its row
+   R3   single-period load: every drain read stole an event slot  serious  spill words (see S1)                                bench ``test=steal``
+   R4   ``rst_n`` alone repeated a finished register write        serious  return-to-zero handshake, held data without reset,  bench ``test=reset``, unit test
+                                                                           the ``clk`` side arms only after seeing the request of the registers
+                                                                           low
+   R5   first pass after reset sent unwritten line-buffer rows;   serious  row tags and pixel valid flags, weight 0 outside    bench ``test=frame``
+        row 95 sent late or never                                          the frame, flush pass after row 95
+   R6   a discarded row left stale line-buffer pixels that were   serious  lost pixels marked invalid, absent as neighbours    bench ``test=overrun``
+        sent as valid
+   R7   259 in-phase events wrapped a 16-bit sum                  serious  saturating add and sticky overflow flag, overflowed bench ``test=saturate``
+                                                                           centre sent with confidence 0
+   R8   seven-stage clock tree over the 3.5 ns insertion limit    serious  six-stage budget, gates as the last stage, trial    trial clock tree run
+                                                                           tree before RTL freeze
+   R9   SRAM pin map misstated; facing macros 35 um apart         minor    pin map from the kit's LEF, 60 um between facing    global route of the placement
+                                                                           pin edges
+   R10  IR limit taken at the typical supply                      minor    analysis at ss_100C_1v60, 48 mV limit               sign-off ir check
+   ==== ========================================================= ======== =================================================== ===============================
+
+3. Second review
+================
+
+The table lists the findings on the plan after the first fixes.
+
+.. table:: Second review
+
+   ==== ========================================================= ======== =================================================== ===============================
+   No.  Failing case                                              Severity Fix                                                 Covered by
+   ==== ========================================================= ======== =================================================== ===============================
+   S1   lane 0 sends columns 0, 4, 8 repeatedly on period 0 while serious  an event that needs the read port of the SRAM that  bench ``test=steal``, gated at
+        the previous row drains: 29 drain reads steal slots and            the readout reads is summed into a spill word of    zero drops
+        about 25 events are dropped                                        the other SRAM, added at readout
+   S2   an overrun cut a row short without an end-of-row flag,    serious  every emitting pass sends 128 pixels, lost centres  bench ``test=overrun``
+        and the stream carries no column number                            with confidence 0, end of row on column 127; only
+                                                                           whole rows are skipped
+   S3   ``presetn`` during a write crossing cleared the held      serious  held address and data without reset, return-to-zero bench ``test=reset``, unit test
+        address and data, or a cleared toggle looked like a new            levels, far end cleared synchronously               of the registers
+        request
+   ==== ========================================================= ======== =================================================== ===============================
+
+4. Third review
+===============
+
+The table lists the findings on the plan with spill words.
+
+.. table:: Third review
+
+   ==== ========================================================= ======== =================================================== ===============================
+   No.  Failing case                                              Severity Fix                                                 Covered by
+   ==== ========================================================= ======== =================================================== ===============================
+   T1   seven 0.5 ns stages with a 5% derate give 3.68 ns         serious  six stages of at most 0.50 ns, gates as the last    trial clock tree run
+        against 3.5 ns                                                     stage, cloned where needed
+   T2   ``rst_n`` cleared a synchronizer whose output reached     serious  the bridge sees the ``clk`` domain's reset state    bench ``test=reset``, sign-off
+        ``presetn``-domain flops asynchronously, so an access              through a plain synchronizer reset by ``presetn``   crossings check
+        could complete as a success and leave the request high             only
+   T3   a write reached the ``clk`` domain before its APB         minor    the interface states the window in which the order  bench ``test=regs``
+        transfer completed, so a row start in between used the             is free; a clear with k counts leaves k
+        new value against the stated rule
+   T4   overlapping resets: an access after ``presetn`` but       minor    outcome stated for each start cycle, with the       bench ``test=reset``
+        during ``rst_n`` had two stated outcomes                           release-phase cycles free
+   T5   a pass of row 0 was said both to emit nothing and to      minor    only emitting passes send 128 pixels; a pass that   bench ``test=frame``
+        emit 128 pixels                                                    emits nothing still reads its row and can overrun
+   ==== ========================================================= ======== =================================================== ===============================
