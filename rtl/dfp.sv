@@ -50,6 +50,33 @@ module dfp
     .sync_rst_n  (rst_n_sync)
   );
 
+  // One reset stage per unit. A single synchronizer driving every flop gave
+  // a reset tree across the whole die that missed recovery at 12.5 ns; each
+  // stage sits with its unit, and all release in the same cycle because
+  // their input is already synchronous.
+  localparam int RESET_UNITS = 11 + 2 * NUM_BANKS;
+  localparam int RST_ROW     = 0;
+  localparam int RST_LANE    = 1;
+  localparam int RST_WINDOW  = 5;
+  localparam int RST_LINE    = 6;
+  localparam int RST_FUSION  = 7;
+  localparam int RST_DEPTH   = 8;
+  localparam int RST_OUT     = 9;
+  localparam int RST_REGS    = 10;
+  localparam int RST_QUEUE   = 11;
+  localparam int RST_ACCUM   = 11 + NUM_BANKS;
+
+  logic [RESET_UNITS-1:0] unit_rst_n;
+
+  for (genvar unit = 0; unit < RESET_UNITS; unit++) begin : u_unit_reset
+    dfp_reset_sync u_stage (
+      .clk         (clk),
+      .async_rst_n (rst_n_sync),
+      .scan_mode   (scan_mode),
+      .sync_rst_n  (unit_rst_n[unit])
+    );
+  end
+
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
@@ -98,7 +125,7 @@ module dfp
 
   dfp_regs u_regs (
     .clk             (clk),
-    .rst_n           (rst_n_sync),
+    .rst_n           (unit_rst_n[RST_REGS]),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -142,7 +169,7 @@ module dfp
 
   dfp_row_ctrl u_row_ctrl (
     .clk           (clk),
-    .rst_n         (rst_n_sync),
+    .rst_n         (unit_rst_n[RST_ROW]),
     .tdc_row_start (tdc_row_start),
     .tdc_row_end   (tdc_row_end),
     .tdc_row       (tdc_row),
@@ -182,7 +209,7 @@ module dfp
   for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
     dfp_event_lane u_event_lane (
       .clk          (clk),
-      .rst_n        (rst_n_sync),
+      .rst_n        (unit_rst_n[RST_LANE + lane]),
       .tdc_valid    (tdc_valid[lane]),
       .tdc_column   (tdc_column[COLUMN_BITS*lane +: COLUMN_BITS]),
       .tdc_time     (tdc_time[TIME_BITS*lane +: TIME_BITS]),
@@ -227,7 +254,7 @@ module dfp
       .BANK_INDEX (bank)
     ) u_queue (
       .clk          (clk),
-      .rst_n        (rst_n_sync),
+      .rst_n        (unit_rst_n[RST_QUEUE + bank]),
       .lane_valid   (ev_valid),
       .lane_bank    (ev_bank),
       .lane_word    (ev_word),
@@ -249,7 +276,7 @@ module dfp
       .BANK_INDEX (bank)
     ) u_accum (
       .clk            (clk),
-      .rst_n          (rst_n_sync),
+      .rst_n          (unit_rst_n[RST_ACCUM + bank]),
       .issue_valid    (issue_valid),
       .issue_word     (issue_word),
       .issue_period   (issue_period),
@@ -332,7 +359,7 @@ module dfp
   dfp_window u_window (
     .clk            (clk),
     .pipe_clk       (pipe_clk),
-    .rst_n          (rst_n_sync),
+    .rst_n          (unit_rst_n[RST_WINDOW]),
     .pass_start     (pass_start),
     .pass_row       (pass_row),
     .pass_flush     (pass_flush),
@@ -377,7 +404,7 @@ module dfp
 
   dfp_line_buffer u_line_buffer (
     .clk            (pipe_clk),
-    .rst_n          (rst_n_sync),
+    .rst_n          (unit_rst_n[RST_LINE]),
     .load           (pass_load),
     .load_row       (load_row),
     .load_flush     (load_flush),
@@ -398,7 +425,7 @@ module dfp
 
   dfp_fusion u_fusion (
     .clk              (pipe_clk),
-    .rst_n            (rst_n_sync),
+    .rst_n            (unit_rst_n[RST_FUSION]),
     .pass_load        (pass_load),
     .cfg_weights      (cfg_weights),
     .cfg_ratio        (cfg_ratio),
@@ -430,7 +457,7 @@ module dfp
 
   dfp_depth u_depth (
     .clk             (pipe_clk),
-    .rst_n           (rst_n_sync),
+    .rst_n           (unit_rst_n[RST_DEPTH]),
     .fz_valid        (fz_valid),
     .fz_period       (fz_period),
     .fz_re           (fz_re),
@@ -455,7 +482,7 @@ module dfp
     .DEPTH_LATENCY (DEPTH_LATENCY)
   ) u_depth_out (
     .clk           (clk),
-    .rst_n         (rst_n_sync),
+    .rst_n         (unit_rst_n[RST_OUT]),
     .scan_en       (scan_en),
     .pipe_clk      (pipe_clk),
     .pipe_run      (pipe_run),

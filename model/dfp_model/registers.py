@@ -116,7 +116,7 @@ class RegisterFile:
 def counter_value(log, clears, at_cycle):
     """Counter value after cycle at_cycle, from (cycle, amount) counts and clear cycles.
 
-    A clear and a count in one cycle leave the counter at 1.
+    A clear in the cycle of k counts leaves the counter at k.
     """
     amounts = {}
     for cycle, amount in log:
@@ -127,7 +127,7 @@ def counter_value(log, clears, at_cycle):
     value = 0
     for cycle in sorted(set(amounts) | clear_set):
         if cycle in clear_set:
-            value = 1 if amounts.get(cycle, 0) else 0
+            value = min(COUNTER_MAX, amounts.get(cycle, 0))
         else:
             value = min(COUNTER_MAX, value + amounts[cycle])
     return value

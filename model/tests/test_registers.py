@@ -49,6 +49,6 @@ def test_counters_saturate_and_clear():
 def test_counter_clear_and_count_in_one_cycle():
     log = [(5, 1), (7, 2), (9, 1)]
     assert counter_value(log, [], 8) == 3
-    assert counter_value(log, [7], 7) == 1
-    assert counter_value(log, [7], 9) == 2
+    assert counter_value(log, [7], 7) == 2
+    assert counter_value(log, [7], 9) == 3
     assert counter_value(log, [6], 6) == 0
