@@ -40,13 +40,15 @@ set_input_delay  {*}$clk_outside -min 0.0          $scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$clk_outside -min 0.0          $scan_outputs
 
-# A chain may start or end on pclk flops, so the scan ports are also timed
-# against pclk, which keeps their hold check where the clocks are cut apart.
-set scan_budget_pclk [expr {0.25 * $pclk_period}]
-set_input_delay  {*}$pclk_outside -max $scan_budget_pclk -add_delay $scan_inputs
-set_input_delay  {*}$pclk_outside -min 0.0               -add_delay $scan_inputs
-set_output_delay {*}$pclk_outside -max $scan_budget_pclk -add_delay $scan_outputs
-set_output_delay {*}$pclk_outside -min 0.0               -add_delay $scan_outputs
+# In shift a chain may start or end on pclk flops, and hold between the
+# clocks is cut there, so the scan ports are also timed against pclk.
+if {!$clocks_asynchronous} {
+    set scan_budget_pclk [expr {0.25 * $pclk_period}]
+    set_input_delay  {*}$pclk_outside -max $scan_budget_pclk -add_delay $scan_inputs
+    set_input_delay  {*}$pclk_outside -min 0.0               -add_delay $scan_inputs
+    set_output_delay {*}$pclk_outside -max $scan_budget_pclk -add_delay $scan_outputs
+    set_output_delay {*}$pclk_outside -min 0.0               -add_delay $scan_outputs
+}
 
 # Slew limit
 # The SRAM view's 0.04 ns limit on its inputs is met by no cell, so the
