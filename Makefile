@@ -28,7 +28,7 @@ export NUM_CORES CLK_PERIOD NUM_BANKS
 
 ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VARIANT=base
 
-.PHONY: all synth floorplan globalplace place cts-trial grt ci-flow check-floorplan check-floorplan-fail \
+.PHONY: all ci synth floorplan globalplace place cts-trial grt ci-flow check-floorplan check-floorplan-fail \
         check-flow-fail clean FORCE
 all: grt
 
@@ -122,6 +122,10 @@ $(RESULTS)/5_1_grt.odb: $(call hashed,$(RESULTS)/4_cts.odb flow/global_route_set
 	$(call save_def,$@)
 
 grt: $(RESULTS)/5_1_grt.odb
+
+# Continuous integration: benches, sign-off of the sources, flow to placement
+ci:
+	scripts/ci.sh
 
 # CI: synthesis through placement, held to the constraints and the plan
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk \
