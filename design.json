@@ -23,14 +23,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.0, "target_ns": 13.0},
-    {"port": "pclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 13.0,
+      "target_ns": 13.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dfp_tb",
-    "files": ["tb/dfp_tb_model.sv", "tb/dfp_tb_stimulus.sv", "tb/dfp_tb.sv"],
+    "files": [
+      "tb/dfp_tb_model.sv",
+      "tb/dfp_tb_stimulus.sv",
+      "tb/dfp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -39,10 +61,11 @@
       "+test=workload",
       "+test=fullload",
       "+test=random +seed=1",
+      "+test=random +seed=2 +pclk_ns=40.37 +pclk_phase_ns=23.9",
       "+test=collide",
       "+test=forward",
       "+test=rowend",
-      "+test=reset +seed=3",
+      "+test=reset +pclk_ns=39.71 +pclk_phase_ns=11.3",
       "+test=frame",
       "+test=overrun",
       "+test=saturate",
@@ -51,9 +74,22 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/dfp_model/__init__.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dfp_flow.sdc"]},
-  "goal": {"figure": "bench_row_cycles", "claimed": 255},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dfp_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_cycles",
+    "claimed": 255
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

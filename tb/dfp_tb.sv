@@ -1,0 +1,1814 @@
+// ----------------------------------------------------------------------------
+// dfp_tb.sv : self-checking top-level testbench of the depth fusion processor
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module dfp_tb;
+
+  import dfp_tb_model::*;
+  import dfp_tb_stimulus::*;
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // ==========================================================================
+  // Pins and design
+  // ==========================================================================
+
+  logic        clk;
+  logic        rst_n;
+  logic [3:0]  tdc_valid;
+  logic [27:0] tdc_column;
+  logic [47:0] tdc_time;
+  logic [3:0]  tdc_period;
+  logic        tdc_row_start;
+  logic        tdc_row_end;
+  logic [6:0]  tdc_row;
+  logic        depth_valid;
+  logic [31:0] depth_data;
+  logic        depth_ready;
+  logic        pclk;
+  logic        presetn;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  dfp dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .tdc_valid     (tdc_valid),
+    .tdc_column    (tdc_column),
+    .tdc_time      (tdc_time),
+    .tdc_period    (tdc_period),
+    .tdc_row_start (tdc_row_start),
+    .tdc_row_end   (tdc_row_end),
+    .tdc_row       (tdc_row),
+    .depth_valid   (depth_valid),
+    .depth_data    (depth_data),
+    .depth_ready   (depth_ready),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real clk_period;
+  real pclk_period;
+  real pclk_phase;
+
+  initial begin
+    clk_period = 13.0;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // pclk phase and period are chosen so that no pclk edge meets a clk edge
+  initial begin
+    pclk_period = 40.0;
+    pclk_phase  = 7.31;
+    void'($value$plusargs("pclk_ns=%f", pclk_period));
+    void'($value$plusargs("pclk_phase_ns=%f", pclk_phase));
+    pclk = 1'b0;
+    #(pclk_phase);
+    forever #(pclk_period / 2.0) pclk = ~pclk;
+  end
+
+  // ==========================================================================
+  // Failures
+  // ==========================================================================
+
+  int errors;
+
+  function automatic void fail(string msg);
+    errors++;
+    $error("%s", msg);
+  endfunction
+
+  // The stimulus left a case that the specification does not decide
+  function automatic void bench_error(string msg);
+    errors++;
+    $error("stimulus: %s", msg);
+  endfunction
+
+  // ==========================================================================
+  // Model state
+  // ==========================================================================
+
+  typedef struct {
+    longint      s;
+    longint      d;
+    reg_t        r;
+    logic [31:0] data;
+  } write_entry_t;
+
+  longint       cyc;
+  bit           reset_seen;
+  bit           in_reset;
+  longint       since_release;
+  regs_t        regs;
+  write_entry_t wlog [$];
+  bit           pending_valid;
+  reg_t         pending_reg;
+  logic [31:0]  pending_data;
+  longint       pending_s;
+  bank_queues   queues;
+  event_counter drop_counter [4];
+  event_counter overrun_counter;
+  row_record    rows [$];
+  pass_record   passes [$];
+  row_record    cur;
+  bit           row_open;
+  longint       offered_total;
+  longint       dropped_total;
+  bit           prev_stall;
+  logic [31:0]  prev_data;
+  int           row_cycles_max;
+  int           rows_checked;
+  int           pixels_checked;
+  int           emitted_rows [96];
+  int           apb_cycles_max;
+  int           apb_accesses;
+  int           apb_last_cycles;
+
+  initial begin
+    errors          = 0;
+    cyc             = 0;
+    reset_seen      = 0;
+    in_reset        = 0;
+    since_release   = 0;
+    regs            = regs_reset();
+    pending_valid   = 0;
+    pending_reg     = REG_NONE;
+    pending_data    = 0;
+    pending_s       = 0;
+    queues          = new();
+    for (int b = 0; b < 4; b++) drop_counter[b] = new();
+    overrun_counter = new();
+    cur             = null;
+    row_open        = 0;
+    prev_stall      = 0;
+    prev_data       = 0;
+    row_cycles_max  = 0;
+    rows_checked    = 0;
+    pixels_checked  = 0;
+    apb_cycles_max  = 0;
+    apb_accesses    = 0;
+    apb_last_cycles = 0;
+    offered_total   = 0;
+    dropped_total   = 0;
+    for (int r = 0; r < 96; r++) emitted_rows[r] = 0;
+  end
+
+  // ==========================================================================
+  // Model: reset
+  // ==========================================================================
+
+  function automatic void model_reset();
+    pass_record p;
+    p = output_pass();
+    if (p != null) begin
+      if (p.xfers > 0) check_pass(p);
+    end
+    reset_seen = 1;
+    regs       = regs_reset();
+    wlog.delete();
+    queues.reset();
+    for (int b = 0; b < 4; b++) drop_counter[b].reset();
+    overrun_counter.reset();
+    rows.delete();
+    passes.delete();
+    cur        = null;
+    row_open   = 0;
+    prev_stall = 0;
+  endfunction
+
+  // ==========================================================================
+  // Model: passes
+  // ==========================================================================
+
+  function automatic bit [128:0] kmask(int lo, int hi);
+    bit [128:0] m;
+    m = '0;
+    if (lo < 0) lo = 0;
+    if (hi > KFULL) hi = KFULL;
+    for (int k = lo; k <= hi; k++) m[k] = 1'b1;
+    return m;
+  endfunction
+
+  function automatic int last_normal_pass();
+    for (int i = passes.size() - 1; i >= 0; i--) begin
+      if (!passes[i].flush) return i;
+    end
+    return -1;
+  endfunction
+
+  // Latest cycle by which pass i has surely started
+  function automatic longint start_upper(int i);
+    int     j0;
+    longint cu;
+    longint su;
+    j0 = -1;
+    for (int j = i - 1; j >= 0; j--) begin
+      if (passes[j].state != PASS_DROPPED && passes[j].emits) begin
+        j0 = j;
+        break;
+      end
+    end
+    cu = -1;
+    if (j0 >= 0) cu = (passes[j0].state == PASS_DONE) ? passes[j0].t_last_xfer : NEVER;
+    for (int j = j0 + 1; j < i; j++) begin
+      if (passes[j].state == PASS_DROPPED) continue;
+      su = (passes[j].t_end > cu) ? passes[j].t_end : cu;
+      if (passes[j].t_complete >= 0) cu = passes[j].t_complete;
+      else cu = (su >= NEVER) ? NEVER : su + 400;
+    end
+    return (passes[i].t_end > cu) ? passes[i].t_end : cu;
+  endfunction
+
+  // A row end cuts the read-out of the pass before it
+  function automatic void row_end_overrun(longint t);
+    int         ip;
+    pass_record prev;
+    pass_record pred;
+    bit         started;
+    bit         not_started;
+    int         lo;
+    longint     su;
+
+    foreach (passes[i]) begin
+      if (passes[i].flush && passes[i].emits && passes[i].state == PASS_WAITING)
+        bench_error($sformatf("row end at cycle %0d while the flush pass of row 95 is pending", t));
+    end
+
+    ip = last_normal_pass();
+    if (ip < 0) return;
+    prev = passes[ip];
+    if (prev.state == PASS_DROPPED) return;
+    if (prev.emits && prev.state == PASS_DONE) return;
+    su = start_upper(ip);
+    if (!prev.emits && su < NEVER && su + 400 <= t) return;
+
+    // Null handles are tested in separate statements, because the simulator
+    // may evaluate both sides of && on class members.
+    pred = null;
+    for (int j = ip - 1; j >= 0; j--) begin
+      if (passes[j].state != PASS_DROPPED) begin
+        pred = passes[j];
+        break;
+      end
+    end
+
+    started     = (prev.xfers > 0) || (su <= t - 130);
+    not_started = 0;
+    if (pred != null) not_started = pred.emits && pred.state != PASS_DONE && (128 - pred.xfers) >= 32;
+
+    if (started) begin
+      lo = prev.emits ? ((prev.xfers + 1 > KFULL) ? KFULL : prev.xfers + 1) : 0;
+      prev.bottom.kset   = kmask(lo, KFULL);
+      prev.bottom.t_loss = t;
+      if (!prev.emits) prev.t_complete = t;
+    end else if (not_started) begin
+      prev.state         = PASS_DROPPED;
+      prev.bottom.held   = 0;
+      prev.bottom.kset   = kmask(0, 0);
+      prev.bottom.t_loss = t;
+      if (ip + 1 < passes.size()) begin
+        if (passes[ip + 1].flush) passes[ip + 1].state = PASS_DROPPED;
+      end
+    end else begin
+      bench_error($sformatf("cannot tell whether the pass of row %0d had started at the row end of cycle %0d",
+                            prev.bottom.num, t));
+    end
+  endfunction
+
+  function automatic void close_row(row_record r, longint t);
+    int         i;
+    row_record  centre;
+    row_record  top;
+    pass_record p;
+
+    r.finish(t);
+    for (int x = 0; x < 128; x++) begin
+      if (r.ambiguous[x])
+        bench_error($sformatf("row %0d column %0d may saturate in some orders only", r.num, x));
+    end
+    row_end_overrun(t);
+
+    r.index = rows.size();
+    rows.push_back(r);
+    i = r.index;
+
+    centre = null;
+    top    = null;
+    if (i >= 1) begin
+      if (rows[i - 1].held && rows[i - 1].num == r.num - 1) centre = rows[i - 1];
+    end
+    if (i >= 2 && centre != null) begin
+      if (rows[i - 2].held && rows[i - 2].num == r.num - 2) top = rows[i - 2];
+    end
+    p = new(0, top, centre, r, r.num - 1, t);
+    passes.push_back(p);
+
+    if (r.num == 95) begin
+      top = null;
+      if (i >= 1) begin
+        if (rows[i - 1].held && rows[i - 1].num == 94) top = rows[i - 1];
+      end
+      p = new(1, top, r, null, 95, t);
+      passes.push_back(p);
+    end
+  endfunction
+
+  function automatic pass_record output_pass();
+    foreach (passes[i]) begin
+      if (passes[i].emits && passes[i].state == PASS_WAITING) return passes[i];
+    end
+    return null;
+  endfunction
+
+  function automatic int output_pass_index();
+    foreach (passes[i]) begin
+      if (passes[i].emits && passes[i].state == PASS_WAITING) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit outputs_pending();
+    return output_pass() != null;
+  endfunction
+
+  // ==========================================================================
+  // Model: configuration candidates of a pass
+  // ==========================================================================
+
+  function automatic void pass_configs(longint t_end, longint t_first, output regs_t cands [$]);
+    regs_t r;
+    cands.delete();
+    r = regs_reset();
+    foreach (wlog[i]) begin
+      if (wlog[i].d < t_end) r = reg_write(r, wlog[i].r, wlog[i].data);
+    end
+    cands.push_back(r);
+    foreach (wlog[i]) begin
+      if (wlog[i].d >= t_end && wlog[i].s < t_first && reg_is_pass_constant(wlog[i].r)) begin
+        r = reg_write(r, wlog[i].r, wlog[i].data);
+        cands.push_back(r);
+      end
+    end
+    if (pending_valid && pending_s < t_first && reg_is_pass_constant(pending_reg)) begin
+      r = reg_write(r, pending_reg, pending_data);
+      cands.push_back(r);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Model: row check
+  // ==========================================================================
+
+  // Ranges of k that give distinct presence of columns x-1, x and x+1
+  function automatic void k_classes(row_record row, bit [128:0] kset, int x, output int reps [$],
+                                    output bit [128:0] masks [$]);
+    bit [128:0] m;
+    reps.delete();
+    masks.delete();
+    if (row == null) begin
+      reps.push_back(0);
+      masks.push_back('1);
+      return;
+    end
+    for (int cls = 0; cls < 4; cls++) begin
+      case (cls)
+        0:       m = (x >= 1) ? kmask(0, x - 1) : '0;
+        1:       m = kmask(x, x);
+        2:       m = kmask(x + 1, x + 1);
+        default: m = (x + 2 <= KFULL) ? kmask(x + 2, KFULL) : '0;
+      endcase
+      m = m & kset;
+      if (m != '0) begin
+        reps.push_back(x - 1 + cls);
+        masks.push_back(m);
+      end
+    end
+  endfunction
+
+  function automatic string pixel_text(logic [31:0] w);
+    return $sformatf("depth %0d confidence %0d end_of_row %0d row %0d", w[15:0], w[23:16], w[24], w[31:25]);
+  endfunction
+
+  // Returns the number of leading pixels that match
+  function automatic int try_pass(regs_t cfg, pass_record p, inout bit [128:0] kt, inout bit [128:0] kc,
+                                  inout bit [128:0] kb, output logic [31:0] expected);
+    int          rt [$];
+    int          rc [$];
+    int          rb [$];
+    bit [128:0]  mt [$];
+    bit [128:0]  mc [$];
+    bit [128:0]  mb [$];
+    bit [128:0]  at;
+    bit [128:0]  ac;
+    bit [128:0]  ab;
+    bit          any;
+    bit          first;
+    logic [31:0] w;
+
+    expected = 32'h0;
+    for (int x = 0; x < p.xfers; x++) begin
+      k_classes(p.top, kt, x, rt, mt);
+      k_classes(p.centre, kc, x, rc, mc);
+      k_classes(p.bottom, kb, x, rb, mb);
+      at    = '0;
+      ac    = '0;
+      ab    = '0;
+      any   = 0;
+      first = 1;
+      foreach (rt[i]) begin
+        foreach (rc[j]) begin
+          foreach (rb[k]) begin
+            w = pixel_word(cfg, p.top, p.centre, p.bottom, rt[i], rc[j], rb[k], p.centre_row, x);
+            if (w == p.pixels[x]) begin
+              any = 1;
+              at  = at | mt[i];
+              ac  = ac | mc[j];
+              ab  = ab | mb[k];
+            end else if (first) begin
+              expected = w;
+              first    = 0;
+            end
+          end
+        end
+      end
+      if (!any) return x;
+      if (p.top != null)    kt = kt & at;
+      if (p.centre != null) kc = kc & ac;
+      if (p.bottom != null) kb = kb & ab;
+    end
+    return p.xfers;
+  endfunction
+
+  function automatic void check_pass(pass_record p);
+    regs_t       cands [$];
+    bit [128:0]  kt;
+    bit [128:0]  kc;
+    bit [128:0]  kb;
+    bit [128:0]  ut;
+    bit [128:0]  uc;
+    bit [128:0]  ub;
+    int          good;
+    int          best;
+    logic [31:0] expected;
+    logic [31:0] best_expected;
+    bit          ok;
+
+    pass_configs(p.t_end, p.t_first_valid, cands);
+    ok   = 0;
+    best = -1;
+    ut   = '0;
+    uc   = '0;
+    ub   = '0;
+    best_expected = 0;
+    foreach (cands[i]) begin
+      kt   = '0;
+      kc   = '0;
+      kb   = '0;
+      if (p.top != null)    kt = p.top.kset;
+      if (p.centre != null) kc = p.centre.kset;
+      if (p.bottom != null) kb = p.bottom.kset;
+      good = try_pass(cands[i], p, kt, kc, kb, expected);
+      if (good == p.xfers) begin
+        ok = 1;
+        ut = ut | kt;
+        uc = uc | kc;
+        ub = ub | kb;
+      end else if (good > best) begin
+        best          = good;
+        best_expected = expected;
+      end
+    end
+
+    rows_checked++;
+    pixels_checked += p.xfers;
+    if (p.centre_row >= 0 && p.centre_row < 96 && p.xfers == 128) emitted_rows[p.centre_row]++;
+    if (ok) begin
+      if (p.top != null)    p.top.kset    = ut;
+      if (p.centre != null) p.centre.kset = uc;
+      if (p.bottom != null) p.bottom.kset = ub;
+    end else begin
+      fail($sformatf("row %0d column %0d (pass ended at cycle %0d): got %s, expected %s%s",
+                     p.centre_row, best, p.t_end, pixel_text(p.pixels[best]), pixel_text(best_expected),
+                     (cands.size() > 1) ? $sformatf(" (%0d register sets tried)", cands.size()) : ""));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Model: clk edge
+  // ==========================================================================
+
+  always @(posedge clk) model_edge();
+
+  function automatic void model_edge();
+    bit         start;
+    bit         stop;
+    bit         arrive [4];
+    bit         dropped [4];
+    int         col [4];
+    int         stamp [4];
+    int         per [4];
+    int         bank [4];
+    pass_record p;
+    int         pi;
+    longint     su;
+    int         jp;
+
+    cyc++;
+    // depth_valid is judged from the second edge of a reset, since a random
+    // start may leave the reset net low with no edge to act on before it
+    if (!rst_n) begin
+      if (in_reset && depth_valid !== 1'b0)
+        fail($sformatf("depth_valid is %b while rst_n is low (cycle %0d)", depth_valid, cyc));
+      if (!in_reset) model_reset();
+      in_reset      = 1;
+      since_release = 0;
+      return;
+    end
+    in_reset = 0;
+    since_release++;
+    if (!reset_seen) return;
+
+    // Rows and events
+    start = tdc_row_start;
+    stop  = tdc_row_end;
+    if (start && !stop && !row_open) begin
+      if (since_release < 8)
+        bench_error($sformatf("row start %0d cycles after rst_n was released", since_release));
+      if (pending_valid && (pending_reg == REG_RECIP0 || pending_reg == REG_RECIP1))
+        bench_error("a RECIP write was in flight at a row start");
+      cur      = new(int'(tdc_row), int'(regs.recip0), int'(regs.recip1));
+      row_open = 1;
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      col[l]   = int'(tdc_column[7 * l +: 7]);
+      stamp[l] = int'(tdc_time[12 * l +: 12]);
+      per[l]   = int'(tdc_period[l]);
+      bank[l]  = col[l] % NB;
+    end
+    for (int b = 0; b < NB; b++) begin
+      for (int l = 0; l < 4; l++) arrive[l] = row_open && tdc_valid[l] && (bank[l] == b);
+      queues.step(b, arrive, dropped);
+      for (int l = 0; l < 4; l++) begin
+        if (!arrive[l]) continue;
+        offered_total++;
+        if (dropped[l]) begin
+          drop_counter[b].add(cyc);
+          dropped_total++;
+        end else begin
+          cur.add_event(col[l], per[l], stamp[l]);
+        end
+      end
+    end
+
+    if (stop && row_open) begin
+      row_open = 0;
+      close_row(cur, cyc);
+      cur = null;
+    end
+
+    // Depth stream
+    pi = output_pass_index();
+    p  = (pi >= 0) ? passes[pi] : null;
+    if (prev_stall) begin
+      if (depth_valid !== 1'b1) fail($sformatf("depth_valid withdrawn while depth_ready was low (cycle %0d)", cyc));
+      else if (depth_data !== prev_data)
+        fail($sformatf("depth_data changed while stalled: %h to %h (cycle %0d)", prev_data, depth_data, cyc));
+    end
+    if (depth_valid === 1'b1) begin
+      if (p == null) begin
+        fail($sformatf("depth_valid with no row expected: %s (cycle %0d)", pixel_text(depth_data), cyc));
+      end else if (p.t_first_valid < 0) begin
+        p.t_first_valid = cyc;
+        if (!p.flush) begin
+          su = start_upper(pi);
+          if (su <= p.t_end && cyc - p.t_end > 128)
+            fail($sformatf("first pixel of row %0d left %0d cycles after its row end", p.centre_row, cyc - p.t_end));
+        end
+      end
+    end
+    if (p != null) begin
+      if (p.xfers > 0 && depth_ready !== 1'b1) p.ready_low = 1;
+    end
+    if (depth_valid === 1'b1 && depth_ready === 1'b1 && p != null) begin
+      p.pixels[p.xfers] = depth_data;
+      if (p.xfers == 0) p.t_first_xfer = cyc;
+      p.xfers++;
+      if (p.xfers == 128) begin
+        p.state       = PASS_DONE;
+        p.t_last_xfer = cyc;
+        p.t_complete  = cyc;
+        if (!p.ready_low) begin
+          if (cyc - p.t_first_xfer + 1 > row_cycles_max) row_cycles_max = int'(cyc - p.t_first_xfer + 1);
+          if (cyc - p.t_first_xfer + 1 > 255)
+            fail($sformatf("row %0d took %0d cycles with depth_ready high", p.centre_row, cyc - p.t_first_xfer + 1));
+        end
+        check_pass(p);
+      end
+    end
+    prev_stall = (depth_valid === 1'b1) && (depth_ready !== 1'b1);
+    prev_data  = depth_data;
+  endfunction
+
+  // ==========================================================================
+  // Model: counters
+  // ==========================================================================
+
+  function automatic void overrun_range(longint rs, longint rc, output longint lo, output longint hi);
+    longint certain [$];
+    longint possible [$];
+    bit [128:0] full;
+    full = kmask(KFULL, KFULL);
+    foreach (rows[i]) begin
+      if (rows[i].t_loss < 0) continue;
+      if (!rows[i].kset[KFULL]) certain.push_back(rows[i].t_loss);
+      else if (rows[i].kset != full) possible.push_back(rows[i].t_loss);
+    end
+    overrun_counter.range(certain, possible, rs, rc, lo, hi);
+  endfunction
+
+  function automatic void counter_range(reg_t r, longint rs, longint rc, output longint lo, output longint hi);
+    longint none [$];
+    int     b;
+    lo = 0;
+    hi = 0;
+    if (r == REG_OVERRUN) begin
+      overrun_range(rs, rc, lo, hi);
+      return;
+    end
+    b = int'(r) - int'(REG_DROP0);
+    if (b < NB) drop_counter[b].range(none, none, rs, rc, lo, hi);
+  endfunction
+
+  // ==========================================================================
+  // Stimulus: APB
+  // ==========================================================================
+
+  int      rst_falls;
+  int      preset_falls;
+  realtime rst_rise_time;
+  event    apb_setup_event;
+
+  initial begin
+    rst_falls        = 0;
+    preset_falls     = 0;
+    rst_rise_time    = -1.0;
+    apb_psel         = 1'b0;
+    apb_penable      = 1'b0;
+    apb_pwrite       = 1'b0;
+    apb_paddr        = '0;
+    apb_pwdata       = '0;
+    rst_n            = 1'b1;
+    presetn          = 1'b1;
+  end
+
+
+  // While presetn is low the APB outputs are low, judged from the second edge
+  int preset_edges;
+
+  initial preset_edges = 0;
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b0) preset_edges = 0;
+    else if (preset_edges < 2) preset_edges++;
+    if (reset_seen && preset_edges >= 2 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
+      fail($sformatf("APB outputs not low while presetn is low: pready %b pslverr %b prdata %h",
+                     apb_pready, apb_pslverr, apb_prdata));
+  end
+
+  // pclk edges from the release of rst_n up to now: 1 is the first edge after it
+  function automatic int edges_since_rst_release();
+    if (rst_n !== 1'b1) return 0;
+    if (rst_rise_time < 0.0) return 1000;
+    return int'($ceil(($realtime - rst_rise_time) / pclk_period - 0.0001));
+  endfunction
+
+  function automatic string access_kind(bit write);
+    string kind;
+    kind = "read";
+    if (write) kind = "write";
+    return kind;
+  endfunction
+
+  function automatic string reg_name(reg_t r);
+    return (r == REG_NONE) ? "unmapped" : r.name();
+  endfunction
+
+  // Judgement of a completed access
+  function automatic void judge_access(bit write, logic [11:0] addr, logic [31:0] wdata, logic [31:0] rdata,
+                                       bit err, longint s_cyc, longint d_cyc, int since0, int falls0,
+                                       int falls_prev);
+    reg_t        r;
+    bit          must_err;
+    bit          may_err;
+    longint      lo;
+    longint      hi;
+    logic [31:0] expected;
+
+    r        = reg_of(addr);
+    must_err = (since0 <= 3) || (falls_prev != falls0);
+    may_err  = (since0 == 4);
+
+    if (must_err) begin
+      if (!err) fail($sformatf("%s of %h (%s) completed without pslverr although rst_n was active or just released",
+                               access_kind(write), addr, reg_name(r)));
+      return;
+    end
+
+    // rst_n fell in the last pclk cycle of the access: either outcome
+    if (rst_falls != falls_prev) return;
+    if (may_err && err) return;
+
+    if (r == REG_NONE) begin
+      if (!err) fail($sformatf("%s of unmapped address %h completed without pslverr", access_kind(write), addr));
+      if (!write && rdata !== 32'h0) fail($sformatf("read of unmapped address %h returned %h", addr, rdata));
+      return;
+    end
+    if (err) begin
+      fail($sformatf("%s of %s (%h) completed with pslverr", access_kind(write), reg_name(r), addr));
+      return;
+    end
+
+    if (write) begin
+      if (rst_falls != falls0 || rst_n !== 1'b1) return;
+      if (reg_is_rw(r)) begin
+        regs = reg_write(regs, r, wdata);
+        wlog.push_back('{s: s_cyc, d: d_cyc, r: r, data: wdata & reg_mask(r)});
+      end else if (reg_is_counter(r)) begin
+        if (r == REG_OVERRUN) overrun_counter.clear(s_cyc, d_cyc);
+        else if (int'(r) - int'(REG_DROP0) < NB) drop_counter[int'(r) - int'(REG_DROP0)].clear(s_cyc, d_cyc);
+      end
+      return;
+    end
+
+    if (r == REG_ID) begin
+      if (rdata !== ID_VALUE) fail($sformatf("ID read %h, expected %h", rdata, ID_VALUE));
+    end else if (reg_is_rw(r)) begin
+      expected = reg_value(regs, r);
+      if (rdata !== expected) fail($sformatf("%s read %h, expected %h", reg_name(r), rdata, expected));
+    end else begin
+      counter_range(r, s_cyc, d_cyc, lo, hi);
+      if (rdata[31:16] !== 16'h0 || longint'(rdata[15:0]) < lo || longint'(rdata[15:0]) > hi)
+        fail($sformatf("%s read %0d (%h), expected %0d%s (cycle %0d)", reg_name(r), rdata[15:0], rdata, lo,
+                       (hi != lo) ? $sformatf(" to %0d", hi) : "", d_cyc));
+    end
+  endfunction
+
+  // One APB3 transfer. With immediate set, the setup phase is driven at once
+  // so that it is sampled by the next pclk edge.
+  task automatic apb_drive(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                           input bit judge, input bit immediate, output logic [31:0] rdata,
+                           output bit err, output bit aborted);
+    longint s_cyc;
+    longint d_cyc;
+    int     since0;
+    int     falls0;
+    int     falls_prev;
+    int     pfalls0;
+    int     cycles;
+    reg_t   r;
+
+    r       = reg_of(addr);
+    rdata   = 32'h0;
+    err     = 0;
+    aborted = 0;
+    d_cyc   = 0;
+    if (!immediate) @(negedge pclk);
+    else away_from_edges();
+    while (presetn !== 1'b1) @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = write ? wdata : $urandom;
+
+    @(posedge pclk);
+    s_cyc   = cyc;
+    since0  = edges_since_rst_release();
+    falls0  = rst_falls;
+    pfalls0 = preset_falls;
+    -> apb_setup_event;
+    if (write && reg_is_rw(r) && judge) begin
+      pending_valid = 1;
+      pending_reg   = r;
+      pending_data  = wdata & reg_mask(r);
+      pending_s     = s_cyc;
+    end
+    cycles     = 1;
+    falls_prev = falls0;
+
+    @(negedge pclk);
+    if (preset_falls != pfalls0 || presetn !== 1'b1) begin
+      aborted = 1;
+    end else begin
+      apb_penable = 1'b1;
+      forever begin
+        @(posedge pclk);
+        cycles++;
+        if (preset_falls != pfalls0 || presetn !== 1'b1) begin
+          aborted = 1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          err   = apb_pslverr;
+          d_cyc = cyc;
+          break;
+        end
+        falls_prev = rst_falls;
+        if (cycles > 64) begin
+          fail($sformatf("APB %s of %h did not complete in 64 pclk cycles", access_kind(write), addr));
+          aborted = 1;
+          break;
+        end
+      end
+      @(negedge pclk);
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    if (judge) pending_valid = 0;
+
+    if (aborted) return;
+    apb_accesses++;
+    if (cycles > apb_cycles_max) apb_cycles_max = cycles;
+    apb_last_cycles = cycles;
+    if (cycles > 16) fail($sformatf("APB access to %h took %0d pclk cycles", addr, cycles));
+    if (judge) judge_access(write, addr, wdata, rdata, err, s_cyc, d_cyc, since0, falls0, falls_prev);
+  endtask
+
+  // Requests of all test processes are driven here, one at a time
+  initial begin
+    apb_request_t q;
+    logic [31:0]  rdata;
+    bit           err;
+    bit           aborted;
+    forever begin
+      while (apb::requests.size() == 0) @(apb::kick);
+      q = apb::requests.pop_front();
+      apb_drive(q.write, q.addr, q.wdata, q.judge, q.immediate, rdata, err, aborted);
+      apb::reply(rdata, err, aborted);
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus: TDC lanes and depth_ready
+  // ==========================================================================
+
+  bit tdc_noise;
+  int ready_mode;
+  int ready_pct;
+
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  initial begin
+    tdc_noise     = 0;
+    ready_mode    = READY_HIGH;
+    ready_pct     = 100;
+    tdc_valid     = '0;
+    tdc_column    = '0;
+    tdc_time      = '0;
+    tdc_period    = '0;
+    tdc_row_start = 1'b0;
+    tdc_row_end   = 1'b0;
+    tdc_row       = '0;
+    depth_ready   = 1'b0;
+    scan_en       = 1'b0;
+    scan_mode     = 1'b0;
+    scan_in       = '0;
+  end
+
+  // Lanes without an event carry random data
+  always @(negedge clk) begin
+    tdc_word_t w;
+    if (tdc::words.size() > 0) begin
+      w = tdc::words.pop_front();
+    end else if (tdc_noise) begin
+      w = tdc_word_t'({$urandom, $urandom, $urandom} >> 3);
+    end else begin
+      w = '0;
+    end
+    tdc_row_start = w.start;
+    tdc_row       = w.row;
+    tdc_row_end   = w.stop;
+    tdc_valid     = w.valid;
+    for (int l = 0; l < 4; l++) begin
+      tdc_column[7 * l +: 7] = w.valid[l] ? w.column[7 * l +: 7] : 7'($urandom);
+      tdc_time[12 * l +: 12] = w.valid[l] ? w.stamp[12 * l +: 12] : 12'($urandom);
+      tdc_period[l]          = w.valid[l] ? w.period[l] : 1'($urandom);
+    end
+    case (ready_mode)
+      READY_HIGH:   depth_ready = 1'b1;
+      READY_RANDOM: depth_ready = ($urandom % 100) < ready_pct;
+      default:      depth_ready = 1'b0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  task automatic tdc_drain();
+    while (tdc::words.size() > 0) @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic idle_cycles(int n);
+    for (int i = 0; i < n; i++) tdc::push(tdc::idle());
+    tdc_drain();
+  endtask
+
+  task automatic run_row(int row, int dwell, int gap, int kind);
+    tdc::row(row, dwell, gap, kind);
+    tdc_drain();
+  endtask
+
+  task automatic wait_clk(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_pclk_edges_after_release(int n);
+    while (edges_since_rst_release() < n) @(posedge pclk);
+  endtask
+
+  // Asynchronous changes are kept 0.2 ns away from rising clock edges
+  function automatic bit near_edge(real t);
+    real a;
+    real b;
+    a = t - clk_period / 2.0;
+    a = a - clk_period * $floor(a / clk_period);
+    b = t - pclk_phase - pclk_period / 2.0;
+    b = b - pclk_period * $floor(b / pclk_period);
+    return (a < 0.2) || (a > clk_period - 0.2) || (b < 0.2) || (b > pclk_period - 0.2);
+  endfunction
+
+  task automatic away_from_edges();
+    while (near_edge($realtime)) #(0.3);
+  endtask
+
+  // A reset of the minimum length at a random phase. Every reset of the bench
+  // is driven here, and the times are noted in the same step.
+  task automatic pulse_reset(bit main, bit apb_side, real delay_ns);
+    #(delay_ns);
+    away_from_edges();
+    if (main) begin
+      rst_n = 1'b0;
+      rst_falls++;
+    end
+    if (apb_side) begin
+      presetn = 1'b0;
+      preset_falls++;
+    end
+    #(4.0 * pclk_period + 0.01 * real'($urandom % 100));
+    away_from_edges();
+    if (main) begin
+      rst_n         = 1'b1;
+      rst_rise_time = $realtime;
+    end
+    if (apb_side) presetn = 1'b1;
+  endtask
+
+  task automatic start_run(int seed_default);
+    int seed;
+    seed = seed_default;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    // Both clocks run before the first reset, so the reset synchronizers
+    // leave their random start and the reset then reaches every flip-flop
+    // as an edge.
+    pulse_reset(1, 1, 3.0 * pclk_period + 1.3);
+    wait_clk(10);
+  endtask
+
+  task automatic wait_outputs(int limit);
+    int n;
+    n = 0;
+    while (outputs_pending() && n < limit) begin
+      @(posedge clk);
+      n++;
+    end
+  endtask
+
+  // Every row that the model expects must have left in full
+  task automatic finish_run();
+    pass_record p;
+    wait_outputs(6000);
+    p = output_pass();
+    if (p != null) fail($sformatf("row %0d never completed: %0d of 128 pixels (row end at cycle %0d)",
+                                  p.centre_row, p.xfers, p.t_end));
+    idle_cycles(300);
+    apb::read_counters();
+    idle_cycles(20);
+    $display("rows checked %0d, pixels %0d, events offered %0d, dropped by the queue rules %0d",
+             rows_checked, pixels_checked, offered_total, dropped_total);
+    $display("APB accesses %0d, longest %0d pclk cycles", apb_accesses, apb_cycles_max);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  function automatic pass_record pass_of_row(int num);
+    for (int i = passes.size() - 1; i >= 0; i--) begin
+      if (!passes[i].flush) begin
+        if (passes[i].bottom.num == num) return passes[i];
+      end
+    end
+    return null;
+  endfunction
+
+  task automatic wait_pass_pixels(int num, int pixels);
+    pass_record p;
+    p = null;
+    while (p == null) begin
+      @(posedge clk);
+      p = pass_of_row(num);
+    end
+    while (p.xfers < pixels) @(posedge clk);
+  endtask
+
+  function automatic string pct_text(longint accepted, longint total);
+    if (accepted == total) return "100";
+    return $sformatf("%.3f", 100.0 * real'(accepted) / real'(total));
+  endfunction
+
+  function automatic void mark_load();
+    offered_total = 0;
+    dropped_total = 0;
+  endfunction
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint drops;
+    longint offered_count;
+    start_run(11);
+    apb::write_regs(sensor_regs(1000 + int'($urandom % 500), 1500 + int'($urandom % 900)));
+    idle_cycles(10);
+    mark_load();
+    tdc::row(0, 4000, 2, LOAD_FULL);
+    tdc::row(1, 4000, 2, LOAD_FULL);
+    tdc::row(2, 420, 1, LOAD_FULL);
+    tdc::row(3, 420, 1, LOAD_FULL);
+    tdc_drain();
+    offered_count = offered_total;
+    wait_outputs(2000);
+    idle_cycles(40);
+    apb::drop_total(drops);
+    if (dropped_total != 0) fail($sformatf("the queue rules drop %0d events at one event per bank per cycle", dropped_total));
+    $display("full load: %0d events offered", offered_count);
+    $display("FIGURE row_cycles %0d", row_cycles_max);
+    $display("FIGURE accept_pct %s", pct_text(offered_count - drops, offered_count));
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: single-period load and drain steals
+  // ==========================================================================
+
+  task automatic test_fullload();
+    longint drops;
+    longint offered_count;
+    start_run(12);
+    apb::write_regs(sensor_regs(700, 1900));
+    idle_cycles(10);
+
+    mark_load();
+    for (int r = 0; r < 6; r++) tdc::row(r, 420, 1, LOAD_FULL_P0);
+    tdc_drain();
+    offered_count = offered_total;
+    wait_outputs(1000);
+    idle_cycles(40);
+    apb::drop_total(drops);
+    apb::clear_counters();
+    if (dropped_total != 0 || drops != 0) fail($sformatf("single-period load: %0d events dropped", drops));
+    $display("single-period load: %0d events offered", offered_count);
+    $display("FIGURE accept_pct_single %s", pct_text(offered_count - drops, offered_count));
+
+    mark_load();
+    for (int r = 6; r < 12; r++) tdc::row(r, 420, 1, LOAD_STEAL);
+    tdc_drain();
+    offered_count = offered_total;
+    wait_outputs(1000);
+    idle_cycles(40);
+    apb::drop_total(drops);
+    if (dropped_total != 0 || drops != 0) fail($sformatf("steal pattern: %0d events dropped", drops));
+    $display("steal pattern: %0d events offered", offered_count);
+    $display("FIGURE accept_pct_steal %s", pct_text(offered_count - drops, offered_count));
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: random traffic and settings
+  // ==========================================================================
+
+  task automatic random_apb(int n);
+    logic [31:0] data;
+    reg_t        r;
+    for (int i = 0; i < n; i++) begin
+      r = reg_t'(int'($urandom % 14));
+      case ($urandom % 4)
+        0:       apb::read(addr_of(r), data);
+        1:       apb::write(addr_of(r), $urandom);
+        default: if (reg_is_pass_constant(r)) apb::write(addr_of(r), reg_value(random_regs(), r));
+                 else apb::read(addr_of(r), data);
+      endcase
+    end
+  endtask
+
+  task automatic test_random();
+    int row;
+    int dwell;
+    int inner;
+    start_run(13);
+    apb::write_regs(random_regs());
+    idle_cycles(10);
+    row = int'($urandom % 90);
+    for (int n = 0; n < 14; n++) begin
+      tdc::load_pct = 10 + int'($urandom % 90);
+      ready_mode    = READY_RANDOM;
+      ready_pct     = 60 + int'($urandom % 41);
+      dwell         = 600 + int'($urandom % 300);
+      // The next frame waits for the flush pass of row 95
+      if (row == 0) wait_outputs(2000);
+      if ($urandom % 4 == 0) apb::write_regs(random_regs());
+      fork
+        begin
+          tdc::row(row, dwell, 1 + int'($urandom % 30), LOAD_RANDOM);
+          // A start inside the row and a start in the end cycle are ignored
+          if ($urandom % 2 == 0) begin
+            inner = 1 + int'($urandom % (dwell - 2));
+            tdc::words[inner].start = 1;
+            tdc::words[inner].row   = 7'($urandom % 96);
+          end
+          if ($urandom % 2 == 0) tdc::words[dwell - 1].start = 1;
+          tdc_drain();
+        end
+        begin
+          wait_clk(40 + int'($urandom % 200));
+          random_apb(3 + int'($urandom % 4));
+        end
+      join
+      // Events outside rows are ignored
+      if ($urandom % 3 == 0) begin
+        for (int i = 0; i < 5; i++) tdc::push(tdc::load(LOAD_RANDOM, i));
+        tdc_drain();
+      end
+      row = (row + 1) % 96;
+      if ($urandom % 8 == 0) row = (row + 1) % 96;
+    end
+    ready_mode = READY_HIGH;
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: collisions, queue overflow and counters
+  // ==========================================================================
+
+  task automatic test_collide();
+    tdc_word_t   w;
+    logic [31:0] data;
+    int          b;
+    start_run(14);
+    apb::write_regs(random_regs());
+    idle_cycles(10);
+
+    // Collisions and overflow
+    for (int r = 0; r < 4; r++) begin
+      w       = tdc::idle();
+      w.start = 1;
+      w.row   = 7'(r);
+      tdc::push(w);
+      for (int k = 0; k < 12; k++) begin
+        tdc::burst(2 + int'($urandom % 3), int'($urandom % NB), 1 + int'($urandom % 14), ($urandom % 3) == 0);
+        for (int i = 0; i < int'($urandom % 8); i++) tdc::push(tdc::load(LOAD_LIGHT, i));
+      end
+      while (tdc::size() < 429) tdc::push(tdc::load(LOAD_LIGHT, 0));
+      w      = tdc::load(LOAD_RANDOM, 0);
+      w.stop = 1;
+      tdc::push(w);
+      // Outside a row: neither queued nor counted
+      tdc::burst(4, int'($urandom % NB), 8, 0);
+      tdc::push(tdc::idle());
+      tdc_drain();
+    end
+    wait_outputs(1000);
+    idle_cycles(40);
+    apb::read_counters();
+
+    // Clear while idle, then counts from zero
+    apb::clear_counters();
+    apb::read_counters();
+
+    // Clear while drops are counted every cycle
+    w       = tdc::idle();
+    w.start = 1;
+    w.row   = 7'd4;
+    tdc::push(w);
+    for (int i = 0; i < 600; i++) begin
+      w = tdc::idle();
+      for (int l = 0; l < 4; l++) tdc::put(w, l, 0, 0, 0);
+      tdc::push(w);
+    end
+    w      = tdc::idle();
+    w.stop = 1;
+    tdc::push(w);
+    wait_clk(100);
+    apb::write(ADDR_DROP_BASE, 0);
+    apb::read(ADDR_DROP_BASE, data);
+    apb::write(ADDR_DROP_BASE, 32'hFFFF_FFFF);
+    apb::read(ADDR_DROP_BASE, data);
+    tdc_drain();
+    idle_cycles(40);
+    apb::read_counters();
+
+    // Saturation at 65535
+    b       = NB - 1;
+    w       = tdc::idle();
+    w.start = 1;
+    w.row   = 7'd5;
+    tdc::push(w);
+    for (int i = 0; i < 21950; i++) begin
+      w = tdc::idle();
+      for (int l = 0; l < 4; l++) tdc::put(w, l, b, 0, 1);
+      tdc::push(w);
+    end
+    w      = tdc::idle();
+    w.stop = 1;
+    tdc::push(w);
+    tdc_drain();
+    idle_cycles(40);
+    apb::read_counters();
+    apb::read(ADDR_DROP_BASE + 12'(4 * b), data);
+    if (data !== 32'h0000_FFFF) fail($sformatf("DROP%0d read %h after 65,000 drops, expected 0000ffff", b, data));
+    idle_cycles(10);
+    run_row(6, 420, 1, LOAD_LIGHT);
+    run_row(7, 420, 1, LOAD_LIGHT);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: one pixel on both periods
+  // ==========================================================================
+
+  task automatic test_forward();
+    tdc_word_t w;
+    int        gaps [8] = '{0, 1, 2, 3, 4, 6, 11, 40};
+    int        base;
+    int        c;
+    start_run(15);
+    apb::write_regs(direct_regs());
+    idle_cycles(10);
+    for (int r = 0; r < 6; r++) begin
+      w       = tdc::idle();
+      w.start = 1;
+      w.row   = 7'(r);
+      tdc::push(w);
+      // Pairs on one pixel at distance gap, periods in both orders
+      for (int g = 0; g < 8; g++) begin
+        for (int b = 0; b < NB; b++) begin
+          c    = b + NB * (g + 8 * (r % 2));
+          base = tdc::size();
+          for (int i = 0; i <= gaps[g]; i++) tdc::push(tdc::idle());
+          tdc::put_at(base, b, c, int'($urandom % 4096), (r / 2) % 2);
+          tdc::put_at(base + gaps[g], (b + g + 1) % 4, c, int'($urandom % 4096), 1 - (r / 2) % 2);
+          if (r >= 4) tdc::put_at(base + gaps[g], (b + g + 2) % 4, c, int'($urandom % 4096), (r / 2) % 2);
+        end
+      end
+      // One pixel every cycle, periods alternating
+      for (int i = 0; i < 24; i++) begin
+        w = tdc::idle();
+        tdc::put(w, i % 4, NB * 20 + (r % NB), int'($urandom % 4096), (i / (1 + r % 3)) % 2);
+        tdc::push(w);
+      end
+      // After idle cycles
+      for (int k = 0; k < 4; k++) begin
+        w = tdc::idle();
+        tdc::put(w, k, NB * 24 + k, int'($urandom % 4096), k % 2);
+        tdc::push(w);
+        for (int i = 0; i < 5 + 7 * k; i++) tdc::push(tdc::idle());
+        w = tdc::idle();
+        tdc::put(w, 3 - k, NB * 24 + k, int'($urandom % 4096), 1 - k % 2);
+        tdc::push(w);
+      end
+      while (tdc::size() < 419) tdc::push(tdc::idle());
+      w      = tdc::idle();
+      w.stop = 1;
+      tdc::push(w);
+      tdc::push(tdc::idle());
+      tdc_drain();
+    end
+    run_row(6, 420, 1, LOAD_NONE);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: events at the row end
+  // ==========================================================================
+
+  task automatic test_rowend();
+    tdc_word_t w;
+    int        n;
+    int        b;
+    int        last;
+    start_run(16);
+    apb::write_regs(direct_regs());
+    idle_cycles(10);
+    for (int r = 0; r < 3 * NB + 2; r++) begin
+      b       = r % NB;
+      n       = 1 + (r * 5) % 12;
+      w       = tdc::load(LOAD_LIGHT, 0);
+      w.start = 1;
+      w.row   = 7'(r);
+      tdc::put(w, 3, tdc::random_column(b), int'($urandom % 4096), int'($urandom % 2));
+      tdc::push(w);
+      for (int i = 1; i < 420 - n; i++) tdc::push(tdc::load(LOAD_LIGHT, i));
+      // All lanes on one bank in the last cycles, end cycle included
+      for (int i = 0; i < n; i++) begin
+        w = tdc::idle();
+        for (int l = 0; l < 4; l++)
+          tdc::put(w, l, (r % 3 == 2) ? b : tdc::random_column(b), int'($urandom % 4096), int'($urandom % 2));
+        tdc::push(w);
+      end
+      last = tdc::size() - 1;
+      tdc::words[last].stop = 1;
+      if (r % 3 == 1) begin
+        // An event only in the end cycle
+        tdc::words[last].valid = '0;
+        tdc::put_at(last, 0, b, int'($urandom % 4096), 0);
+      end
+    end
+    // Each row opens in the cycle after the previous one ends
+    tdc_drain();
+    run_row(3 * NB + 2, 420, 1, LOAD_LIGHT);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  task automatic apb_noise(int n);
+    for (int i = 0; i < n; i++) begin
+      @(negedge pclk);
+      apb_psel    = 1'($urandom);
+      apb_penable = 1'($urandom);
+      apb_pwrite  = 1'($urandom);
+      apb_paddr   = 12'($urandom) & 12'h07C;
+      apb_pwdata  = $urandom;
+    end
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // Registers read back after a reset: all reset by rst_n, kept by presetn
+  task automatic reset_in_transfer(bit main, bit apb_side, real offset_ns, bit write);
+    reg_t        r;
+    logic [31:0] value;
+    logic [31:0] old;
+    logic [31:0] rdata;
+    bit          err;
+    bit          aborted;
+    longint      s_cyc;
+
+    r     = reg_t'(1 + int'($urandom % 8));
+    value = $urandom & reg_mask(r);
+    old   = reg_value(regs, r);
+    s_cyc = cyc;
+    fork
+      apb::access(write, addr_of(r), value, !apb_side, 0, rdata, err, aborted);
+      begin
+        @(apb_setup_event);
+        pulse_reset(main, apb_side, offset_ns);
+      end
+    join
+
+    // Access at the first edge after the release
+    apb::access(0, ADDR_ID, 0, 1, 1, rdata, err, aborted);
+
+    if (apb_side && write) begin
+      // Cut-off write: whole or not at all
+      apb::access(0, addr_of(r), 0, 0, 0, rdata, err, aborted);
+      if (main) begin
+        if (err) begin
+          wait_pclk_edges_after_release(6);
+          apb::access(0, addr_of(r), 0, 0, 0, rdata, err, aborted);
+        end
+        if (err || rdata !== reg_value(regs, r))
+          fail($sformatf("%s read %h (pslverr %b) after both resets, expected reset value %h",
+                         reg_name(r), rdata, err, reg_value(regs, r)));
+      end else if (err || (rdata !== old && rdata !== value)) begin
+        fail($sformatf("%s read %h after a write of %h cut off by presetn, expected %h or %h",
+                       reg_name(r), rdata, value, old, value));
+      end else if (rdata === value && value !== old) begin
+        regs = reg_write(regs, r, value);
+        wlog.push_back('{s: s_cyc, d: cyc, r: r, data: value});
+      end
+    end
+    wait_pclk_edges_after_release(6);
+    apb::read_all();
+  endtask
+
+  task automatic test_reset();
+    int          length;
+    logic [31:0] rdata;
+    bit          err;
+    bit          aborted;
+    int          seed;
+
+    seed = 17;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    // Random start: inputs toggle before the first reset
+    tdc_noise  = 1;
+    ready_mode = READY_RANDOM;
+    ready_pct  = 50;
+    fork
+      apb_noise(12);
+      wait_clk(37);
+    join
+    #(0.01 * real'($urandom % 1300));
+    tdc_noise = 0;
+    fork
+      pulse_reset(1, 0, 0.0);
+      pulse_reset(0, 1, 0.01 * real'($urandom % 2000));
+    join
+    ready_mode = READY_HIGH;
+    wait_pclk_edges_after_release(6);
+    apb::read_all();
+
+    // First access after each reset alone, and after both
+    pulse_reset(1, 0, 0.01 * real'($urandom % 4000));
+    apb::access(0, ADDR_ID, 0, 1, 1, rdata, err, aborted);
+    wait_pclk_edges_after_release(5);
+    apb::access(0, ADDR_ID, 0, 1, 0, rdata, err, aborted);
+    apb::write_regs(direct_regs());
+    pulse_reset(0, 1, 0.01 * real'($urandom % 4000));
+    apb::access(0, ADDR_WEIGHT_LO, 0, 1, 1, rdata, err, aborted);
+    apb::read_all();
+    pulse_reset(1, 1, 0.01 * real'($urandom % 4000));
+    apb::access(0, ADDR_WEIGHT_LO, 0, 1, 1, rdata, err, aborted);
+    wait_pclk_edges_after_release(2);
+    apb::access(0, ADDR_ID, 0, 1, 0, rdata, err, aborted);
+    wait_pclk_edges_after_release(5);
+    apb::read_all();
+
+    // A transfer that starts while rst_n is low
+    fork
+      pulse_reset(1, 0, 0.01 * real'($urandom % 4000));
+      begin
+        #(60.0 + 0.01 * real'($urandom % 4000));
+        apb::access(1, ADDR_WEIGHT_HI, 32'hFFFF_FFFF, 1, 1, rdata, err, aborted);
+      end
+    join
+    wait_pclk_edges_after_release(6);
+    apb::check(ADDR_WEIGHT_HI);
+
+    // Transfers starting at each of the first five pclk edges after rst_n
+    for (int j = 1; j <= 5; j++) begin
+      pulse_reset(1, 0, 0.01 * real'($urandom % 4000));
+      if (j > 1) begin
+        wait_pclk_edges_after_release(j - 1);
+        #(1.0);
+      end
+      apb::access(1'(j % 2), (j % 2 == 1) ? ADDR_WEIGHT_HI : ADDR_ID, $urandom, 1, 1, rdata, err, aborted);
+      wait_pclk_edges_after_release(6);
+      apb::check(ADDR_WEIGHT_HI);
+    end
+
+    // Each reset in each clk cycle of a register transfer
+    apb::write_regs(direct_regs());
+    length = int'($ceil(real'(apb_last_cycles) * pclk_period / clk_period)) + 2;
+    if (length > 48) length = 48;
+    $display("register transfer of %0d pclk cycles: resets swept over %0d clk cycles", apb_last_cycles, length);
+    for (int k = 0; k < length; k++) begin
+      reset_in_transfer(1, 0, (real'(k) + 0.01 * real'($urandom % 100)) * clk_period, k % 3 != 2);
+      apb::write_regs(direct_regs());
+    end
+    for (int k = 0; k < length; k++)
+      reset_in_transfer(0, 1, (real'(k) + 0.01 * real'($urandom % 100)) * clk_period, k % 3 != 2);
+    for (int k = 0; k < 6; k++) begin
+      reset_in_transfer(1, 1, (real'(k) + 0.01 * real'($urandom % 100)) * pclk_period, 1);
+      apb::write_regs(direct_regs());
+    end
+
+    // Resets in mid-traffic
+    idle_cycles(10);
+    for (int r = 0; r < 4; r++) run_row(r, 420, 1, LOAD_RANDOM);
+    fork
+      run_row(4, 420, 1, LOAD_RANDOM);
+      pulse_reset(1, 0, 0.01 * real'($urandom % 100) + clk_period * real'(60 + $urandom % 100));
+    join
+    // The interrupted row is sent again: the line buffer must not hold the row before it
+    wait_clk(10);
+    apb::write_regs(direct_regs());
+    for (int r = 4; r < 9; r++) run_row(r, 420, 1, LOAD_RANDOM);
+    fork
+      run_row(9, 420, 1, LOAD_RANDOM);
+      pulse_reset(0, 1, 0.01 * real'($urandom % 100) + clk_period * real'(60 + $urandom % 100));
+    join
+    apb::read_all();
+    for (int r = 10; r < 13; r++) run_row(r, 420, 1, LOAD_RANDOM);
+    fork
+      run_row(13, 420, 1, LOAD_RANDOM);
+      pulse_reset(1, 1, 0.01 * real'($urandom % 100) + clk_period * real'(60 + $urandom % 100));
+    join
+    wait_clk(10);
+    for (int r = 13; r < 17; r++) run_row(r, 420, 1, LOAD_RANDOM);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: whole frame
+  // ==========================================================================
+
+  task automatic test_frame();
+    start_run(18);
+    apb::write_regs(direct_regs());
+    idle_cycles(10);
+    for (int r = 0; r < 96; r++) tdc::row(r, 398, 2, LOAD_LIGHT);
+    tdc_drain();
+    idle_cycles(900);
+    for (int r = 0; r < 96; r++) begin
+      if (emitted_rows[r] != 1) fail($sformatf("row %0d left %0d times in the frame", r, emitted_rows[r]));
+    end
+
+    // Reset in mid-frame
+    for (int r = 0; r < 5; r++) run_row(r, 410, 1, LOAD_LIGHT);
+    fork
+      run_row(5, 410, 1, LOAD_LIGHT);
+      pulse_reset(1, 0, clk_period * real'(100 + $urandom % 50) + 0.37);
+    join
+    wait_clk(10);
+    apb::write_regs(direct_regs());
+    for (int r = 5; r < 11; r++) run_row(r, 410, 1, LOAD_LIGHT);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: output held off across row ends
+  // ==========================================================================
+
+  task automatic stall_at(int row, int pixel, int row_ends);
+    int n;
+    wait_pass_pixels(row, pixel);
+    ready_mode = READY_LOW;
+    n = rows.size();
+    while (rows.size() < n + row_ends) @(posedge clk);
+    wait_clk(50 + int'($urandom % 100));
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic test_overrun();
+    start_run(19);
+    apb::write_regs(direct_regs());
+    idle_cycles(10);
+    for (int r = 0; r < 3; r++) run_row(r, 420, 1, LOAD_LIGHT);
+
+    // One row end while held off
+    fork
+      begin
+        run_row(3, 420, 1, LOAD_LIGHT);
+        run_row(4, 420, 1, LOAD_LIGHT);
+        run_row(5, 1000, 1, LOAD_LIGHT);
+      end
+      stall_at(3, 40 + int'($urandom % 30), 1);
+    join
+    run_row(6, 420, 1, LOAD_LIGHT);
+    run_row(7, 420, 1, LOAD_LIGHT);
+    idle_cycles(40);
+    apb::read_counters();
+
+    // Two row ends while held off
+    fork
+      begin
+        run_row(8, 420, 1, LOAD_LIGHT);
+        run_row(9, 420, 1, LOAD_LIGHT);
+        run_row(10, 420, 1, LOAD_LIGHT);
+        run_row(11, 1000, 1, LOAD_LIGHT);
+      end
+      stall_at(8, 20 + int'($urandom % 30), 2);
+    join
+    for (int r = 12; r < 15; r++) run_row(r, 420, 1, LOAD_LIGHT);
+    idle_cycles(40);
+    apb::read_counters();
+    apb::write(ADDR_OVERRUN, 0);
+    run_row(15, 420, 1, LOAD_LIGHT);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: saturation
+  // ==========================================================================
+
+  // Saturated pixels cycle through re0+, re0-, im0+, im0-, then period 1
+  task automatic saturate_row(int row, int first_column, int count, int extra);
+    tdc_word_t w;
+    int        phase;
+    int        column;
+    int        base;
+    bit        taken [128];
+    for (int x = 0; x < 128; x++) taken[x] = 0;
+    w       = tdc::idle();
+    w.start = 1;
+    w.row   = 7'(row);
+    tdc::push(w);
+    for (int j = 0; j < count; j += NB) begin
+      base = tdc::size();
+      for (int i = 0; i < 262 + extra; i++) tdc::push(tdc::idle());
+      for (int k = 0; k < NB && j + k < count; k++) begin
+        column        = first_column + j + k;
+        taken[column] = 1;
+        phase         = ((j + k) % 4 == 0) ? 0 : ((j + k) % 4 == 1) ? 512 : ((j + k) % 4 == 2) ? 256 : 768;
+        for (int i = 0; i < 262 + extra; i++) tdc::put_at(base + i, k, column, phase, ((j + k) / 4) % 2);
+      end
+    end
+    // 258 events of 127 stay below the limit
+    base = tdc::size();
+    for (int i = 0; i < 258; i++) tdc::push(tdc::idle());
+    for (int i = 0; i < 258; i++) tdc::put_at(base + i, 0, 100 - (100 % NB), 0, row % 2);
+    taken[100 - (100 % NB)] = 1;
+    for (int i = 0; i < 120; i++) begin
+      w = tdc::load(LOAD_LIGHT, i);
+      for (int l = 0; l < 4; l++) begin
+        if (w.valid[l] && taken[w.column[7 * l +: 7]]) w.valid[l] = 0;
+      end
+      tdc::push(w);
+    end
+    w      = tdc::idle();
+    w.stop = 1;
+    tdc::push(w);
+    tdc::push(tdc::idle());
+    tdc_drain();
+  endtask
+
+  task automatic test_saturate();
+    regs_t r;
+    start_run(20);
+    r           = direct_regs();
+    r.weight_lo = 32'h9ABC_DEF9;
+    r.weight_hi = 32'h7777_6543;
+    apb::write_regs(r);
+    idle_cycles(10);
+    run_row(0, 420, 1, LOAD_LIGHT);
+    saturate_row(1, 20, 8, 0);
+    saturate_row(2, 21, 4, 30);
+    saturate_row(3, 60, 8, 5);
+    run_row(4, 420, 1, LOAD_LIGHT);
+    run_row(5, 420, 1, LOAD_LIGHT);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic test_regs();
+    logic [31:0] rdata;
+    bit          err;
+    bit          aborted;
+    regs_t       r;
+    logic [11:0] unmapped [8] = '{12'h004, 12'h028, 12'h02C, 12'h044, 12'h048, 12'h100, 12'h808, 12'hFFC};
+
+    start_run(21);
+    apb::read_all();
+
+    // Every register, reserved bits and address bits 1:0
+    for (int k = 0; k < 3; k++) begin
+      r        = random_regs();
+      r.recip0 = $urandom;
+      r.ratio  = $urandom;
+      r.wrap   = $urandom;
+      r.conf   = $urandom;
+      apb::write_regs(r);
+      apb::read_all();
+    end
+    apb::write(ADDR_RATIO | 12'h3, 32'h1234_5678);
+    apb::check(ADDR_RATIO | 12'h1);
+    apb::write(ADDR_ID, 32'h1234_5678);
+    apb::check(ADDR_ID);
+    apb::clear_counters();
+
+    // Unmapped addresses: error, zero, no effect
+    foreach (unmapped[i]) begin
+      apb::write(unmapped[i], $urandom);
+      apb::check(unmapped[i]);
+    end
+    apb::read_all();
+
+    // Back to back transfers
+    apb::access(1, ADDR_DEPTH_SCALE, 32'h0000_1357, 1, 0, rdata, err, aborted);
+    apb::access(0, ADDR_DEPTH_SCALE, 0, 1, 1, rdata, err, aborted);
+    apb::access(0, ADDR_ID, 0, 1, 1, rdata, err, aborted);
+
+    // Writes while rows are in flight
+    apb::write_regs(direct_regs());
+    idle_cycles(10);
+    run_row(0, 420, 1, LOAD_LIGHT);
+    fork
+      run_row(1, 420, 1, LOAD_RANDOM);
+      begin
+        wait_clk(100);
+        apb::write(ADDR_RECIP0, 32'h0_8000);
+        apb::write(ADDR_RECIP1, 32'h1_8000);
+      end
+    join
+    fork
+      run_row(2, 420, 1, LOAD_LIGHT);
+      begin
+        // The running pass keeps its constants
+        wait_pass_pixels(1, 20);
+        apb::write(ADDR_WEIGHT_LO, 32'h0000_000F);
+        apb::write(ADDR_RATIO, 32'h0_4000);
+      end
+    join
+    // Writes on either side of a row end and of the first pixel
+    for (int k = 0; k < 6; k++) begin
+      fork
+        run_row(3 + k, 420, 1, LOAD_LIGHT);
+        begin
+          wait_clk(420 - 60 + 15 * k);
+          apb::write(ADDR_WEIGHT_LO, $urandom);
+          apb::write(ADDR_CONF, $urandom & 32'h0000_0F03);
+        end
+      join
+    end
+    apb::read_all();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    string test_name;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s, clk %.3f ns, pclk %.3f ns, NUM_BANKS %0d", test_name, clk_period, pclk_period, NB);
+    case (test_name)
+      "workload": test_workload();
+      "fullload": test_fullload();
+      "random":   test_random();
+      "collide":  test_collide();
+      "forward":  test_forward();
+      "rowend":   test_rowend();
+      "reset":    test_reset();
+      "frame":    test_frame();
+      "overrun":  test_overrun();
+      "saturate": test_saturate();
+      "regs":     test_regs();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    limit_us = 2000.0;
+    void'($value$plusargs("limit_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: the run did not finish within %.0f us", limit_us));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
