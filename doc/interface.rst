@@ -188,7 +188,10 @@ the banks when the next row ends loses the rest of that row, because the next ro
 same bank storage. The lost pixels are marked invalid in the line buffer and
 treated as absent neighbours, and the pass still emits all of its 128 pixels.
 A pass that has not started when the next row ends is dropped whole and emits
-nothing. Each row that loses any pixel in either way adds 1 to ``OVERRUN``.
+nothing. Each row that loses any pixel in either way adds 1 to ``OVERRUN``, within
+32 cycles after the row end that cuts or drops it. A waiting pass starts when
+the running pass has read its whole row, which is never before the running
+pass has 32 or fewer pixels left to send.
 The lost pixels of a cut pass are the columns from some column K to 127,
 which are those not yet taken into the fusion when the next row ends. A
 dropped pass leaves the line buffer and its row tags unchanged. Passes run in
@@ -323,7 +326,7 @@ The table gives the fields of ``depth_data``.
 
 The registers are 32 bits wide and word aligned. Address bits 1:0 are
 ignored. Every access takes wait states while it crosses to the ``clk``
-domain, and completes within 16 ``pclk`` cycles. Reads of reserved bits
+domain, and completes within 16 ``pclk`` cycles, counting its setup cycle. Reads of reserved bits
 return 0 and writes to them are ignored. An access to an address not in the
 map completes with ``apb_pslverr`` high, reads 0 and has no effect. A write
 to a read-only register other than a counter is ignored without an error.
@@ -383,17 +386,20 @@ settings.
 ``rst_n`` clears the whole ``clk`` domain at once: the lanes, queues, bank
 flags, line buffer flags, passes, output, counters and registers. It does not
 clear the SRAMs, which the flags make unneeded. While ``rst_n`` is low,
-events are ignored and ``depth_valid`` is low. After it is released no row is
-open and the line buffer holds no row, so the first pass emits nothing.
+events are ignored and ``depth_valid`` is low. The TDC pins are ignored until
+8 ``clk`` cycles after the release. After it no row is open and the line
+buffer holds no row, so the first pass emits nothing.
 
 An APB access that is in progress when ``rst_n`` falls completes with
 ``apb_pslverr`` high, or normally if its acknowledge was already crossing to
-``pclk``; whether a write in it has taken effect is free, and its register is
-reset anyway. An access that starts while ``rst_n`` is low, or within 2
-``pclk`` cycles after its release, completes with ``apb_pslverr`` high and no
-effect. An access that starts 5 or more ``pclk`` cycles after the release
-proceeds normally. In between, the outcome depends on the phase of the
-release and is free, either an error with no effect or a normal access.
+``pclk`` or ``apb_pready`` was already high; whether a write in it has taken
+effect is free, and its register is reset anyway. An access starts in the
+first ``pclk`` cycle with ``apb_psel`` high. Counting the rising edges of
+``pclk`` after the release of ``rst_n``, an access that starts while
+``rst_n`` is low or at the first to third edge completes with
+``apb_pslverr`` high and no effect, and an access that starts at the fifth
+or a later edge proceeds normally. At the fourth edge the outcome depends on
+the phase of the release and is free.
 
 8.2 APB reset
 -------------

@@ -1,0 +1,34 @@
+=========
+Run table
+=========
+
+Each run that decided something is listed below, with its record. Slacks
+are in ns at the slow corner (ss_100C_1v60) unless marked, from the flow's
+own estimates at the stage named: placement-based parasitics up to detailed
+placement, global-route parasitics after it. No run has reached detailed
+routing yet, so the DRC column is empty. Area is standard cells and macros
+as the flow reports it.
+
+.. table:: Runs
+
+   ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
+   Run    Commit    Stage            Period WNS      TNS      Hold (fast)  Overflow      DRC   Area (um2, util.)
+   ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
+   R001   9b5fea7   synthesis        13.0   --       --       --           --            --    39,121 cells (2 banks)
+   R002   9b5fea7   global route     13.0   0.00     0.00     --           none hard     --    1,650,278 (47%)
+   R003   9b5fea7   detailed place   12.5   -2.20    -382.32  --           --            --    --
+   R004   (tree)    detailed place   13.0   -0.29    -1.17    --           --            --    --
+   R005   (tree)    detailed place   12.5   -0.57    -1.33    --           --            --    --
+   R006   354493d   global route     13.0   +1.02    0.00     +0.069       none hard     --    1,651,820 (47%)
+   R007   354493d   global route     12.5   +0.79    0.00     +0.152       none hard     --    --
+   ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
+
+R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
+and 354493d,
+with the unit reset stages but without the held ``scan_mode``.
+
+Records
+=======
+
+* ``r001_bank_count.rst``: first synthesis at 2, 3 and 4 banks, and the choice of 2.
+* ``r002_first_placement.rst``: first placement at 13.0 and 12.5 ns, the reset tree, and the trial clock tree.
