@@ -739,6 +739,14 @@ module dfp_tb;
     must_err = (since0 <= 3) || (falls_prev != falls0);
     may_err  = (since0 == 4);
 
+    // An unmapped access errs whether or not a reset cut it
+    if (r == REG_NONE) begin
+      if (!err) fail($sformatf("%s of unmapped address %h completed without pslverr", access_kind(write), addr));
+      else if (!write && !must_err && !may_err && rst_falls == falls_prev && rdata !== 32'h0)
+        fail($sformatf("read of unmapped address %h returned %h", addr, rdata));
+      return;
+    end
+
     if (must_err) begin
       if (!err) fail($sformatf("%s of %h (%s) completed without pslverr although rst_n was active or just released",
                                access_kind(write), addr, reg_name(r)));
@@ -749,11 +757,6 @@ module dfp_tb;
     if (rst_falls != falls_prev) return;
     if (may_err && err) return;
 
-    if (r == REG_NONE) begin
-      if (!err) fail($sformatf("%s of unmapped address %h completed without pslverr", access_kind(write), addr));
-      if (!write && rdata !== 32'h0) fail($sformatf("read of unmapped address %h returned %h", addr, rdata));
-      return;
-    end
     if (err) begin
       fail($sformatf("%s of %s (%h) completed with pslverr", access_kind(write), reg_name(r), addr));
       return;
@@ -1442,6 +1445,82 @@ module dfp_tb;
     apb::read_all();
   endtask
 
+  // A reset in a transfer, then an access to another address at the first
+  // edge allowed. Either may be unmapped, so that an error or a read value
+  // left over from the cut transfer shows in the next one.
+  task automatic reset_between(bit main, bit apb_side, real offset_ns, bit first_unmapped, bit next_unmapped);
+    logic [11:0] first_addr;
+    logic [11:0] next_addr;
+    logic [31:0] rdata;
+    bit          err;
+    bit          aborted;
+    bit          write;
+
+    write      = 1'($urandom);
+    first_addr = first_unmapped ? (12'h044 | 12'($urandom % 4)) : (write ? ADDR_ID : ADDR_WEIGHT_LO);
+    next_addr  = next_unmapped ? (12'h028 | 12'($urandom % 4)) : ADDR_ID;
+    fork
+      apb::access(write, first_addr, $urandom, !apb_side, 0, rdata, err, aborted);
+      begin
+        @(apb_setup_event);
+        pulse_reset(main, apb_side, offset_ns);
+      end
+    join
+    if (main) wait_pclk_edges_after_release(5);
+    apb::access(0, next_addr, 0, 1, 1, rdata, err, aborted);
+    wait_pclk_edges_after_release(6);
+    apb::access(0, first_addr, 0, 1, 0, rdata, err, aborted);
+  endtask
+
+  // Every row that the model expects has left before the next reset
+  task automatic expect_rows_out(int limit);
+    pass_record p;
+    wait_outputs(limit);
+    p = output_pass();
+    if (p != null) fail($sformatf("row %0d never completed: %0d of 128 pixels (row end at cycle %0d)",
+                                  p.centre_row, p.xfers, p.t_end));
+  endtask
+
+  // rst_n falls while every lane carries an event in every cycle and a
+  // pixel is held off. The next row opens at the eighth edge after the
+  // release with the lanes still busy, and is checked as a centre row.
+  // It takes the reset RECIP values, so every event has phase 0 and a
+  // stale event shows as a nonzero depth. A large CONF_SHIFT keeps the
+  // confidence below 255, so that it follows the event count.
+  task automatic reset_busy_lanes(int first);
+    regs_t cfg;
+    cfg      = direct_regs();
+    cfg.conf = {16'd0, 8'd0, 4'd0, 4'd9};
+    for (int r = first; r < first + 2; r++) run_row(r, 420, 1, LOAD_LIGHT);
+    tdc::load_pct = 100;
+    tdc::row(first + 2, 420, 1, LOAD_RANDOM);
+    wait_pass_pixels(first + 1, 10 + int'($urandom % 40));
+    ready_mode = READY_LOW;
+    wait_clk(20 + int'($urandom % 40));
+    if (depth_valid !== 1'b1) bench_error("no pixel was held off when rst_n fell");
+    pulse_reset(1, 0, 0.01 * real'($urandom % 1300));
+
+    // Rest of the row dropped
+    tdc::words.delete();
+    @(posedge clk);
+    fork
+      begin
+        for (int i = 0; i < 6; i++) tdc::push(tdc::load(LOAD_RANDOM, i));
+        tdc::row(first + 2, 700, 1, LOAD_RANDOM);
+        tdc_drain();
+      end
+      begin
+        wait_pclk_edges_after_release(6);
+        apb::write_regs(cfg);
+      end
+    join
+    ready_mode = READY_HIGH;
+    run_row(first + 3, 420, 1, LOAD_RANDOM);
+    run_row(first + 4, 420, 1, LOAD_LIGHT);
+    expect_rows_out(1000);
+    tdc::load_pct = 50;
+  endtask
+
   task automatic test_reset();
     int          length;
     logic [31:0] rdata;
@@ -1549,6 +1628,21 @@ module dfp_tb;
     join
     wait_clk(10);
     for (int r = 13; r < 17; r++) run_row(r, 420, 1, LOAD_RANDOM);
+    expect_rows_out(1000);
+
+    // Each reset in each clk cycle of a transfer, mapped and unmapped in turn
+    apb::write_regs(direct_regs());
+    for (int k = 0; k < length; k++) begin
+      reset_between(0, 1, (real'(k) + 0.01 * real'($urandom % 100)) * clk_period, k % 2 == 0, k % 2 == 1);
+      reset_between(0, 1, (real'(k) + 0.01 * real'($urandom % 100)) * clk_period, k % 4 < 2, k % 4 == 3);
+    end
+    for (int k = 0; k < length; k++) begin
+      reset_between(1, 0, (real'(k) + 0.01 * real'($urandom % 100)) * clk_period, k % 2 == 0, k % 2 == 1);
+      apb::write_regs(direct_regs());
+    end
+    idle_cycles(10);
+
+    reset_busy_lanes(20);
     finish_run();
   endtask
 
@@ -1576,7 +1670,24 @@ module dfp_tb;
     wait_clk(10);
     apb::write_regs(direct_regs());
     for (int r = 5; r < 11; r++) run_row(r, 410, 1, LOAD_LIGHT);
+    expect_rows_out(1000);
+
+    // The last rows after a reset: row 95 after none, one and two rows,
+    // next to a skipped row, so that each line buffer slot holds row 95
+    tail_after_reset('{95});
+    tail_after_reset('{93, 95});
+    tail_after_reset('{92, 94, 95});
+    tail_after_reset('{94, 95});
+    tail_after_reset('{95});
     finish_run();
+  endtask
+
+  task automatic tail_after_reset(int numbers [$]);
+    pulse_reset(1, 0, 0.01 * real'($urandom % 4000));
+    wait_clk(10);
+    apb::write_regs(direct_regs());
+    foreach (numbers[i]) run_row(numbers[i], 410, 1, LOAD_LIGHT);
+    expect_rows_out(1000);
   endtask
 
   // ==========================================================================
