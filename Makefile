@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : dfp build from synthesis to global route
+# Makefile : dfp build from synthesis to the final layout
 # ----------------------------------------------------------------------------
 
 # Settings
@@ -7,9 +7,12 @@ NUM_BANKS   ?= 2
 NUM_CORES   ?= 8
 CLK_PERIOD  ?= 13.0
 BUILD_DIR   ?= build/dfp
+PYTHON_EXE  ?= python3
 RTL_SOURCES ?= rtl/dfp_pkg.sv $(filter-out rtl/dfp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 include tools/tools.mk
+include tools/equiv.mk
+include tools/sim.mk
 
 BUILD       := $(abspath $(BUILD_DIR))
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
@@ -28,8 +31,9 @@ export NUM_CORES CLK_PERIOD NUM_BANKS
 
 ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VARIANT=base
 
-.PHONY: all ci synth floorplan globalplace place cts-trial grt ci-flow check-floorplan check-floorplan-fail \
-        check-flow-fail clean FORCE
+.PHONY: all ci synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
+        check-flow-fail equiv equiv-fail-check sim-netlist scan-sim scan-sim-fail-check \
+        xprop-sim xprop-sim-fail-check clean FORCE
 all: grt
 
 .DELETE_ON_ERROR:
@@ -117,11 +121,132 @@ cts-trial: $(RESULTS)/4_cts.odb
 	    > $(BUILD)/clock_report.txt 2>&1; status=$$?; grep -A4 "^clock" $(BUILD)/clock_report.txt; exit $$status
 
 # Global route
-$(RESULTS)/5_1_grt.odb: $(call hashed,$(RESULTS)/4_cts.odb flow/global_route_setup.tcl)
+$(RESULTS)/5_1_grt.odb: $(call hashed,$(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/antenna_repair.tcl)
 	$(ORFS) do-5_1_grt
 	$(call save_def,$@)
 
 grt: $(RESULTS)/5_1_grt.odb
+
+# Detailed route
+$(RESULTS)/5_2_route.odb: $(call hashed,$(RESULTS)/5_1_grt.odb flow/detail_route_setup.tcl)
+	$(ORFS) do-5_2_route
+	$(call save_def,$@)
+
+$(RESULTS)/5_route.odb: $(call hashed,$(RESULTS)/5_2_route.odb)
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_def,$@)
+
+route: $(RESULTS)/5_route.odb
+
+# Final database and its DEF
+$(RESULTS)/6_final.odb: $(call hashed,$(RESULTS)/5_route.odb)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	test -s $(RESULTS)/6_final.def
+
+# Supply feed points, held to the committed copy that sign-off reads
+SUPPLIES = signoff/dfp.supplies.toml
+
+$(BUILD)/supplies.txt: $(call hashed,$(RESULTS)/6_final.odb scripts/power_sources.py $(SUPPLIES))
+	python3 scripts/power_sources.py --def $(RESULTS)/6_final.def --out $(BUILD)/supplies.toml > $@
+	cmp -s $(BUILD)/supplies.toml $(SUPPLIES) || \
+	    (echo "$(SUPPLIES) differs from the layout's straps: copy $(BUILD)/supplies.toml over it"; rm $@; false)
+
+# GDS with the SRAM layout merged and the port shapes drawn as metal
+$(RESULTS)/6_final.gds: $(call hashed,$(RESULTS)/6_final.odb scripts/gds_pins.py)
+	$(ORFS) do-gds
+	$(PYTHON_EXE) scripts/gds_pins.py --in $(RESULTS)/6_1_merged.gds --out $@ --top dfp
+
+gds: $(RESULTS)/6_final.gds
+final: $(RESULTS)/6_final.gds $(BUILD)/supplies.txt
+
+# Equivalence of the placed netlist with the RTL
+# Scan is held off and the scan outputs are left out on both sides, since the
+# chains are stitched only after global placement.
+EQUIV           := $(BUILD)/equiv
+EQUIV_TOP        = dfp
+EQUIV_LIBS       = $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))
+EQUIV_CLOCKS     = clk pclk
+EQUIV_HELD       = scan_en scan_mode
+EQUIV_CUT_PORTS  = scan_out
+EQUIV_HINTS      = $(BUILD)/synth/stages
+
+$(EQUIV)/reference.v: $(call hashed,$(RTL_SOURCES) $(EQUIV_LIBS) $(EQUIV_FILES)) $(BUILD)/settings/synth.txt
+	$(call equiv_reference,$@)
+
+$(EQUIV)/netlist.v: $(call hashed,$(RESULTS)/3_place.odb scripts/write_netlist.tcl)
+	mkdir -p $(@D)
+	NETLIST_INPUT=$(RESULTS)/3_place.odb NETLIST_OUTPUT=$@ NETLIST_DROP_PORTS="$(EQUIV_CUT_PORTS)" \
+	    $(PNR_CMD) $(CURDIR)/scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
+
+$(EQUIV)/verdict.txt: $(call hashed,$(EQUIV)/netlist.v $(EQUIV)/reference.v $(EQUIV_FILES))
+	rm -f $@
+	$(call equiv_prove,$(EQUIV)/proof,$(EQUIV)/netlist.v,$(EQUIV)/reference.v,0)
+	cp $(EQUIV)/proof/run.log $@
+
+equiv: $(EQUIV)/verdict.txt
+
+# The proof must fail on a copy of the netlist with one gate changed, and
+# point at that gate
+equiv-fail-check: $(EQUIV)/netlist.v $(EQUIV)/reference.v
+	python3 scripts/break_netlist.py --netlist $(EQUIV)/netlist.v --out $(EQUIV)/broken.v > $(EQUIV)/broken.txt
+	cat $(EQUIV)/broken.txt
+	$(call equiv_prove,$(EQUIV)/broken,$(EQUIV)/broken.v,$(EQUIV)/reference.v,1)
+	grep -q -F " $$(cut -d' ' -f2 $(EQUIV)/broken.txt) " $(EQUIV)/broken/run.log
+	@echo "equiv-fail-check: the changed gate was found"
+
+# Gate-level simulation of a saved stage
+# These checks read the stage's database as the flow left it and never start
+# the flow, so its netlist is written again on every call.
+GATE_STAGE  ?= 3_place
+GATE_DB      = $(RESULTS)/$(GATE_STAGE).odb
+GATE_DIR     = $(BUILD)/gate_sim/$(GATE_STAGE)
+GATE_MODELS  = $(CELL_KIT)/verilog/primitives.v $(CELL_KIT)/verilog/sky130_fd_sc_hd.v \
+               $(SRAM_KIT)/verilog/$(SRAM_NAME).v
+
+sim-netlist:
+	test -f $(GATE_DB) || (echo "sim-netlist: $(GATE_DB) is missing, build that stage first"; false)
+	mkdir -p $(GATE_DIR)
+	NETLIST_INPUT=$(GATE_DB) NETLIST_OUTPUT=$(GATE_DIR)/dfp.v NETLIST_DROP_PORTS= \
+	    $(PNR_CMD) $(CURDIR)/scripts/write_netlist.tcl > $(GATE_DIR)/netlist.log 2>&1 || (tail -20 $(GATE_DIR)/netlist.log; false)
+
+# Scan shift flush at the traced chain lengths
+# $(1) netlist, $(2) run folder. The trace and the flush both run, and either
+# failing fails the check.
+scan_flush = mkdir -p $(2); rm -f $(2)/chains.f; \
+	python3 scripts/scan_chains.py --netlist $(1) --plusargs $(2)/chains.f > $(2)/chains.txt; trace=$$?; \
+	cat $(2)/chains.txt; \
+	$(call sim_gates,dfp_scan_tb,$(GATE_MODELS) $(1) tb/dfp_scan_tb.sv -f $(2)/chains.f) > $(2)/scan_sim.log 2>&1; \
+	sim=$$?; grep -E "^chain|SCAN SIM|FATAL|error" $(2)/scan_sim.log; \
+	test $$trace -eq 0 && test $$sim -eq 0 && grep -q "^SCAN SIM PASS" $(2)/scan_sim.log
+
+scan-sim: sim-netlist
+	$(call scan_flush,$(GATE_DIR)/dfp.v,$(GATE_DIR)/scan)
+
+# The flush must fail when two chains trade their scan inputs midway
+scan-sim-fail-check: sim-netlist
+	python3 scripts/swap_scan_inputs.py --netlist $(GATE_DIR)/dfp.v --out $(GATE_DIR)/swapped/dfp.v
+	! ( $(call scan_flush,$(GATE_DIR)/swapped/dfp.v,$(GATE_DIR)/swapped) )
+	grep -q "^FAIL chain 0 starts at scan_in\[3\]" $(GATE_DIR)/swapped/chains.txt
+	grep -q "^chain 0: length [0-9]*, [0-9]* cycles checked, [1-9][0-9]* wrong" $(GATE_DIR)/swapped/scan_sim.log
+	grep -q "^chain 3: length [0-9]*, [0-9]* cycles checked, [1-9][0-9]* wrong" $(GATE_DIR)/swapped/scan_sim.log
+	@echo "scan-sim-fail-check: the trace and the flush both found the swapped chains"
+
+# Four-state run from reset, with no unknown control output after it
+# $(1) netlist, $(2) run folder
+xprop_run = mkdir -p $(2); \
+	$(call sim_gates,dfp_xprop_tb,$(GATE_MODELS) $(1) tb/dfp_xprop_tb.sv) > $(2)/xprop_sim.log 2>&1; \
+	sim=$$?; grep -E "^xprop|XPROP SIM|FATAL|error" $(2)/xprop_sim.log; \
+	test $$sim -eq 0 && grep -q "^XPROP SIM PASS" $(2)/xprop_sim.log
+
+xprop-sim: sim-netlist
+	$(call xprop_run,$(GATE_DIR)/dfp.v,$(GATE_DIR)/xprop)
+
+# The run must fail when the depth_valid register has no reset
+xprop-sim-fail-check: sim-netlist
+	python3 scripts/tie_reset_pin.py --netlist $(GATE_DIR)/dfp.v --port depth_valid --out $(GATE_DIR)/tied/dfp.v
+	! ( $(call xprop_run,$(GATE_DIR)/tied/dfp.v,$(GATE_DIR)/tied) )
+	grep -q "depth_valid is unknown" $(GATE_DIR)/tied/xprop_sim.log
+	@echo "xprop-sim-fail-check: the register without reset left depth_valid unknown"
 
 # Continuous integration: benches, sign-off of the sources, flow to placement
 ci:

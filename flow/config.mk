@@ -61,7 +61,7 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/tie_padding.tcl
 export DONT_USE_CELLS        += sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
 
 # Clock tree
-export PRE_CTS_TCL            = $(FLOW_DIR)/tie_padding.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -72,3 +72,21 @@ export SETUP_SLACK_MARGIN     = 0.0
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route and finish
+# ----------------------------------------------------------------------------
+
+# Antenna repair
+# The stock repair after global route keeps no margin, so the hook repairs
+# instead, 30% under each ratio; the router cures what is left.
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
+
+# Detailed route
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/detail_route_setup.tcl
+
+# Fill
+# Empty sites get filler cells only. Metal fill is left out, since the stock
+# stream maps its shapes to the wrong layers and no density rule is checked.
+export USE_FILL              = 0

@@ -184,6 +184,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm A] connect $port_net
     set source [odb::dbNet_create $block "scan_in_${chain}_buffered"]
     [$buffer findITerm X] connect $source
+    # Timing repair removes buffers that it finds unneeded, and this one must
+    # stay as the port's buffer
+    $buffer setDoNotTouch 1
     set previous ""
     foreach inst $members {
         if {$previous ne "" && [dict get $domain_of $previous] ne [dict get $domain_of $inst]} {
