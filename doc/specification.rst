@@ -18,9 +18,10 @@ the interface specification (``doc/interface.rst``).
 
 The block is implemented flat as one level, ``dfp``, in sky130hd. At about
 38,000 cells a partition would add abstracts, budgets and a second sign-off
-without relieving any limit. The bank count ``NUM_BANKS`` (2 to 4, planned 4)
-sets the size, and the SRAM count follows as two per bank plus two for the
-line buffer.
+without relieving any limit. The bank count ``NUM_BANKS`` (2 to 4) sets the
+size, and the SRAM count follows as two per bank plus two for the line
+buffer. The first synthesis gave 39,121 cells with 2 banks, 42,569 with 3
+and 45,103 with 4, so the block has 2 banks and 6 SRAMs.
 
 2. Clocks, resets and modes
 ===========================
@@ -200,24 +201,24 @@ without that limit and the pins are listed as macro pins.
 
 Utilization is the area of standard cells and macros over the core area, as
 the floorplan step computes it. The outline is set at 45% from the synthesized
-netlist and fixed at RTL freeze. With about 0.42 mm2 of cells and 1.91 mm2 of
-SRAM the core is near 5.2 mm2, about 2.88 x 1.80 mm, and the die is a 1.6 to 1
-rectangle with its long side south. The bands follow the data flow from south
-to north.
+netlist and fixed at RTL freeze. With 0.44 mm2 of cells (flops counted as
+scan flops) and 1.14 mm2 in six SRAMs, the core is 2,379.58 x 1,476.96 um
+(3.51 mm2) and the die 2,399.82 x 1,498.72 um, a 1.6 to 1 rectangle with its
+long side south. The bands follow the data flow from south to north.
 
 .. table:: Floorplan bands
 
    ========== ================= ===========================================================================
-   Band       Height (um, est.) Contents
+   Band       Height (um)       Contents
    ========== ================= ===========================================================================
    South      0 to 150          TDC input registers, event lanes, bank queues; TDC pins in lane order across
-                                the middle two thirds of the south edge
-   Bank       150 to 1,090      row A of period 0 SRAMs (MX, control edge up), a channel of about 140 um
-                                with each bank's queues and read-modify-write logic, row B of period 1
-                                SRAMs (R0, control edge down); bank b near x = 100 + 700b um
-   North      1,150 to 1,800    line buffer SRAMs near the middle, at least 60 um above row B, window and
-                                fusion between them and the north edge, depth stage and output registers
-                                under the depth pins; APB bridge and register file at the west edge
+                                the middle of the south edge
+   Bank       150 to 1,000      row A of period 0 SRAMs (MX, control edge up), a channel with each bank's
+                                queues and read-modify-write logic, row B of period 1 SRAMs (R0, control
+                                edge down); bank 0 at the west edge, bank 1 near the middle
+   North      1,060 to 1,500    line buffer SRAMs side by side, at least 60 um above row B, window and
+                                fusion around them, depth stage and output registers under the depth pins
+                                at 65% of the north edge; APB bridge and register file at the west edge
    ========== ================= ===========================================================================
 
 Macros are placed by a script that finds them by name, at least 60 um apart
@@ -229,23 +230,41 @@ vertical power straps, so met4 straps are cut over the SRAMs.
 7. Clock structure
 ==================
 
-The ``clk`` pin is at the southwest corner and every sink is in one tree,
-including the SRAM clock pins. The farthest sinks lie about 4.7 mm
-(Manhattan) from the pin, and a loaded ``clkbuf_16`` stage costs about 0.45
-to 0.55 ns at the slow corner. The tree therefore has at most seven stages
-from pin to register. With the 5% late derate, seven stages at 0.45 to 0.55
-ns give 3.3 to 4.0 ns, which misses the 3.5 ns limit at the middle value, so
-the tree is budgeted at six stages of at most 0.50 ns (3.15 ns with derate,
-leaving 0.35 ns for the pin and leaf wires): a trunk of two stages of
-paralleled ``clkbuf_16`` at double width and spacing from the pin to the core
-centre, an H-tree of two stages whose bars run in channels and never across an
-SRAM, one distribution stage, and the clock gates as the last stage, cloned
-where needed so that each drives its registers directly. Planned skew is 0.4
-ns against 0.6 ns. A trial tree on the first placed netlist measures both
-before RTL freeze. Each bank's SRAM clock pins and its read-modify-write
-registers share a branch, so the accumulator loop sees little of the global
-skew. ``pclk`` has a small
-tree of its own from the west edge.
+The ``clk`` pin is on the south edge 24 um from the southwest corner, and
+every sink is in one tree, the 12 SRAM clock pins included. With 2 banks the
+farthest sinks lie about 3.9 mm (Manhattan) from the pin, and a loaded
+``clkbuf_16`` stage costs about 0.45 to 0.65 ns at the slow corner. With the
+5% late derate, seven stages would give 3.3 to 4.0 ns against the 3.5 ns
+limit, so every register is five or six stages from the pin:
+
+.. table:: Clock tree stages
+
+   ============ ========================= ===============================================
+   Stage        Cells                     Placement
+   ============ ========================= ===============================================
+   Trunk        two ``clkbuf_16``         at the pin and half way to the root, at most
+                                          1.1 mm each
+   Bars         one ``clkbuf_16`` per hub at the root, which is the channel point
+                                          nearest the farthest tap; bars run in channels
+                                          and never across an SRAM
+   Taps         one buffer per tap        at its hub, at most 8 taps a hub, about 160
+                                          registers a tap
+   Delay        clock buffer              only in front of an early leaf
+   Leaf         ``clkbuf_16`` or a copy   at the centre of 20 to 28 registers, or a
+                of the clock gate         clock gate copy driving at most 10
+   ============ ========================= ===============================================
+
+The leaf sizes hold the clock-pin slew to the 150 ps that sign-off allows at
+the typical corner, about 0.24 ns at the slow corner. The trunk, bars and
+taps carry a double-width, double-spacing rule and are kept from repair.
+Each bank's SRAM clock pins and its read-modify-write registers arrive within
+the same 0.1 ns, so the accumulator loop sees little of the global skew. The
+clock gate of the pixel pipeline is copied at the leaf level, one copy per
+ten registers, and all copies share one enable. ``pclk`` has a small tree of
+its own from the west edge, built by the tree builder.
+
+At global route the tree measures 3.121 ns of insertion and 0.366 ns of skew
+at the slow corner over every sink (run R008).
 
 8. Power grid
 =============
