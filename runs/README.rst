@@ -21,6 +21,7 @@ as the flow reports it.
    R005   (tree)    detailed place   12.5   -0.57    -1.33    --           --            --    --
    R006   354493d   global route     13.0   +1.02    0.00     +0.069       none hard     --    1,651,820 (47%)
    R007   354493d   global route     12.5   +0.79    0.00     +0.152       none hard     --    --
+   R008   06988b1   global route     13.0   +1.061   0.00     +0.150       none hard     --    --
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
@@ -32,3 +33,4 @@ Records
 
 * ``r001_bank_count.rst``: first synthesis at 2, 3 and 4 banks, and the choice of 2.
 * ``r002_first_placement.rst``: first placement at 13.0 and 12.5 ns, the reset tree, and the trial clock tree.
+* ``r008_clock_tree.rst``: the designed clock tree against the stock one.
