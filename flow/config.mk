@@ -77,11 +77,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 # Detailed route and finish
 # ----------------------------------------------------------------------------
 
-# Antenna repair
-# The stock repair after global route keeps no margin, so the hook repairs
-# instead, 30% under each ratio; the router cures what is left.
+# Repair after global route
+# The hook repairs the reset paths of scan mode, then antennas. The stock
+# antenna repair keeps no margin, so the hook repairs instead, 30% under each
+# ratio; the router cures what is left.
 export SKIP_ANTENNA_REPAIR   = 1
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/detail_route_setup.tcl

@@ -2,7 +2,9 @@
 # dfp.toml : sign-off configuration of the base revision at 13.0 ns
 # ----------------------------------------------------------------------------
 
-include = "signoff/dfp.limits.toml"
+# Supply feed points at the met5 strap ends, checked against the layout by
+# make final
+include = ["signoff/dfp.limits.toml", "signoff/dfp.supplies.toml"]
 design  = "design.json"
 
 [files]
