@@ -36,3 +36,48 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other; transparent only in shift"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word aligned, so address bits 1:0 are ignored; a transfer starts on apb_psel, and apb_penable adds nothing the bridge needs"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.reg_req", "u_regs.reg_ack"]
+reason = "return-to-zero request and acknowledge levels of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_bridge.u_preset_sync.first_stage", "u_apb_bridge.u_preset_sync.second_stage"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_apb_bridge.u_main_alive.first_stage", "u_apb_bridge.u_main_alive.sync_out", "u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+reason = "main reset pin: its clk synchronizer, and the pclk synchronizer that tells the bridge the clk domain is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.reg_rdata", "u_regs.reg_error"]
+to     = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
+reason = "read data and error held in clk registers until the request falls; pclk samples them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.reg_addr", "u_apb_bridge.reg_wdata", "u_apb_bridge.reg_write"]
+reason = "address, write data and write flag held in pclk registers for the whole transfer; clk uses them only after the synchronized request"
+
+# Equivalence with the RTL
+[[retimed]]
+registers = ["u_depth.*"]
+reason    = "synthesis merges and renames registers of the CORDIC and candidate pipeline that are equal from reset on; the equivalence proof of the placed netlist against the RTL (make equiv) covers them"
