@@ -31,9 +31,9 @@ export NUM_CORES CLK_PERIOD NUM_BANKS
 
 ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VARIANT=base
 
-.PHONY: all ci synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
+.PHONY: all ci signoff clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
         check-flow-fail equiv equiv-fail-check sim-netlist scan-sim scan-sim-fail-check \
-        xprop-sim xprop-sim-fail-check clean FORCE
+        xprop-sim xprop-sim-fail-check eco eco-db eco-equiv clean FORCE
 all: grt
 
 .DELETE_ON_ERROR:
@@ -173,10 +173,18 @@ EQUIV_HINTS      = $(BUILD)/synth/stages
 $(EQUIV)/reference.v: $(call hashed,$(RTL_SOURCES) $(EQUIV_LIBS) $(EQUIV_FILES)) $(BUILD)/settings/synth.txt
 	$(call equiv_reference,$@)
 
-$(EQUIV)/netlist.v: $(call hashed,$(RESULTS)/3_place.odb scripts/write_netlist.tcl)
-	mkdir -p $(@D)
-	NETLIST_INPUT=$(RESULTS)/3_place.odb NETLIST_OUTPUT=$@ NETLIST_DROP_PORTS="$(EQUIV_CUT_PORTS)" \
-	    $(PNR_CMD) $(CURDIR)/scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
+EQUIV_STAGE     ?= 3_place
+
+# Logic netlist of a database for the proof
+# $(1) database, $(2) netlist
+define equiv_netlist
+	mkdir -p $(dir $(2))
+	NETLIST_INPUT=$(1) NETLIST_OUTPUT=$(2) NETLIST_DROP_PORTS="$(EQUIV_CUT_PORTS)" \
+	    $(PNR_CMD) $(CURDIR)/scripts/write_netlist.tcl > $(dir $(2))netlist.log 2>&1 || (tail -20 $(dir $(2))netlist.log; false)
+endef
+
+$(EQUIV)/netlist.v: $(call hashed,$(RESULTS)/$(EQUIV_STAGE).odb scripts/write_netlist.tcl)
+	$(call equiv_netlist,$(RESULTS)/$(EQUIV_STAGE).odb,$@)
 
 $(EQUIV)/verdict.txt: $(call hashed,$(EQUIV)/netlist.v $(EQUIV)/reference.v $(EQUIV_FILES))
 	rm -f $@
@@ -193,6 +201,74 @@ equiv-fail-check: $(EQUIV)/netlist.v $(EQUIV)/reference.v
 	$(call equiv_prove,$(EQUIV)/broken,$(EQUIV)/broken.v,$(EQUIV)/reference.v,1)
 	grep -q -F " $$(cut -d' ' -f2 $(EQUIV)/broken.txt) " $(EQUIV)/broken/run.log
 	@echo "equiv-fail-check: the changed gate was found"
+
+# Timing ECO
+# Each round is a script on the routed base database, which stays as make
+# builds it. The ECO keeps its own stamps, results and proof under ECO_BUILD.
+ECO_BUILD        ?= build/eco
+ECO_PERIOD       ?= 12.5
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN  ?= 0.03
+ECO              := $(abspath $(ECO_BUILD))
+ECO_RESULTS      := $(ECO)/flow/results/sky130hd/dfp/eco
+ECO_LOGS         := $(ECO)/flow/logs/sky130hd/dfp/eco
+ECO_HASH         := $(ECO)/hash
+RC_RULES         := $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+eco_hashed = $(foreach file,$(1),$(ECO_HASH)$(abspath $(file)).sha256)
+
+$(ECO_HASH)/%.sha256: /% FORCE
+	@mkdir -p $(@D)
+	@sha256sum /$* | cmp -s - $@ || sha256sum /$* > $@
+
+SETTINGS_eco = CLK_PERIOD=$(ECO_PERIOD) SETUP_MARGIN=$(ECO_SETUP_MARGIN) HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+$(ECO)/settings/%.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SETTINGS_$*)' | cmp -s - $@ || echo '$(SETTINGS_$*)' > $@
+
+ECO_INPUTS = $(RESULTS)/6_final.odb eco/round1.tcl $(wildcard constraints/*.sdc) $(VIEWS) \
+    flow/tie_padding.tcl flow/detail_route_setup.tcl
+
+$(ECO_RESULTS)/6_final.odb: $(call eco_hashed,$(ECO_INPUTS)) $(ECO)/settings/eco.txt
+	mkdir -p $(@D) $(ECO_LOGS)
+	ECO_BASE=$(RESULTS)/6_final.odb ECO_RESULTS=$(@D) ECO_REPORTS=$(ECO)/reports \
+	ECO_SDC=$(CURDIR)/constraints/dfp_flow.sdc CLK_PERIOD=$(ECO_PERIOD) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	SLOW_LIB_FILES="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))" \
+	FAST_LIB_FILES="$(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 1,$(VIEWS))" \
+	SLOW_RC_RULES=$(RC_RULES)/rules.openrcx.sky130A.max.calibre \
+	FAST_RC_RULES=$(RC_RULES)/rules.openrcx.sky130A.min.calibre \
+	PLATFORM_DIR=$(PLATFORM) FLOW_DIR=$(CURDIR)/flow \
+	    $(PNR_CMD) -threads $(NUM_CORES) $(CURDIR)/eco/round1.tcl > $(ECO_LOGS)/round1.log 2>&1 || \
+	    (tail -20 $(ECO_LOGS)/round1.log; rm -f $@; false)
+	grep "^ECO " $(ECO_LOGS)/round1.log
+	test -s $(ECO_RESULTS)/6_final.def
+
+# GDS as for the base: the flow's merge, then the port shapes drawn as metal
+$(ECO_RESULTS)/6_final.gds: $(call eco_hashed,$(ECO_RESULTS)/6_final.odb scripts/gds_pins.py)
+	mkdir -p $(ECO_LOGS)
+	$(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO)/flow FLOW_VARIANT=eco do-gds
+	$(PYTHON_EXE) scripts/gds_pins.py --in $(ECO_RESULTS)/6_1_merged.gds --out $@ --top dfp
+
+eco-db: $(ECO_RESULTS)/6_final.odb
+eco: $(ECO_RESULTS)/6_final.gds
+
+# Equivalence of the ECO netlist with the RTL, by the recipes of equiv
+ECO_EQUIV := $(ECO)/equiv
+
+$(ECO_EQUIV)/reference.v: $(call eco_hashed,$(RTL_SOURCES) $(EQUIV_LIBS) $(EQUIV_FILES)) $(ECO)/settings/synth.txt
+	$(call equiv_reference,$@)
+
+$(ECO_EQUIV)/netlist.v: $(call eco_hashed,$(ECO_RESULTS)/6_final.odb scripts/write_netlist.tcl)
+	$(call equiv_netlist,$(ECO_RESULTS)/6_final.odb,$@)
+
+$(ECO_EQUIV)/verdict.txt: $(call eco_hashed,$(ECO_EQUIV)/netlist.v $(ECO_EQUIV)/reference.v $(EQUIV_FILES))
+	rm -f $@
+	$(call equiv_prove,$(ECO_EQUIV)/proof,$(ECO_EQUIV)/netlist.v,$(ECO_EQUIV)/reference.v,0)
+	cp $(ECO_EQUIV)/proof/run.log $@
+
+eco-equiv: $(ECO_EQUIV)/verdict.txt
 
 # Gate-level simulation of a saved stage
 # These checks read the stage's database as the flow left it and never start
@@ -286,3 +362,16 @@ check-floorplan-fail: $(VIEWS)
 
 clean:
 	rm -rf $(BUILD)
+
+# Sign-off of the base revision: the final layout, the project's own checks
+# on it, then the sign-off command
+clock-final: $(RESULTS)/6_final.odb
+	$(CLOCK_REPORT) CLOCK_DB=$< CLOCK_SPEF=$(RESULTS)/6_final.spef $(PNR_CMD) -threads $(NUM_CORES) \
+	    $(CURDIR)/scripts/clock_report.tcl > $(BUILD)/clock_final.txt 2>&1; status=$$?; \
+	    grep -A4 "^clock" $(BUILD)/clock_final.txt; exit $$status
+
+signoff: final
+	$(MAKE) clock-final
+	$(MAKE) scan-sim GATE_STAGE=6_final
+	$(MAKE) xprop-sim GATE_STAGE=6_final
+	signoff run signoff/dfp.toml

@@ -37,17 +37,21 @@ step unit_pixel python3 tests/unit/run_pixel_path.py --build "$log_dir/unit_pixe
 step unit_depth python3 tests/unit/run_depth_registers.py --build "$log_dir/unit_depth"
 
 # Sign-off of the sources
-step signoff_sources signoff run signoff/dfp.toml --only lock,design,bench,mutants
+step signoff_sources signoff run signoff/dfp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-sources
 
 # Flow through placement, its checks and the proof of its netlist
 step flow            make ci-flow NUM_CORES="$threads"
 step equiv           make equiv NUM_CORES="$threads"
-step signoff_early   signoff run signoff/dfp.toml --early "$placed"
+step signoff_early   signoff run signoff/dfp.toml --early "$placed" --out build/signoff/ci-early
+step scan_sim        make scan-sim NUM_CORES="$threads"
+step xprop_sim       make xprop-sim NUM_CORES="$threads"
 
 # The project's own checks, each seen to fail on a bad input
 step floorplan_fail  make check-floorplan-fail NUM_CORES="$threads"
 step flow_check_fail make check-flow-fail NUM_CORES="$threads"
 step equiv_fail      make equiv-fail-check NUM_CORES="$threads"
+step scan_sim_fail   make scan-sim-fail-check NUM_CORES="$threads"
+step xprop_sim_fail  make xprop-sim-fail-check NUM_CORES="$threads"
 
 if ((failed)); then
     echo "failed steps: ${failures[*]}"
