@@ -5,8 +5,8 @@ Run table
 Each run that decided something is listed below, with its record. Slacks
 are in ns at the slow corner (ss_100C_1v60) unless marked, from the flow's
 own estimates at the stage named: placement-based parasitics up to detailed
-placement, global-route parasitics after it. No run has reached detailed
-routing yet, so the DRC column is empty. Area is standard cells and macros
+placement, global-route parasitics after it, and the sign-off's extracted
+parasitics for R009. Area is standard cells and macros
 as the flow reports it.
 
 .. table:: Runs
@@ -22,6 +22,7 @@ as the flow reports it.
    R006   354493d   global route     13.0   +1.02    0.00     +0.069       none hard     --    1,651,820 (47%)
    R007   354493d   global route     12.5   +0.79    0.00     +0.152       none hard     --    --
    R008   06988b1   global route     13.0   +1.061   0.00     +0.150       none hard     --    --
+   R009   a84ab52   sign-off (final) 13.0   +0.898   0.00     +0.119       --            0     507,233 (48.0%)
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
@@ -34,3 +35,4 @@ Records
 * ``r001_bank_count.rst``: first synthesis at 2, 3 and 4 banks, and the choice of 2.
 * ``r002_first_placement.rst``: first placement at 13.0 and 12.5 ns, the reset tree, and the trial clock tree.
 * ``r008_clock_tree.rst``: the designed clock tree against the stock one.
+* ``r009_base_signoff.rst``: the whole sign-off of the base layout at 13.0 ns.

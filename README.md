@@ -10,39 +10,48 @@ port sets the constants. The block is one flat level in sky130hd with six
 256 x 32 SRAMs, clocked at 13.0 ns (76.9 MHz) in the base revision and 12.5 ns
 (80 MHz) after the timing ECO.
 
-![Layout at global route, 13.0 ns](runs/images/r006_global_route_13ns.png)
+![Final layout of the base revision, 13.0 ns](runs/images/r009_final_13ns.png)
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow
-through global route are in place; detailed routing, the GDS, the whole
-sign-off run and the 12.5 ns ECO are not done yet. The RTL is not frozen.
+The **base revision at 13.0 ns is signed off**: the whole sign-off run gave
+`SIGNOFF PASS dfp: 29 passed` (run R009, layout from commit a84ab52,
+configuration from commit 571c3e1). The 12.5 ns ECO revision is not signed
+off yet, so the block as a whole is not.
 
-The table gives the targets against what has been measured. Figures come from
-commit 6704091 and the runs named (see `runs/README.rst`); figures from
-global route use estimated, not extracted, parasitics.
+**RTL freeze.** The RTL is frozen at commit 354493d (the last change to
+`rtl/`), with the outline that the floorplan derived from it at 45%
+utilization: die 2,400.28 x 1,501.44 um, die area 3,603,876 um2, core
+2,380.04 x 1,479.68 um.
+
+The table gives the targets against the measured figures of R009 (sign-off,
+extracted parasitics) unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS at 13.0 ns, ss_100C_1v60 | >= 0 | +1.02 ns at global route | R006 |
-| Setup WNS at 12.5 ns | >= 0 | +0.79 ns at global route | R007 |
-| Hold at the fast corner | >= 0 | +0.069 ns (13.0), +0.152 ns (12.5) at global route | R006, R007 |
-| Clock insertion delay | <= 3.5 ns | 3.091 ns (13.0), 3.148 ns (12.5), stock trial tree | R006, R007 |
-| Clock skew | <= 0.6 ns | 0.529 ns (13.0), 0.689 ns (12.5): missed | R006, R007 |
-| Outline | 1.6:1, 45% | 2,399.82 x 1,498.72 um die, 45.0% at floorplan | R001 |
-| Routing layers | met1 to met4, met5 power | set in the flow; held by the floorplan check | R006 |
-| Static IR drop | <= 3% per rail | not run | -- |
-| Cells | about 38,000 | 39,121 at synthesis | R001 |
-| Row time (row_cycles) | <= 256 | 255 | bench, workload run |
-| Events accepted (accept_pct) | 100 | 100 (also single period and steal pattern) | bench |
+| Setup WNS at 13.0 ns, ss_100C_1v60 with OCV | >= 0 | +0.898 ns | R009 |
+| Hold at ff_n40C_1v95 and ss_100C_1v60 | >= 0 | +0.119 ns and +0.455 ns | R009 |
+| Setup WNS at 12.5 ns after the ECO | >= 0 | not signed off yet | -- |
+| Clock insertion delay | <= 3.5 ns | 2.830 ns at the latest sink (mean 2.668 ns) | R009 |
+| Clock skew | <= 0.6 ns | 0.332 ns | R009 |
+| Outline | 1.6:1, 45% at RTL freeze | 2,400.28 x 1,501.44 um, 45.0% at floorplan, 48.0% final | R009 |
+| Routing layers | met1 to met4, met5 power | no signal wire on met5 | R009 |
+| Static IR drop | <= 3% per rail | 0.41% (6.6 mV), an estimate: SRAMs at 8 mW each | R009 |
+| DRC, LVS | clean | 0 markers, LVS clean | R009 |
+| Cells | about 38,000 | 39,146 at synthesis, 46,489 placed with scan, tree and repair | R009 |
+| Row time (row_cycles) | <= 256 | 255 | R009, bench |
+| Events accepted (accept_pct) | 100 | 100, also at single period and steal pattern | R009, bench |
 
-Closed: the bench passes all twelve runs on the RTL; the early sign-off run on
-the placed design passes constraints, exceptions and taps.
+Figures through the SRAMs rest on their typical-only view with a 10% derate
+and are estimates.
 
-Open: clock skew at 12.5 ns and the designed clock tree; detailed routing, GDS,
-DRC, LVS, IR drop and the whole sign-off run; coverage and mutants in CI; RTL
-freeze; the ECO. Open items stand in `tb/pending` and `signoff/pending` once a
-sign-off run lists them.
+Closed: the base revision's whole sign-off, with the project's own checks
+(clock insertion and skew on the final layout, scan shift of all eight
+chains, four-state simulation of the final netlist). The block is flat, so
+flat timing across a hierarchy does not apply.
+
+Open: the 12.5 ns ECO revision and its sign-off; metal fill and density
+(not drawn, not checked). See `runs/README.rst` for every run.
 
 ## Layout of the repository
 
@@ -75,6 +84,9 @@ as installed. Nothing is downloaded at build time apart from `pytest`.
 | `make ci` | the test command: model tests, unit benches, sign-off of the sources, flow through placement with its checks, equivalence, early sign-off |
 | `make synth`, `make place`, `make grt` | synthesis, placement, global route into `build/dfp` |
 | `make cts-trial` | clock tree and the insertion and skew check |
+| `make final` | detailed route, fill and the GDS of the base revision |
+| `make equiv`, `make scan-sim`, `make xprop-sim` | equivalence proof, scan shift and four-state simulation of a netlist |
+| `make signoff` | the final layout, the project's own checks on it, and the whole sign-off run |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files.
