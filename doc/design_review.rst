@@ -24,7 +24,7 @@ The table lists the findings on the original plan.
    ==== ========================================================= ======== =================================================== ===============================
    No.  Failing case                                              Severity Fix                                                 Covered by
    ==== ========================================================= ======== =================================================== ===============================
-   R1   event on period 1 forwarded the period 0 sum of the same  serious  compare target SRAM, half and word; forward valid    bench ``test=hazard``, unit
+   R1   event on period 1 forwarded the period 0 sum of the same  serious  compare target SRAM, half and word; forward valid    bench ``test=forward``, unit
         pixel issued one cycle earlier; stale forward registers            bits expire after two cycles                         test of the bank
         matched events far apart
    R2   an event in the last cycle of a row was written after the serious  events carry their half; a pass starts only when    bench ``test=rowend``
@@ -39,7 +39,7 @@ The table lists the findings on the original plan.
         sent as valid
    R7   259 in-phase events wrapped a 16-bit sum                  serious  saturating add and sticky overflow flag, overflowed bench ``test=saturate``
                                                                            centre sent with confidence 0
-   R8   seven-stage clock tree over the 3.5 ns insertion limit    serious  six-stage budget, gates as the last stage, trial    trial clock tree run
+   R8   seven-stage clock tree over the 3.5 ns insertion limit    serious  six-stage budget, gates as the last stage, trial    runs R006 to R009
                                                                            tree before RTL freeze
    R9   SRAM pin map misstated; facing macros 35 um apart         minor    pin map from the kit's LEF, 60 um between facing    global route of the placement
                                                                            pin edges
@@ -77,7 +77,7 @@ The table lists the findings on the plan with spill words.
    ==== ========================================================= ======== =================================================== ===============================
    No.  Failing case                                              Severity Fix                                                 Covered by
    ==== ========================================================= ======== =================================================== ===============================
-   T1   seven 0.5 ns stages with a 5% derate give 3.68 ns         serious  six stages of at most 0.50 ns, gates as the last    trial clock tree run
+   T1   seven 0.5 ns stages with a 5% derate give 3.68 ns         serious  six stages of at most 0.50 ns, gates as the last    runs R008 and R009
         against 3.5 ns                                                     stage, cloned where needed
    T2   ``rst_n`` cleared a synchronizer whose output reached     serious  the bridge sees the ``clk`` domain's reset state    bench ``test=reset``, sign-off
         ``presetn``-domain flops asynchronously, so an access              through a plain synchronizer reset by ``presetn``   crossings check

@@ -107,8 +107,9 @@ The units are listed below with their modules.
    Depth            ``dfp_depth``                         1         pipelined CORDIC, wrap count, depth and confidence
    Output           ``dfp_depth_out``                     1         output registers and flow control
    Registers        ``dfp_apb_bridge``, ``dfp_regs``      1         APB3 slave in ``pclk``, register file in ``clk``
-   Wrappers         ``dfp_sram_256x32``, ``dfp_clock_gate``,        SRAM, clock gate (``sky130_fd_sc_hd__sdlclkp_4``),
-                    ``dfp_sync``, ``dfp_reset_sync``                synchronizer, reset synchronizer with ``scan_mode`` bypass
+   Wrappers         ``dfp_sram_256x32``,                  --        SRAM, clock gate (``sky130_fd_sc_hd__sdlclkp_4``),
+                    ``dfp_clock_gate``, ``dfp_sync``,               synchronizer, reset synchronizer with ``scan_mode``
+                    ``dfp_reset_sync``                              bypass
    ================ ===================================== ========= ============================================================
 
 4.1 Accumulator loop
