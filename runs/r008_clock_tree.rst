@@ -1,6 +1,6 @@
-=====================================
+======================================
 R008 Designed clock tree against stock
-=====================================
+======================================
 
 The stock tree of R006 and R007 met the 3.5 ns insertion cap at 13.0 ns but
 left 0.529 ns of skew, and 0.689 ns at 12.5 ns, too close to or over the

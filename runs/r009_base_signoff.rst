@@ -1,6 +1,6 @@
-=====================================
+======================================
 R009 Whole sign-off of the base layout
-=====================================
+======================================
 
 The base revision was built by ``make final`` at 13.0 ns (layout from commit
 a84ab52, sign-off configuration from commit 571c3e1) and judged by the whole
