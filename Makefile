@@ -33,7 +33,7 @@ ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VA
 
 .PHONY: all ci signoff clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
         check-flow-fail equiv equiv-fail-check sim-netlist scan-sim scan-sim-fail-check \
-        xprop-sim xprop-sim-fail-check eco eco-db eco-equiv clean FORCE
+        xprop-sim xprop-sim-fail-check eco eco-db eco-equiv synth-equiv clean FORCE
 all: grt
 
 .DELETE_ON_ERROR:
@@ -192,6 +192,22 @@ $(EQUIV)/verdict.txt: $(call hashed,$(EQUIV)/netlist.v $(EQUIV)/reference.v $(EQ
 	cp $(EQUIV)/proof/run.log $@
 
 equiv: $(EQUIV)/verdict.txt
+
+# The synthesized netlist against the RTL. With the sign-off's proof of the
+# final netlist against the synthesized one, this closes the chain from the
+# RTL to a routed database, whose clock gate copies the direct proof cannot
+# pair.
+SYNTH_EQUIV := $(BUILD)/equiv-synth
+
+$(SYNTH_EQUIV)/netlist.v: $(call hashed,$(RESULTS)/1_synth.odb scripts/write_netlist.tcl)
+	$(call equiv_netlist,$(RESULTS)/1_synth.odb,$@)
+
+$(SYNTH_EQUIV)/verdict.txt: $(call hashed,$(SYNTH_EQUIV)/netlist.v $(EQUIV)/reference.v $(EQUIV_FILES))
+	rm -f $@
+	$(call equiv_prove,$(SYNTH_EQUIV)/proof,$(SYNTH_EQUIV)/netlist.v,$(EQUIV)/reference.v,0)
+	cp $(SYNTH_EQUIV)/proof/run.log $@
+
+synth-equiv: $(SYNTH_EQUIV)/verdict.txt
 
 # The proof must fail on a copy of the netlist with one gate changed, and
 # point at that gate

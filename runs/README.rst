@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Slacks
 are in ns at the slow corner (ss_100C_1v60) unless marked, from the flow's
 own estimates at the stage named: placement-based parasitics up to detailed
 placement, global-route parasitics after it, and the sign-off's extracted
-parasitics for R009. Area is standard cells and macros
+parasitics for R009 and R010. Area is standard cells and macros
 as the flow reports it.
 
 .. table:: Runs
@@ -23,11 +23,14 @@ as the flow reports it.
    R007   354493d   global route     12.5   +0.79    0.00     +0.152       none hard     --    --
    R008   06988b1   global route     13.0   +1.061   0.00     +0.150       none hard     --    --
    R009   a84ab52   sign-off (final) 13.0   +0.898   0.00     +0.119       --            0     507,233 (48.0%)
+   R010   (tree)    ECO round 1      12.5   +0.398   0.00     +0.119       --            --    unchanged
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
 and 354493d,
 with the unit reset stages but without the held ``scan_mode``.
+R010 ran on the working tree after commit 7c3709e, with the ECO script and
+its sign-off configuration not yet committed.
 
 Records
 =======
@@ -36,3 +39,4 @@ Records
 * ``r002_first_placement.rst``: first placement at 13.0 and 12.5 ns, the reset tree, and the trial clock tree.
 * ``r008_clock_tree.rst``: the designed clock tree against the stock one.
 * ``r009_base_signoff.rst``: the whole sign-off of the base layout at 13.0 ns.
+* ``r010_eco_round1.rst``: the first timing ECO round at 12.5 ns, which found nothing to repair.
