@@ -390,4 +390,8 @@ signoff: final
 	$(MAKE) clock-final
 	$(MAKE) scan-sim GATE_STAGE=6_final
 	$(MAKE) xprop-sim GATE_STAGE=6_final
+	$(MAKE) synth-equiv
 	signoff run signoff/dfp.toml
+	$(MAKE) eco
+	signoff run signoff/dfp_eco.toml --out build/signoff/dfp_eco
+	$(MAKE) eco-equiv
