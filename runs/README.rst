@@ -23,7 +23,7 @@ as the flow reports it.
    R007   354493d   global route     12.5   +0.79    0.00     +0.152       none hard     --    --
    R008   06988b1   global route     13.0   +1.061   0.00     +0.150       none hard     --    --
    R009   a84ab52   sign-off (final) 13.0   +0.898   0.00     +0.119       --            0     507,233 (48.0%)
-   R010   (tree)    ECO round 1      12.5   +0.398   0.00     +0.119       --            --    unchanged
+   R010   (tree)    ECO sign-off     12.5   +0.398   0.00     +0.119       --            0     unchanged
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7

@@ -102,3 +102,22 @@ project's checker (exit 0, 10 s), and the sign-off's ``equiv`` check above
 proves the ECO netlist equal to that synthesized netlist register by
 register, clock gates as enables. The direct proof ``make eco-equiv`` stays
 as a listed miss in ``signoff/pending``.
+
+Whole sign-off of the ECO database
+==================================
+
+The whole run of ``signoff/dfp_eco.toml`` at 12.5 ns (commit after
+``Add the 12.5 ns timing ECO round``, 18 minutes on 12 cores, with
+``--record``) passed every check, the bench at 12.5 ns, DRC, LVS and the
+frozen table included:
+
+::
+
+   PASS  frozen       5 of 5 items passed, 241 s
+   PASS  slack        45 of 45 items passed, 121 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS dfp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures: setup +0.398 ns at ss_100C_1v60, hold +0.119 ns at ff_n40C_1v95,
+static IR drop 0.41%, power 97.1 mW at the 12.5 ns workload, 0 DRC markers,
+0 cells added, resized or moved, 0 nets rerouted.

@@ -14,10 +14,13 @@ port sets the constants. The block is one flat level in sky130hd with six
 
 ## Status
 
-The **base revision at 13.0 ns is signed off**: the whole sign-off run gave
+Both databases are **signed off**. The base revision at 13.0 ns gave
 `SIGNOFF PASS dfp: 29 passed` (run R009, layout from commit a84ab52,
-configuration from commit 571c3e1). The 12.5 ns ECO revision is not signed
-off yet, so the block as a whole is not.
+configuration from commit 571c3e1), and the ECO revision at 12.5 ns gave
+`SIGNOFF PASS dfp_eco: 30 passed` (run R010, ECO round 1, configuration
+`signoff/dfp_eco.toml`). The ECO round found nothing to repair, because the
+pipeline was cut for 12.5 ns from the first synthesis, so both databases
+hold the same cells and wires.
 
 **RTL freeze.** The RTL is frozen at commit 354493d (the last change to
 `rtl/`), with the outline that the floorplan derived from it at 45%
@@ -31,7 +34,7 @@ extracted parasitics) unless another run is named.
 |---|---|---|---|
 | Setup WNS at 13.0 ns, ss_100C_1v60 with OCV | >= 0 | +0.898 ns | R009 |
 | Hold at ff_n40C_1v95 and ss_100C_1v60 | >= 0 | +0.119 ns and +0.455 ns | R009 |
-| Setup WNS at 12.5 ns after the ECO | >= 0 | not signed off yet | -- |
+| Setup WNS at 12.5 ns after the ECO | >= 0 | +0.398 ns, 0 cells changed of the 3% budget | R010 |
 | Clock insertion delay | <= 3.5 ns | 2.830 ns at the latest sink (mean 2.668 ns) | R009 |
 | Clock skew | <= 0.6 ns | 0.332 ns | R009 |
 | Outline | 1.6:1, 45% at RTL freeze | 2,400.28 x 1,501.44 um, 45.0% at floorplan, 48.0% final | R009 |
@@ -50,8 +53,11 @@ Closed: the base revision's whole sign-off, with the project's own checks
 chains, four-state simulation of the final netlist). The block is flat, so
 flat timing across a hierarchy does not apply.
 
-Open: the 12.5 ns ECO revision and its sign-off; metal fill and density
-(not drawn, not checked). See `runs/README.rst` for every run.
+Open: the direct equivalence proof of the routed netlist against the RTL is
+inconclusive (`make eco-equiv`, listed in `signoff/pending`); the chain is
+closed by `make synth-equiv` and the sign-off's `equiv` check. Metal fill
+and density are not drawn and not checked. See `runs/README.rst` for every
+run.
 
 ## Layout of the repository
 
