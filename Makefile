@@ -31,7 +31,7 @@ export NUM_CORES CLK_PERIOD NUM_BANKS
 
 ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VARIANT=base
 
-.PHONY: all ci signoff clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
+.PHONY: all ci signoff handoff clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
         check-flow-fail equiv equiv-fail-check sim-netlist scan-sim scan-sim-fail-check \
         xprop-sim xprop-sim-fail-check eco eco-db eco-equiv synth-equiv clean FORCE
 all: grt
@@ -395,3 +395,32 @@ signoff: final
 	$(MAKE) eco
 	signoff run signoff/dfp_eco.toml --out build/signoff/dfp_eco
 	$(MAKE) eco-equiv
+
+# Hand-off views of the base and ECO databases: GDS, LEF, Liberty and SPEF
+# at the slow and fast corners, netlist and the constraints of both modes
+HANDOFF     := $(BUILD)/handoff
+HANDOFF_RUN  = $(PNR_CMD) -threads $(NUM_CORES) $(CURDIR)/scripts/handoff_views.tcl
+HANDOFF_RC   = $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+# $(1) database, $(2) folder, $(3) period
+define handoff_views
+	mkdir -p $(2)
+	for mode in func shift; do \
+	    HANDOFF_PART=views HANDOFF_MODE=$$mode HANDOFF_DB=$(1) HANDOFF_DIR=$(2) HANDOFF_PERIOD=$(3) $(SLOW_LIBS) \
+	    CONSTRAINT_DIR=$(CURDIR)/constraints $(HANDOFF_RUN) > $(2)/views_$$mode.log 2>&1 \
+	    || { tail -20 $(2)/views_$$mode.log; exit 1; }; done
+	HANDOFF_PART=slow HANDOFF_DB=$(1) HANDOFF_DIR=$(2) HANDOFF_PERIOD=$(3) \
+	    CORNER_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))" \
+	    CORNER_RC_RULES=$(HANDOFF_RC)/rules.openrcx.sky130A.max.calibre \
+	    $(HANDOFF_RUN) > $(2)/slow.log 2>&1 || (tail -20 $(2)/slow.log; false)
+	HANDOFF_PART=fast HANDOFF_DB=$(1) HANDOFF_DIR=$(2) HANDOFF_PERIOD=$(3) \
+	    CORNER_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 1,$(VIEWS))" \
+	    CORNER_RC_RULES=$(HANDOFF_RC)/rules.openrcx.sky130A.min.calibre \
+	    $(HANDOFF_RUN) > $(2)/fast.log 2>&1 || (tail -20 $(2)/fast.log; false)
+	cp $(basename $(1)).gds $(2)/dfp.gds
+	ls $(2)
+endef
+
+handoff: final eco
+	$(call handoff_views,$(RESULTS)/6_final.odb,$(HANDOFF)/base,13.0)
+	$(call handoff_views,$(ECO_RESULTS)/6_final.odb,$(HANDOFF)/eco,12.5)

@@ -6,7 +6,12 @@ Depth fusion processor: integration notes
 =================
 
 The block is delivered as one hard macro, ``dfp``, with the views below. All
-are built by ``make handoff`` from a clean checkout into ``build/handoff/``.
+are built by ``make handoff`` from a clean checkout, for the base revision
+into ``build/dfp/handoff/base`` and for the ECO revision into
+``build/dfp/handoff/eco``. Each Liberty view and its SPEF are written in a
+session of their own corner, with the clocks alone as constraints, so that
+no view carries another corner's delays or a driving cell on the clock
+port.
 
 .. table:: Hand-off views
 
@@ -17,8 +22,8 @@ are built by ``make handoff`` from a clean checkout into ``build/handoff/``.
    LEF             abstract with pins on met1 to met4 and met5 supplies
    Liberty         timing views at ss_100C_1v60 and ff_n40C_1v95
    Netlist         final Verilog netlist with scan chains
-   SPEF            extracted parasitics at the slow and fast corners
-   SDC             constraints of the modes ``func`` and ``shift``
+   SPEF            extracted parasitics at the slow (max RC) and fast (min RC) corners
+   SDC             resolved constraints of the modes ``func`` and ``shift``
    =============== =====================================================
 
 Two databases are delivered: the base revision closed at 13.0 ns and the ECO
