@@ -48,7 +48,7 @@ extracted parasitics) unless another run is named.
 Figures through the SRAMs rest on their typical-only view with a 10% derate
 and are estimates.
 
-Closed: the base revision's whole sign-off, with the project's own checks
+Closed: the whole sign-off of both revisions, with the project's own checks
 (clock insertion and skew on the final layout, scan shift of all eight
 chains, four-state simulation of the final netlist). The block is flat, so
 flat timing across a hierarchy does not apply.
@@ -92,7 +92,9 @@ as installed. Nothing is downloaded at build time apart from `pytest`.
 | `make cts-trial` | clock tree and the insertion and skew check |
 | `make final` | detailed route, fill and the GDS of the base revision |
 | `make equiv`, `make scan-sim`, `make xprop-sim` | equivalence proof, scan shift and four-state simulation of a netlist |
-| `make signoff` | the final layout, the project's own checks on it, and the whole sign-off run |
+| `make eco` | the 12.5 ns timing ECO round on the routed base database |
+| `make signoff` | the final layouts, the project's own checks on them, and the whole sign-off runs of both revisions |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files.
