@@ -81,3 +81,9 @@ max    = 256
 [[goal]]
 figure = "bench_accept_pct"         # every bank offered one event every cycle
 min    = 100
+
+# Outline fixed at RTL freeze: 2,400.28 x 1,501.44 um, 45% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 3603600
+max    = 3604200
