@@ -29,7 +29,7 @@ The table lists the findings on the original plan.
         matched events far apart
    R2   an event in the last cycle of a row was written after the serious  events carry their half; a pass starts only when    bench ``test=rowend``
         drain had read its word                                            no stage holds an event of its row
-   R3   single-period load: every drain read stole an event slot  serious  spill words (see S1)                                bench ``test=steal``
+   R3   single-period load: every drain read stole an event slot  serious  spill words (see S1)                                bench ``test=fullload``
    R4   ``rst_n`` alone repeated a finished register write        serious  return-to-zero handshake, held data without reset,  bench ``test=reset``, unit test
                                                                            the ``clk`` side arms only after seeing the request of the registers
                                                                            low
@@ -56,7 +56,7 @@ The table lists the findings on the plan after the first fixes.
    ==== ========================================================= ======== =================================================== ===============================
    No.  Failing case                                              Severity Fix                                                 Covered by
    ==== ========================================================= ======== =================================================== ===============================
-   S1   lane 0 sends columns 0, 4, 8 repeatedly on period 0 while serious  an event that needs the read port of the SRAM that  bench ``test=steal``, gated at
+   S1   lane 0 sends columns 0, 4, 8 repeatedly on period 0 while serious  an event that needs the read port of the SRAM that  bench ``test=fullload``, gated at
         the previous row drains: 29 drain reads steal slots and            the readout reads is summed into a spill word of    zero drops
         about 25 events are dropped                                        the other SRAM, added at readout
    S2   an overrun cut a row short without an end-of-row flag,    serious  every emitting pass sends 128 pixels, lost centres  bench ``test=overrun``
