@@ -6,6 +6,17 @@ EQUIV_THREADS ?= $(NUM_CORES)
 EQUIV_WALL    ?= 900
 EQUIV_FILES    = $(TOOLS_DIR)/equiv.mk $(TOOLS_DIR)/equiv_job.py
 
+# Keys of the proof of a routed netlist. The clock tree copies each clock
+# gate, and the latches of the copies power up apart, so no power-up of the
+# routed netlist need act as one of the RTL (mode replace ends inconclusive).
+# Both are compared after a reset instead: rst_n and presetn low for 4 rounds
+# of both clocks, with library clock gates taken as the enables of their
+# flops. The reset rounds themselves are not compared; the gate-level
+# simulations of the final netlist run through the reset.
+EQUIV_RESETS        = rst_n presetn
+EQUIV_ROUTED_KEYS   = --mode reset $(addprefix --reset ,$(EQUIV_RESETS)) --reset-cycles 4 \
+                      --settle-on each_clock --clock-gates as_enables
+
 # Reference
 # $(1) reference file, written from the RTL with the cut ports left out
 define equiv_reference
@@ -16,7 +27,8 @@ define equiv_reference
 endef
 
 # Proof
-# $(1) run folder, $(2) netlist, $(3) reference, $(4) exit code expected.
+# $(1) run folder, $(2) netlist, $(3) reference, $(4) exit code expected,
+# $(5) further job keys.
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real path of $(1) with its inputs copied to in/.
 # The stages of synthesis only guide the search.
@@ -28,7 +40,7 @@ define equiv_prove
 	python3 $(TOOLS_DIR)/equiv_job.py --top $(EQUIV_TOP) --reference in/$(notdir $(3)) --netlist in/netlist.v \
 	    $(foreach lib,$(EQUIV_LIBS),--lib in/$(notdir $(lib))) $(addprefix --clock ,$(EQUIV_CLOCKS)) \
 	    $(addprefix --hold ,$(EQUIV_HELD)) --hints in/stages --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL) \
-	    --out $(1)/job.yaml
+	    $(5) --out $(1)/job.yaml
 	cd $(1) && cd "$$(pwd -P)" && { timeout $$(($(EQUIV_WALL) + 120)) $(EQUIV_EXE) --config job.yaml \
 	    > run.log 2>&1; echo $$? > status; }
 	sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' $(1)/run.log
