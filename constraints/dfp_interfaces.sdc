@@ -40,15 +40,8 @@ set_input_delay  {*}$clk_outside -min 0.0          $scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$clk_outside -min 0.0          $scan_outputs
 
-# In shift a chain may start or end on pclk flops, and hold between the
-# clocks is cut there, so the scan ports are also timed against pclk.
-if {!$clocks_asynchronous} {
-    set scan_budget_pclk [expr {0.25 * $pclk_period}]
-    set_input_delay  {*}$pclk_outside -max $scan_budget_pclk -add_delay $scan_inputs
-    set_input_delay  {*}$pclk_outside -min 0.0               -add_delay $scan_inputs
-    set_output_delay {*}$pclk_outside -max $scan_budget_pclk -add_delay $scan_outputs
-    set_output_delay {*}$pclk_outside -min 0.0               -add_delay $scan_outputs
-}
+# Every chain starts and ends on a clk flop (the stitch refuses any other
+# order), so the scan ports are timed against clk alone.
 
 # Slew limit
 # The SRAM view's 0.04 ns limit on its inputs is met by no cell, so the
@@ -70,13 +63,26 @@ if {$clocks_asynchronous} {
     # Hold across the asynchronous pclk to clk crossing has no meaning
     set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 } else {
-    # In shift the flops take their scan input, and a chain enters the other
-    # clock only through a lockup latch that holds its data for half a period
-    # (20 ns), far beyond the skew between the trees; hold between clk and
-    # pclk is not checked, setup is.
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-    # The same for chains and crossings from pclk to clk
-    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+    # In shift the tester drives clk and pclk in phase, and a chain enters
+    # the other clock only through a lockup latch that opens while the
+    # launching clock is low. Setup and hold between the clocks are both
+    # timed here, so the latches and any path that bypasses them are seen.
+    #
+    # The functional crossings are idle in shift: scan_en selects the scan
+    # input of every flop, so the D pins below load nothing while the chains
+    # shift. Each is excluded from hold alone, from its held registers to
+    # its readers' D pins; the chain hops (SCD pins), the lockup latches and
+    # the scan ports stay timed.
+    # APB address, write data and direction, held on the pclk side, into
+    # the register file
+    set_false_path -hold -from [get_cells {u_apb_bridge.reg_addr* u_apb_bridge.reg_wdata* u_apb_bridge.reg_write*}] \
+        -to [get_pins u_regs.*/D]
+    # The request level into the first stage of its clk synchronizer
+    set_false_path -hold -from [get_cells u_apb_bridge.reg_req*] -to [get_pins u_regs.u_request_sync.first_stage*/D]
+    # Read data and error, held on the clk side, into the APB response
+    set_false_path -hold -from [get_cells {u_regs.reg_rdata* u_regs.reg_error*}] -to [get_pins u_apb_bridge.*/D]
+    # The acknowledge level into the first stage of its pclk synchronizer
+    set_false_path -hold -from [get_cells u_regs.reg_ack*] -to [get_pins u_apb_bridge.u_ack_sync.first_stage*/D]
 }
 
 # rst_n and presetn assert asynchronously and are released through reset

@@ -68,10 +68,24 @@ Global placement runs timing-driven at a density of 0.5. Every flop is a scan
 flop from the floorplan stage on. After global placement,
 ``flow/scan_stitch.tcl`` cuts the flops into eight horizontal bands of equal
 count, each chain running east along its lower half and back west along its
-upper half so that both ends are at the west edge with the scan ports. Within
-a band the flops are grouped by clock domain, a ``dlxtn`` lockup latch is
-put at each change of domain, and each synchronizer's two stages are kept
-together so that no chain ends on a first stage.
+upper half so that both ends are at the west edge with the scan ports. Every
+chain starts and ends on a ``clk`` flop, so the scan ports are timed against
+``clk`` alone: the ``pclk`` flops of a band (at the west edge) run in one
+pass between the last eight ``clk`` flops of the westward return, entered and
+left through a ``dlxtn`` lockup latch each, opened while the launching clock
+is low. Each synchronizer's two stages are kept together so that no chain
+ends on a first stage, and the stitch stops with an error if a chain would
+start or end on a flop of another clock. Three chains hold ``pclk`` flops,
+so the layout has six lockup latches.
+
+In shift the tester drives ``clk`` and ``pclk`` in phase, and hold between
+them is timed in the ``shift`` mode at every corner. Only the functional
+crossings, whose D pins load nothing while ``scan_en`` selects the scan
+inputs, are excluded there, each by its held registers and its readers.
+``make shift-hold`` reports the hold slack of the hop into and out of each
+lockup latch at the slow and fast corners, and fails on any negative slack
+between the clocks; ``make shift-hold-fail-check`` shows it failing on the
+layout with one ``pclk``-to-``clk`` latch taken out of its chain.
 
 5. Checks in the flow
 =====================

@@ -283,7 +283,9 @@ both ends keep the planned drop near 1.5%.
 
 Every flip-flop is a mux-D scan flop, in 8 chains stitched by location after
 global placement and balanced within 5%. A chain changes clock domain only
-through a lockup latch, and no chain ends on a synchronizer's first stage.
+through a lockup latch, starts and ends on a ``clk`` flop, and never ends on
+a synchronizer's first stage. Hold between ``clk`` and ``pclk`` is timed in
+shift, where the tester drives the two clocks in phase.
 Clock gates open with ``scan_en``, and ``scan_mode`` bypasses the reset
 synchronizers. A scan shift simulation flushes every chain.
 

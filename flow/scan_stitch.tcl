@@ -5,6 +5,9 @@
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set chain_count 8
+# Clock of the scan ports, and the number of its flops that close each chain
+set port_domain clk
+set port_tail   8
 
 # Port of the clock that reaches a pin, through buffers, inverters and gates
 proc clock_source {net} {
@@ -88,21 +91,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [lsort -integer -increasing -index 2 [lrange $band 0 $half-1]] \
         [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
 
-    # One pass per domain, the westmost domain first, so a chain crosses
-    # domains at most once
-    set domains {}
+    # The scan ports are timed against clk, so every chain starts and ends
+    # on a clk flop. The flops of other domains (pclk, at the west edge) run
+    # in one pass near the chain's west end, between the last clk flops of
+    # the westward return, entered and left through lockup latches.
+    set own {}
+    set foreign {}
     foreach entry $order {
+        if {[lindex $entry 1] eq $port_domain} { lappend own $entry } else { lappend foreign $entry }
+    }
+    if {[llength $own] < 2 * $port_tail} {
+        utl::error FLW 925 "band $chain holds [llength $own] $port_domain flops, too few to start and end its chain"
+    }
+    set domains {}
+    foreach entry $foreign {
         dict lappend domains [lindex $entry 1] [lindex $entry 2]
     }
     set ranked [lsort -real -index 1 [lmap {domain xs} $domains {
         list $domain [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
     }]]
-    set grouped {}
+    set grouped [lrange $own 0 end-$port_tail]
     foreach pair $ranked {
-        foreach entry $order {
+        foreach entry $foreign {
             if {[lindex $entry 1] eq [lindex $pair 0]} { lappend grouped $entry }
         }
     }
+    lappend grouped {*}[lrange $own end-[expr {$port_tail - 1}] end]
     lappend chains [lmap entry $grouped { lindex $entry 0 }]
 }
 
@@ -236,6 +250,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     puts [format "Scan chain %d: %d flops" $chain [llength $members]]
 }
+# Both ends of every chain on a flop of the scan ports' clock
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    foreach end [list [lindex $members 0] [lindex $members end]] {
+        if {[dict get $domain_of $end] ne $port_domain} {
+            utl::error FLW 926 "scan chain $chain ends on [$end getName], which is not clocked by $port_domain"
+        }
+    }
+}
+
 # Supplies of the lockup latches
 global_connect
 
