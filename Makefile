@@ -33,7 +33,8 @@ ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VA
 
 .PHONY: all ci signoff handoff clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
         check-flow-fail equiv equiv-fail-check sim-netlist scan-sim scan-sim-fail-check \
-        xprop-sim xprop-sim-fail-check eco eco-db eco-equiv synth-equiv clean FORCE
+        xprop-sim xprop-sim-fail-check eco eco-db eco-equiv synth-equiv shift-hold eco-shift-hold \
+        shift-hold-fail-check final-equiv final-equiv-fail-check handoff-readback-fail-check clean FORCE
 all: grt
 
 .DELETE_ON_ERROR:
@@ -193,10 +194,9 @@ $(EQUIV)/verdict.txt: $(call hashed,$(EQUIV)/netlist.v $(EQUIV)/reference.v $(EQ
 
 equiv: $(EQUIV)/verdict.txt
 
-# The synthesized netlist against the RTL. With the sign-off's proof of the
-# final netlist against the synthesized one, this closes the chain from the
-# RTL to a routed database, whose clock gate copies the direct proof cannot
-# pair.
+# The synthesized netlist against the RTL, the first link of the chain that
+# the sign-off's proof of the final netlist against the synthesized one
+# closes beside the direct proof of final-equiv
 SYNTH_EQUIV := $(BUILD)/equiv-synth
 
 $(SYNTH_EQUIV)/netlist.v: $(call hashed,$(RESULTS)/1_synth.odb scripts/write_netlist.tcl)
@@ -208,6 +208,29 @@ $(SYNTH_EQUIV)/verdict.txt: $(call hashed,$(SYNTH_EQUIV)/netlist.v $(EQUIV)/refe
 	cp $(SYNTH_EQUIV)/proof/run.log $@
 
 synth-equiv: $(SYNTH_EQUIV)/verdict.txt
+
+# The routed base netlist against the RTL, directly: compared after the
+# reset, with clock gates as enables (EQUIV_ROUTED_KEYS)
+FINAL_EQUIV := $(BUILD)/equiv-final
+
+$(FINAL_EQUIV)/netlist.v: $(call hashed,$(RESULTS)/6_final.odb scripts/write_netlist.tcl)
+	$(call equiv_netlist,$(RESULTS)/6_final.odb,$@)
+
+$(FINAL_EQUIV)/verdict.txt: $(call hashed,$(FINAL_EQUIV)/netlist.v $(EQUIV)/reference.v $(EQUIV_FILES))
+	rm -f $@
+	$(call equiv_prove,$(FINAL_EQUIV)/proof,$(FINAL_EQUIV)/netlist.v,$(EQUIV)/reference.v,0,$(EQUIV_ROUTED_KEYS))
+	cp $(FINAL_EQUIV)/proof/run.log $@
+
+final-equiv: $(FINAL_EQUIV)/verdict.txt
+
+# The routed proof must fail on a copy of the routed netlist with one gate
+# changed
+final-equiv-fail-check: $(FINAL_EQUIV)/netlist.v $(EQUIV)/reference.v
+	python3 scripts/break_netlist.py --netlist $(FINAL_EQUIV)/netlist.v --out $(FINAL_EQUIV)/broken.v \
+	    > $(FINAL_EQUIV)/broken.txt
+	cat $(FINAL_EQUIV)/broken.txt
+	$(call equiv_prove,$(FINAL_EQUIV)/broken,$(FINAL_EQUIV)/broken.v,$(EQUIV)/reference.v,1,$(EQUIV_ROUTED_KEYS))
+	@echo "final-equiv-fail-check: the routed proof fails on the changed gate"
 
 # The proof must fail on a copy of the netlist with one gate changed, and
 # point at that gate
@@ -270,7 +293,8 @@ $(ECO_RESULTS)/6_final.gds: $(call eco_hashed,$(ECO_RESULTS)/6_final.odb scripts
 eco-db: $(ECO_RESULTS)/6_final.odb
 eco: $(ECO_RESULTS)/6_final.gds
 
-# Equivalence of the ECO netlist with the RTL, by the recipes of equiv
+# Equivalence of the routed ECO netlist with the RTL, by the recipe of
+# final-equiv
 ECO_EQUIV := $(ECO)/equiv
 
 $(ECO_EQUIV)/reference.v: $(call eco_hashed,$(RTL_SOURCES) $(EQUIV_LIBS) $(EQUIV_FILES)) $(ECO)/settings/synth.txt
@@ -281,7 +305,7 @@ $(ECO_EQUIV)/netlist.v: $(call eco_hashed,$(ECO_RESULTS)/6_final.odb scripts/wri
 
 $(ECO_EQUIV)/verdict.txt: $(call eco_hashed,$(ECO_EQUIV)/netlist.v $(ECO_EQUIV)/reference.v $(EQUIV_FILES))
 	rm -f $@
-	$(call equiv_prove,$(ECO_EQUIV)/proof,$(ECO_EQUIV)/netlist.v,$(ECO_EQUIV)/reference.v,0)
+	$(call equiv_prove,$(ECO_EQUIV)/proof,$(ECO_EQUIV)/netlist.v,$(ECO_EQUIV)/reference.v,0,$(EQUIV_ROUTED_KEYS))
 	cp $(ECO_EQUIV)/proof/run.log $@
 
 eco-equiv: $(ECO_EQUIV)/verdict.txt
@@ -379,6 +403,40 @@ check-floorplan-fail: $(VIEWS)
 clean:
 	rm -rf $(BUILD)
 
+# Shift-mode hold between clk and pclk, latch by latch, at the slow and fast
+# corners of a final database, each corner in a session of its own
+SHIFT_HOLD_RUN = CONSTRAINT_DIR=$(CURDIR)/constraints $(PNR_CMD) -threads $(NUM_CORES) $(CURDIR)/scripts/shift_hold.tcl
+
+# $(1) database, $(2) report folder
+define shift_hold
+	mkdir -p $(2)
+	SHIFT_DB=$(1) SHIFT_CORNER=slow CORNER_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))" \
+	    CORNER_RC_RULES=$(RC_RULES)/rules.openrcx.sky130A.max.calibre $(SHIFT_HOLD_RUN) > $(2)/slow.txt 2>&1; \
+	    slow=$$?; grep -A16 "^Shift-mode" $(2)/slow.txt; grep "^SHIFT-HOLD" $(2)/slow.txt || tail -5 $(2)/slow.txt; \
+	SHIFT_DB=$(1) SHIFT_CORNER=fast CORNER_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 1,$(VIEWS))" \
+	    CORNER_RC_RULES=$(RC_RULES)/rules.openrcx.sky130A.min.calibre $(SHIFT_HOLD_RUN) > $(2)/fast.txt 2>&1; \
+	    fast=$$?; grep -A16 "^Shift-mode" $(2)/fast.txt; grep "^SHIFT-HOLD" $(2)/fast.txt || tail -5 $(2)/fast.txt; \
+	test $$slow -eq 0 -a $$fast -eq 0
+endef
+
+shift-hold: $(RESULTS)/6_final.odb
+	$(call shift_hold,$<,$(BUILD)/shift_hold)
+
+eco-shift-hold: $(ECO_RESULTS)/6_final.odb
+	$(call shift_hold,$<,$(ECO)/shift_hold)
+
+# The report must fail, at the slow corner, on the base layout with one
+# pclk-to-clk lockup latch taken out of its chain
+shift-hold-fail-check: $(RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/shift_hold
+	SHIFT_BREAK=1 SHIFT_DB=$< SHIFT_CORNER=slow \
+	    CORNER_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))" \
+	    CORNER_RC_RULES=$(RC_RULES)/rules.openrcx.sky130A.max.calibre $(SHIFT_HOLD_RUN) \
+	    > $(BUILD)/shift_hold/broken.txt 2>&1; status=$$?; grep -E "^Fault|below|^SHIFT-HOLD" $(BUILD)/shift_hold/broken.txt; \
+	    test $$status -eq 1
+	grep -q "^SHIFT-HOLD FAIL: [1-9][0-9]* hold paths between the clocks below 0" $(BUILD)/shift_hold/broken.txt
+	@echo "shift-hold-fail-check: the bypassed lockup latch was found"
+
 # Sign-off of the base revision: the final layout, the project's own checks
 # on it, then the sign-off command
 clock-final: $(RESULTS)/6_final.odb
@@ -391,10 +449,15 @@ signoff: final
 	$(MAKE) scan-sim GATE_STAGE=6_final
 	$(MAKE) xprop-sim GATE_STAGE=6_final
 	$(MAKE) synth-equiv
+	$(MAKE) final-equiv
+	$(MAKE) final-equiv-fail-check
+	$(MAKE) shift-hold
+	$(MAKE) shift-hold-fail-check
 	signoff run signoff/dfp.toml
 	$(MAKE) eco
-	signoff run signoff/dfp_eco.toml --out build/signoff/dfp_eco
 	$(MAKE) eco-equiv
+	$(MAKE) eco-shift-hold
+	signoff run signoff/dfp_eco.toml --out build/signoff/dfp_eco
 
 # Hand-off views of the base and ECO databases: GDS, LEF, Liberty and SPEF
 # at the slow and fast corners, netlist and the constraints of both modes
@@ -417,10 +480,47 @@ define handoff_views
 	    CORNER_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 1,$(VIEWS))" \
 	    CORNER_RC_RULES=$(HANDOFF_RC)/rules.openrcx.sky130A.min.calibre \
 	    $(HANDOFF_RUN) > $(2)/fast.log 2>&1 || (tail -20 $(2)/fast.log; false)
+	for corner in slow fast; do \
+	    libs="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))"; \
+	    test $$corner = fast && libs="$(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 1,$(VIEWS))"; \
+	    CLOCK_LIBS="$$libs" CLOCK_NOMINAL=1 CLOCK_DB=$(1) CLOCK_SPEF=$(2)/dfp_$$corner.spef CLK_PERIOD=$(3) \
+	    SDC_FILE=$(CURDIR)/constraints/dfp_func.sdc PLATFORM_DIR=$(PLATFORM) \
+	    $(PNR_CMD) -threads $(NUM_CORES) $(CURDIR)/scripts/clock_report.tcl > $(2)/clock_$$corner.txt 2>&1 \
+	    || { tail -20 $(2)/clock_$$corner.txt; exit 1; }; \
+	    echo "$$corner corner:"; grep -A5 "^clock " $(2)/clock_$$corner.txt; done
 	cp $(basename $(1)).gds $(2)/dfp.gds
+	$(call handoff_readback,$(2),$(3),$(2)/dfp.lef,readback,0)
+	$(PYTHON_EXE) scripts/gds_readback.py --gds $(2)/dfp.gds --top dfp --macro $(SRAM_NAME) \
+	    --width $$(cut -d' ' -f3 $(BUILD)/die.txt) --height $$(cut -d' ' -f4 $(BUILD)/die.txt) > $(2)/gds_readback.txt; \
+	    status=$$?; cat $(2)/gds_readback.txt; exit $$status
 	ls $(2)
+endef
+
+# Read the views of a hand-off folder back: abstract, timing views, netlist
+# with its parasitics and constraints, in OpenROAD
+# $(1) folder, $(2) period, $(3) abstract to read, $(4) report name,
+# $(5) exit status expected
+define handoff_readback
+	sed -n 's/^export DIE_AREA *= *//p' $(BUILD)/floorplan.mk > $(BUILD)/die.txt
+	HANDOFF_DIR=$(1) HANDOFF_PERIOD=$(2) READBACK_LEF=$(3) TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef \
+	    CELL_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef SRAM_LEF_FILE=$(word 2,$(VIEWS)) \
+	    CELL_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))" \
+	    DIE_WIDTH=$$(cut -d' ' -f3 $(BUILD)/die.txt) DIE_HEIGHT=$$(cut -d' ' -f4 $(BUILD)/die.txt) \
+	    openroad -no_splash -exit $(CURDIR)/scripts/handoff_readback.tcl > $(1)/$(4).txt 2>&1; status=$$?; \
+	    grep -E "^(LEF|Liberty|Netlist|READBACK)" $(1)/$(4).txt || tail -5 $(1)/$(4).txt; test $$status -eq $(5)
 endef
 
 handoff: final eco
 	$(call handoff_views,$(RESULTS)/6_final.odb,$(HANDOFF)/base,13.0)
 	$(call handoff_views,$(ECO_RESULTS)/6_final.odb,$(HANDOFF)/eco,12.5)
+	$(MAKE) handoff-readback-fail-check
+
+# The read-back must fail on a copy of the base abstract without one pin
+handoff-readback-fail-check:
+	test -f $(HANDOFF)/base/dfp.lef || (echo "run make handoff first"; false)
+	awk '/^  PIN depth_ready$$/ {skip = 1} !skip {print} /^  END depth_ready$$/ {skip = 0}' \
+	    $(HANDOFF)/base/dfp.lef > $(HANDOFF)/base/broken.lef
+	! cmp -s $(HANDOFF)/base/dfp.lef $(HANDOFF)/base/broken.lef
+	$(call handoff_readback,$(HANDOFF)/base,13.0,$(HANDOFF)/base/broken.lef,broken_readback,1)
+	grep -q "^READBACK FAIL: .*depth_ready" $(HANDOFF)/base/broken_readback.txt
+	@echo "handoff-readback-fail-check: the missing pin was found"

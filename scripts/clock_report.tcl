@@ -6,11 +6,18 @@
 set insertion_limit 3.5
 set skew_limit      0.6
 
-# Slow corner only
-foreach library $::env(SLOW_LIBS) { read_liberty $library }
+# One corner: CLOCK_LIBS, or the slow corner's SLOW_LIBS. CLOCK_NOMINAL=1
+# takes the on-chip-variation derates of the constraints off, for the
+# figures that the chip balances its trees to.
+set libraries [expr {[info exists ::env(CLOCK_LIBS)] ? $::env(CLOCK_LIBS) : $::env(SLOW_LIBS)}]
+foreach library $libraries { read_liberty $library }
 read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+if {[info exists ::env(CLOCK_NOMINAL)] && $::env(CLOCK_NOMINAL) eq "1"} {
+    unset_timing_derate
+    puts "clock report: derates off (nominal delays)"
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)]} {
     read_spef $::env(CLOCK_SPEF)
