@@ -29,7 +29,8 @@ allowed outcome and no other. Its runs are listed below; each ends with
    ``+test=reset ...``                      each reset alone and together in every cycle of a transfer (R4)
    ``+test=frame``                          rows 0 to 95 from reset, flush pass, reset in mid-frame (R5)
    ``+test=overrun``                        ``depth_ready`` low across one and two row ends (R6)
-   ``+test=saturate``                       saturation of each component (R7)
+   ``+test=saturate``                       saturation of each component (R7), then each wrap count
+                                            winning with an error of ``WRAP_TOL`` and ``WRAP_TOL`` + 1
    ``+test=regs``                           register map, reserved bits, writes during rows and passes
    ======================================== ===============================================================
 

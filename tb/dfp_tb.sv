@@ -1801,7 +1801,172 @@ module dfp_tb;
     saturate_row(3, 60, 8, 5);
     run_row(4, 420, 1, LOAD_LIGHT);
     run_row(5, 420, 1, LOAD_LIGHT);
+    wrap_tolerance(6);
     finish_run();
+  endtask
+
+  // ==========================================================================
+  // Wrap tolerance
+  // ==========================================================================
+
+  // Test pixels hold one event per period and sit on even columns of a row
+  // between empty rows. A neighbour then differs from the centre by 254 or
+  // more, so with only WEIGHT[0] set each pixel is fused with itself alone.
+  localparam int WRAP_WEIGHT = 8;
+  localparam int WRAP_SCALE  = 8000;
+
+  typedef struct {
+    int row;
+    int column;
+    int count;
+    int error;
+    int tolerance;
+    int phase0;
+  } wrap_pixel_t;
+
+  int          wrap_phase [1024];
+  int          wrap_stamp [int];
+  wrap_pixel_t wrap_pixels [$];
+
+  function automatic regs_t wrap_regs(int tolerance);
+    regs_t r;
+    r             = direct_regs();
+    r.depth_scale = 32'(WRAP_SCALE);
+    r.wrap        = {16'(tolerance), 13'd0, 3'd7};
+    r.conf        = {16'd0, 8'd1, 4'd0, 4'd3};
+    r.weight_lo   = 32'(WRAP_WEIGHT);
+    r.weight_hi   = 32'h0;
+    return r;
+  endfunction
+
+  // Fused phase of each timestamp, and a timestamp for each phase reached
+  function automatic void wrap_phases();
+    int     phase;
+    longint amplitude;
+    for (int k = 0; k < 1024; k++) begin
+      cordic(WRAP_WEIGHT * cosine(k), WRAP_WEIGHT * sine(k), phase, amplitude);
+      wrap_phase[k] = phase;
+      if (!wrap_stamp.exists(phase)) wrap_stamp[phase] = k;
+    end
+  endfunction
+
+  // Timestamps for which count n wins with error e, phi_1 above or below u_n
+  function automatic bit wrap_stamps(regs_t cfg, int count, int error, bit above, output int stamp0,
+                                     output int stamp1);
+    longint ratio;
+    longint target;
+    int     best_n;
+    longint best_e;
+
+    stamp0 = 0;
+    stamp1 = 0;
+    ratio  = longint'(cfg.ratio[17:0]);
+    for (int k = 0; k < 1024; k++) begin
+      target = longint'(count) * ratio + ((longint'(wrap_phase[k]) * ratio) >> 16);
+      target = (target + longint'(above ? error : 65536 - error)) % 65536;
+      if (!wrap_stamp.exists(int'(target))) continue;
+      wrap_select(cfg, wrap_phase[k], int'(target), best_n, best_e);
+      if (best_n == count && best_e == longint'(error)) begin
+        stamp0 = k;
+        stamp1 = wrap_stamp[int'(target)];
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Each count wins with the tolerance and with the tolerance plus one, from
+  // above and from below
+  task automatic wrap_row(int row, int tolerance);
+    tdc_word_t w;
+    regs_t     cfg;
+    int        column;
+    int        error;
+    int        stamp0;
+    int        stamp1;
+
+    cfg     = wrap_regs(tolerance);
+    w       = tdc::idle();
+    w.start = 1;
+    w.row   = 7'(row);
+    tdc::push(w);
+    column = 0;
+    for (int n = 0; n < 8; n++) begin
+      for (int above = 0; above < 2; above++) begin
+        for (int extra = 0; extra < 2; extra++) begin
+          error = tolerance + extra;
+          if (!wrap_stamps(cfg, n, error, above == 1, stamp0, stamp1))
+            bench_error($sformatf("no timestamps give count %0d with error %0d", n, error));
+          w = tdc::idle();
+          tdc::put(w, 0, column, stamp0, 0);
+          tdc::push(w);
+          w = tdc::idle();
+          tdc::put(w, 1, column, stamp1, 1);
+          tdc::push(w);
+          wrap_pixels.push_back('{row: row, column: column, count: n, error: error, tolerance: tolerance,
+                                  phase0: wrap_phase[stamp0]});
+          column += 2;
+        end
+      end
+    end
+    while (tdc::size() < 419) tdc::push(tdc::idle());
+    w      = tdc::idle();
+    w.stop = 1;
+    tdc::push(w);
+    tdc::push(tdc::idle());
+    tdc_drain();
+  endtask
+
+  // Confidence is zero exactly where the error is over the tolerance, and the
+  // depth follows the count
+  function automatic void wrap_check();
+    pass_record  p;
+    logic [31:0] word;
+    int          depth;
+    bit          zero;
+    foreach (wrap_pixels[i]) begin
+      p = pass_of_row(wrap_pixels[i].row + 1);
+      if (p == null) begin
+        fail($sformatf("row %0d of the wrap tolerance never left", wrap_pixels[i].row));
+        continue;
+      end
+      if (p.state != PASS_DONE) begin
+        fail($sformatf("row %0d of the wrap tolerance left %0d of 128 pixels", wrap_pixels[i].row, p.xfers));
+        continue;
+      end
+      word  = p.pixels[wrap_pixels[i].column];
+      depth = wrap_pixels[i].count * WRAP_SCALE + ((wrap_pixels[i].phase0 * WRAP_SCALE) >> 16);
+      zero  = wrap_pixels[i].error > wrap_pixels[i].tolerance;
+      if (word[15:0] !== 16'(depth) || (word[23:16] === 8'd0) != zero)
+        fail($sformatf("row %0d column %0d, count %0d with error %0d at tolerance %0d: got %s, expected depth %0d%s",
+                       wrap_pixels[i].row, wrap_pixels[i].column, wrap_pixels[i].count, wrap_pixels[i].error,
+                       wrap_pixels[i].tolerance, pixel_text(word), depth,
+                       zero ? " and confidence 0" : " and a confidence above 0"));
+    end
+  endfunction
+
+  // With tolerances 0x0AAA and 0x0554, the winning errors set and clear
+  // each of the 12 low error bits
+  task automatic wrap_tolerance(int first);
+    regs_t cfg;
+
+    wrap_phases();
+    wait_outputs(1000);
+    cfg = wrap_regs('h0AAA);
+    apb::write_regs(cfg);
+    run_row(first, 420, 1, LOAD_NONE);
+    wrap_row(first + 1, 'h0AAA);
+    run_row(first + 2, 420, 1, LOAD_NONE);
+
+    // The second tolerance is written once the first test row has left, so
+    // that each pass can take only one of them
+    wait_outputs(1000);
+    cfg = wrap_regs('h0554);
+    apb::write(ADDR_WRAP, cfg.wrap);
+    wrap_row(first + 3, 'h0554);
+    run_row(first + 4, 420, 1, LOAD_NONE);
+    wait_outputs(1000);
+    wrap_check();
   endtask
 
   // ==========================================================================

@@ -398,6 +398,32 @@ package dfp_tb_model;
     return !r.ovf[j];
   endfunction
 
+  // Wrap count with the least error, the lower count on a tie
+  function automatic void wrap_select(input regs_t regs, input int phi0, input int phi1, output int best_n,
+                                      output longint best_e);
+    longint ratio;
+    longint a;
+    longint u;
+    longint diff;
+    longint e;
+    int     n_cand;
+
+    ratio  = longint'(regs.ratio[17:0]);
+    n_cand = int'(regs.wrap[2:0]) + 1;
+    a      = (longint'(phi0) * ratio) >> 16;
+    best_e = 1 << 20;
+    best_n = 0;
+    for (int n = 0; n < n_cand; n++) begin
+      u    = (longint'(n) * ratio + a) % 65536;
+      diff = ((u - phi1) % 65536 + 65536) % 65536;
+      e    = (diff >= 32768) ? (65536 - diff) : diff;
+      if (e < best_e) begin
+        best_e = e;
+        best_n = n;
+      end
+    end
+  endfunction
+
   function automatic logic [31:0] pixel_word(regs_t regs, row_record top, row_record cen, row_record bot,
                                              int k_top, int k_cen, int k_bot, int c, int x);
     logic [31:0] word;
@@ -410,15 +436,9 @@ package dfp_tb_model;
     longint m1;
     longint m;
     longint r;
-    longint ratio;
     longint scale;
-    longint a;
-    longint u;
-    longint diff;
-    longint e;
     longint best_e;
     int     best_n;
-    int     n_cand;
     longint tol;
     longint depth;
     int     conf;
@@ -446,22 +466,9 @@ package dfp_tb_model;
     cordic(f[0], f[1], phi0, m0);
     cordic(f[2], f[3], phi1, m1);
 
-    ratio  = longint'(regs.ratio[17:0]);
-    scale  = longint'(regs.depth_scale[15:0]);
-    n_cand = int'(regs.wrap[2:0]) + 1;
-    tol    = longint'(regs.wrap[31:16]);
-    a      = (longint'(phi0) * ratio) >> 16;
-    best_e = 1 << 20;
-    best_n = 0;
-    for (int n = 0; n < n_cand; n++) begin
-      u    = (longint'(n) * ratio + a) % 65536;
-      diff = ((u - phi1) % 65536 + 65536) % 65536;
-      e    = (diff >= 32768) ? (65536 - diff) : diff;
-      if (e < best_e) begin
-        best_e = e;
-        best_n = n;
-      end
-    end
+    scale = longint'(regs.depth_scale[15:0]);
+    tol   = longint'(regs.wrap[31:16]);
+    wrap_select(regs, phi0, phi1, best_n, best_e);
     depth = longint'(best_n) * scale + ((longint'(phi0) * scale) >> 16);
     if (depth > 65535) depth = 65535;
 
