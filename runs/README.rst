@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Slacks
 are in ns at the slow corner (ss_100C_1v60) unless marked, from the flow's
 own estimates at the stage named: placement-based parasitics up to detailed
 placement, global-route parasitics after it, and the sign-off's extracted
-parasitics for R009 and R010. Area is standard cells and macros
+parasitics for R009 to R011. Area is standard cells and macros
 as the flow reports it.
 
 .. table:: Runs
@@ -24,13 +24,17 @@ as the flow reports it.
    R008   06988b1   global route     13.0   +1.061   0.00     +0.150       none hard     --    --
    R009   a84ab52   sign-off (final) 13.0   +0.898   0.00     +0.119       --            0     507,233 (48.0%)
    R010   (tree)    ECO sign-off     12.5   +0.398   0.00     +0.119       --            0     unchanged
+   R011   fe7a6a4   sign-off (final) 13.0   +0.841   0.00     +0.123       --            0     502,962 (47.9%)
+   R011   fe7a6a4   ECO sign-off     12.5   +0.341   0.00     +0.123       --            0     unchanged
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
 and 354493d,
 with the unit reset stages but without the held ``scan_mode``.
 R010 ran on the working tree after commit 7c3709e, with the ECO script and
-its sign-off configuration not yet committed.
+its sign-off configuration not yet committed. R011 ran on the working tree
+of commit fe7a6a4 while the testbench was being extended for a mutant that
+its ECO run left alive; run R012 repeats it from a clean checkout.
 
 Records
 =======
@@ -40,3 +44,4 @@ Records
 * ``r008_clock_tree.rst``: the designed clock tree against the stock one.
 * ``r009_base_signoff.rst``: the whole sign-off of the base layout at 13.0 ns.
 * ``r010_eco_round1.rst``: the first timing ECO round at 12.5 ns, which found nothing to repair.
+* ``r011_shift_hold_and_routed_proof.rst``: shift-mode hold between the clocks, chains that start and end on ``clk``, and the direct proof of both routed databases.
