@@ -5,43 +5,86 @@ Depth fusion processor: integration notes
 1. Hand-off views
 =================
 
-The block is delivered as one hard macro, ``dfp``, with the views below. All
-are built by ``make handoff`` from a clean checkout, for the base revision
-into ``build/dfp/handoff/base`` and for the ECO revision into
-``build/dfp/handoff/eco``. Each Liberty view and its SPEF are written in a
-session of their own corner, with the clocks alone as constraints, so that
-no view carries another corner's delays or a driving cell on the clock
-port.
+The block is delivered as one hard macro, ``dfp``, in two databases: the base
+revision closed at 13.0 ns and the ECO revision closed at 12.5 ns. ``make
+handoff`` builds every view of both from a clean checkout, for the base into
+``build/dfp/handoff/base`` and for the ECO revision into
+``build/dfp/handoff/eco``. No view is committed. Each Liberty view and its
+SPEF are written in a session of their own corner, with the two clocks alone
+as constraints, so that no view carries another corner's delays or a driving
+cell on the clock port.
 
-.. table:: Hand-off views
+.. table:: Hand-off views of each database
 
-   =============== =====================================================
-   View            Content
-   =============== =====================================================
-   GDS             full layout with the SRAM macros merged
-   LEF             abstract with pins on met1 to met4 and met5 supplies
-   Liberty         timing views at ss_100C_1v60 and ff_n40C_1v95
-   Netlist         final Verilog netlist with scan chains
-   SPEF            extracted parasitics at the slow (max RC) and fast (min RC) corners
-   SDC             resolved constraints of the modes ``func`` and ``shift``
-   =============== =====================================================
+   =================== ==================== ===================================== =================================================
+   File                Corner or mode       Written by                            Read back
+   =================== ==================== ===================================== =================================================
+   ``dfp.gds``         --                   the flow's GDS merge, then            KLayout: one top cell ``dfp`` of the die's size,
+                                            ``scripts/gds_pins.py`` (pin shapes   six SRAM instances with drawn shapes
+                                            copied to datatype 20)                (``scripts/gds_readback.py``)
+   ``dfp.lef``         --                   ``write_abstract_lef``                OpenROAD: macro of the die's size, signal pins
+                                            (``scripts/handoff_views.tcl``)       equal to the netlist's ports and the Liberty
+                                                                                  cell's pins, supply pins listed
+   ``dfp_slow.lib``    ss_100C_1v60         ``write_timing_model``, slow session  OpenROAD: cell ``dfp``, pins equal to the LEF
+   ``dfp_fast.lib``    ff_n40C_1v95         ``write_timing_model``, fast session  OpenROAD: cell ``dfp``, pins equal to the LEF
+   ``dfp.v``           --                   ``write_verilog``                     OpenROAD: linked against the cell and SRAM
+                                                                                  views, ports equal to the LEF
+   ``dfp_slow.spef``   max RC rules         ``extract_parasitics``, slow session  OpenROAD: read onto the netlist, timed with
+                                                                                  ``dfp_func.sdc`` (worst setup slack printed)
+   ``dfp_fast.spef``   min RC rules         ``extract_parasitics``, fast session  OpenROAD: read onto the final database for the
+                                                                                  fast-corner clock figures of section 3.2 only
+   ``dfp_func.sdc``    mode ``func``        ``write_sdc`` after reading           OpenROAD: read with the netlist and
+                                            ``constraints/dfp_func.sdc``          ``dfp_slow.spef``
+   ``dfp_shift.sdc``   mode ``shift``       ``write_sdc`` after reading           not read back
+                                            ``constraints/dfp_shift.sdc``
+   =================== ==================== ===================================== =================================================
 
-Two databases are delivered: the base revision closed at 13.0 ns and the ECO
-revision closed at 12.5 ns. They differ only in cell sizes, buffers and
-placement; the pins, the outline and the clock tree are the same.
+The read-back runs at the end of ``make handoff`` (``scripts/handoff_readback.tcl``
+and ``scripts/gds_readback.py``) and stops it on any mismatch;
+``make handoff-readback-fail-check`` shows it failing on a copy of the base
+abstract with one pin taken out. What is not read back: the fast SPEF beyond
+the clock figures, the shift-mode SDC, the GDS against the LEF shape by shape (DRC and LVS of the GDS
+are the sign-off's), and the Liberty views against the routed netlist's
+timing. The minimum and maximum clock tree paths in each Liberty view are
+the timing model's own figures, which were not compared with those of
+section 3.2.
 
-2. Pins and edges
-=================
+The ECO database holds the base's cells and wires. Round 1 found nothing to
+repair at 12.5 ns and changed no cell, so its LEF, netlist, SPEF and Liberty
+views are byte for byte those of the base, its GDS holds the same layout
+(KLayout's layout comparison finds no difference; only the time stamps in
+the file differ), and only its constraints differ, by the period (run R012). A later round may resize, add or move cells within the 3% budget
+and reroute the nets it touches; the outline, the pins, the supply grid, the
+SRAMs and the clock tree (its nets, buffers and sinks) are frozen, so that a
+chip that has integrated the base can take the ECO revision without a change
+at its level.
+
+2. Pins, edges and supplies
+===========================
 
 The TDC event pins are on the south edge in lane order across the middle two
 thirds, the depth stream on the north edge, and the APB3 and scan pins on the
 west edge. ``clk`` enters at the southwest corner and ``rst_n`` on the west
-edge next to it. The supplies ``VPWR`` and ``VGND`` are the met5 strap ends on
-the west and east edges, and the chip grid must continue those straps from
-both sides.
+edge next to it. Of the 230 signal pins, 127 are on met2 (south and north
+edges), 102 on met3 (west edge) and ``clk`` on met4.
 
-3. Clocks and budgets
-=====================
+The supply pins in the LEF are ``VDD`` (``USE POWER``) and ``VSS`` (``USE
+GROUND``). Each is 54 horizontal met5 straps, 1.60 um wide, that cross the
+whole block from the west edge (x = 0) to the east edge (x = 2,400.28 um) and
+are pins along their whole length. The straps of one net are 27.20 um apart
+and those of the two nets alternate 13.60 um apart: the first ``VSS`` strap
+runs from y = 23.68 to 25.28 um and the first ``VDD`` strap from y = 37.28 to
+38.88 um. The chip grid continues them at both edges, or crosses them with
+vertical straps above met5 and via down. Inside, met4 straps at a 54.28 um
+pitch and the met1 rails of the rows join them, and the SRAMs' supply pins
+(``vccd1``, ``vssd1``) reach them through their met4 rings. The cells' own
+``VPWR`` and ``VGND`` pins are internal and do not appear in the LEF.
+
+3. Clocks
+=========
+
+3.1 Budgets
+-----------
 
 ``clk`` comes from the sensor PLL, which also clocks the TDC array and the
 frame packer through balanced insertion. The block's insertion delay is held
@@ -60,8 +103,72 @@ registers, as listed below.
    Scan           25% of the period       tester
    ============== ======================= ==========================
 
-``pclk`` and ``clk`` are asynchronous. Every crossing inside the block goes
-through a two-flop synchronizer.
+The scan ports are timed against ``clk`` alone: every chain starts and ends
+on a ``clk`` flop.
+
+3.2 Measured insertion delay and skew
+-------------------------------------
+
+The chip balances the TDC array's tree to the figures below, measured on the
+final layout of each delivered database with its hand-off SPEF of the same
+corner, at nominal delays (the constraints' 5% on-chip-variation derates
+taken off), over every clock sink: flops, latches, clock gates and SRAM clock
+pins. They are written by ``make handoff`` into ``clock_slow.txt`` and
+``clock_fast.txt`` of each hand-off folder.
+
+.. table:: Clock insertion delay and skew at nominal delays, run R012
+
+   ======== ======== ============ ===== ============= =========== ========= =========
+   Database Clock    Corner       Sinks Earliest (ns) Latest (ns) Mean (ns) Skew (ns)
+   ======== ======== ============ ===== ============= =========== ========= =========
+   base     ``clk``  ss_100C_1v60 7,838 2.485         2.836       2.681     0.351
+   base     ``clk``  ff_n40C_1v95 7,838 0.917         1.050       0.989     0.133
+   base     ``pclk`` ss_100C_1v60 91    0.629         0.724       0.717     0.096
+   base     ``pclk`` ff_n40C_1v95 91    0.237         0.283       0.279     0.046
+   ECO      ``clk``  ss_100C_1v60 7,838 2.485         2.836       2.681     0.351
+   ECO      ``clk``  ff_n40C_1v95 7,838 0.917         1.050       0.989     0.133
+   ECO      ``pclk`` ss_100C_1v60 91    0.629         0.724       0.717     0.096
+   ECO      ``pclk`` ff_n40C_1v95 91    0.237         0.283       0.279     0.046
+   ======== ======== ============ ===== ============= =========== ========= =========
+
+The ``clk`` sinks include the twelve SRAM clock pins. The latest ``clk`` sink
+is a flop of the first accumulator bank and the earliest a flop of the depth
+unit at the slow corner. The two databases measure the same, since round 1
+left the base's tree and wires as they were.
+
+3.3 Crossings
+-------------
+
+``pclk`` and ``clk`` are asynchronous in functional mode. Only single-bit
+levels cross through two-flop synchronizers; multi-bit values are held
+stable and are sampled only after a synchronized level says so.
+
+.. table:: Crossings
+
+   ===================================== ============== ============================================================
+   Signal                                Direction      Scheme
+   ===================================== ============== ============================================================
+   request level ``reg_req``             pclk to clk    two-flop synchronizer ``u_regs.u_request_sync``
+   acknowledge level ``reg_ack``         clk to pclk    two-flop synchronizer ``u_apb_bridge.u_ack_sync``
+   address ``reg_addr``, write flag      pclk to clk    held in ``pclk`` registers for the whole transfer; the ``clk``
+   ``reg_write``, write data                            side reads them only after the synchronized request
+   ``reg_wdata``
+   read data ``reg_rdata``, error        clk to pclk    held in ``clk`` registers until the request falls; the
+   ``reg_error``                                        ``pclk`` side samples them only after the synchronized
+                                                        acknowledge
+   ``rst_n``                             into both      asserted asynchronously; released through
+                                                        ``u_reset_sync`` and the unit reset stages in ``clk``, and
+                                                        through ``u_apb_bridge.u_main_alive`` and ``u_main_ready`` in
+                                                        ``pclk``
+   ``presetn``                           into pclk      asserted asynchronously, released through
+                                                        ``u_apb_bridge.u_preset_sync``
+   ===================================== ============== ============================================================
+
+In functional mode hold between the clocks is not timed, and each direction
+is bounded to 12.5 ns of wire and logic delay. In shift mode the tester
+drives both clocks in phase and hold between them is timed; the held values
+and the synchronizers' first stages are excluded there by name, since their
+D pins load nothing while ``scan_en`` is high.
 
 4. Resets and programming
 =========================
@@ -85,4 +192,7 @@ and the fusion from the next pass, so a row never mixes two settings.
 In functional mode ``scan_en`` and ``scan_mode`` are tied low. In test mode
 ``scan_mode`` is high, which bypasses the reset synchronizers, and
 ``scan_en`` selects shift. The eight chains take ``scan_in[7:0]`` and drive
-``scan_out[7:0]``, and shift at up to 25 MHz.
+``scan_out[7:0]``, and shift at up to 25 MHz with ``clk`` and ``pclk``
+driven in phase. Every chain starts and ends on a ``clk`` flop; three chains
+pass through the ``pclk`` flops between two lockup latches, six in all. The
+shift-mode hold slack through each latch is in the release record.
