@@ -10,54 +10,63 @@ port sets the constants. The block is one flat level in sky130hd with six
 256 x 32 SRAMs, clocked at 13.0 ns (76.9 MHz) in the base revision and 12.5 ns
 (80 MHz) after the timing ECO.
 
-![Final layout of the base revision, 13.0 ns](runs/images/r009_final_13ns.png)
+![Final layout of the base revision, 13.0 ns](runs/images/r011_final_13ns.png)
 
-## Status
+## Status: Release 1.0
 
-Both databases are **signed off**. The base revision at 13.0 ns gave
-`SIGNOFF PASS dfp: 29 passed` (run R009, layout from commit a84ab52,
-configuration from commit 571c3e1), and the ECO revision at 12.5 ns gave
-`SIGNOFF PASS dfp_eco: 30 passed` (run R010, ECO round 1, configuration
-`signoff/dfp_eco.toml`). The ECO round found nothing to repair, because the
-pipeline was cut for 12.5 ns from the first synthesis, so both databases
-hold the same cells and wires.
+Release 1.0 is commit 67f382b. From a clean checkout of it, with `build/`
+empty, one `make signoff` rebuilt both databases and gave
+`SIGNOFF PASS dfp: 30 passed` for the base revision at 13.0 ns and
+`SIGNOFF PASS dfp_eco: 31 passed` for the ECO revision at 12.5 ns, and every
+script of the project's own that it runs passed. `make handoff` then built
+every view of both and read them back, and the release bars
+(`signoff run ... --release`) passed on both configurations with the same
+counts. The release record is `runs/r012_release_1_0.rst` (run R012); the
+figures below are from that run unless another is named. Later commits
+change only documents.
 
 **RTL freeze.** The RTL is frozen at commit 354493d (the last change to
 `rtl/`), with the outline that the floorplan derived from it at 45%
 utilization: die 2,400.28 x 1,501.44 um, die area 3,603,876 um2, core
-2,380.04 x 1,479.68 um.
-
-The table gives the targets against the measured figures of R009 (sign-off,
-extracted parasitics) unless another run is named.
+2,380.04 x 1,479.68 um. The outline is one of the limits (die area goal).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS at 13.0 ns, ss_100C_1v60 with OCV | >= 0 | +0.898 ns | R009 |
-| Hold at ff_n40C_1v95 and ss_100C_1v60 | >= 0 | +0.119 ns and +0.455 ns | R009 |
-| Setup WNS at 12.5 ns after the ECO | >= 0 | +0.398 ns, 0 cells changed of the 3% budget | R010 |
-| Clock insertion delay | <= 3.5 ns | 2.830 ns at the latest sink (mean 2.668 ns) | R009 |
-| Clock skew | <= 0.6 ns | 0.332 ns | R009 |
-| Outline | 1.6:1, 45% at RTL freeze | 2,400.28 x 1,501.44 um, 45.0% at floorplan, 48.0% final | R009 |
-| Routing layers | met1 to met4, met5 power | no signal wire on met5 | R009 |
-| Static IR drop | <= 3% per rail | 0.41% (6.6 mV), an estimate: SRAMs at 8 mW each | R009 |
-| DRC, LVS | clean | 0 markers, LVS clean | R009 |
-| Cells | about 38,000 | 39,146 at synthesis, 46,489 placed with scan, tree and repair | R009 |
-| Row time (row_cycles) | <= 256 | 255 | R009, bench |
-| Events accepted (accept_pct) | 100 | 100, also at single period and steal pattern | R009, bench |
+| Setup WNS at 13.0 ns, ss_100C_1v60 with OCV | >= 0 | +0.841 ns | R012 |
+| Setup WNS at 12.5 ns after the ECO | >= 0 | +0.341 ns, 0 cells changed of the 3% budget | R012 |
+| Hold, all modes, ff_n40C_1v95 | >= 0 | +0.123 ns | R012 |
+| Shift-mode hold through the lockup latches | >= 0 | +0.202 ns into a latch, +19.51 ns out of one | R012 |
+| Clock insertion delay (`clk`) | <= 3.5 ns | 2.836 ns latest sink, mean 2.681 ns at nominal delays (slow); 1.050 ns (fast); sign-off mean 2.641 ns | R012 |
+| Clock skew (`clk`) | <= 0.6 ns | 0.447 ns at sign-off (0.363 ns among flops); 0.351 ns (slow) and 0.133 ns (fast) at nominal delays | R012 |
+| Die area | 3,603,600 to 3,604,200 um2 | 3,603,876 um2 | R012 |
+| Routing layers | met1 to met4, met5 power | no signal wire on met5 | R012 |
+| Static IR drop | <= 3% per rail | 0.41% (6.6 mV), an estimate: SRAMs at 8 mW each | R012 |
+| DRC, LVS | clean | 0 markers, LVS clean | R012 |
+| Equivalence, routed netlists against the RTL | proved | both databases equivalent after reset | R012 |
+| Cells | about 38,000 | 39,146 at synthesis, 46,334 placed with scan, tree and repair | R012 |
+| Row time (row_cycles) | <= 256 | 255 | R012, bench |
+| Events accepted (accept_pct) | 100 | 100, also at single period and steal pattern | R012, bench |
 
 Figures through the SRAMs rest on their typical-only view with a 10% derate
 and are estimates.
 
-Closed: the whole sign-off of both revisions, with the project's own checks
-(clock insertion and skew on the final layout, scan shift of all eight
-chains, four-state simulation of the final netlist). The block is flat, so
-flat timing across a hierarchy does not apply.
+Closed: the whole sign-off of both revisions, from one `make signoff`; the
+direct equivalence proof of each routed database against the RTL (after a
+4-round reset, with clock gates as enables; `make final-equiv`,
+`make eco-equiv`); shift-mode hold between `clk` and `pclk`, latch by latch
+(`make shift-hold`); clock insertion and skew on the final layouts; scan shift
+of all eight chains; four-state simulation of the final netlist; the
+hand-off views of both databases, read back. The block is flat, so flat
+timing across a hierarchy does not apply.
 
-Open: the direct equivalence proof of the routed netlist against the RTL is
-inconclusive (`make eco-equiv`, listed in `signoff/pending`); the chain is
-closed by `make synth-equiv` and the sign-off's `equiv` check. Metal fill
-and density are not drawn and not checked. See `runs/README.rst` for every
-run.
+Open: metal fill and density are not drawn and not checked. The proof of the
+routed netlists does not compare the reset rounds themselves (the four-state
+simulation runs through them), and two control mutants survive, reasoned in
+`doc/verification.rst` to change no output. A weakness: in shift mode
+`rst_n` reaches the reset bypass of every unit through a chain of 63
+buffers, 12.0 ns of its 12.5 ns bound (+0.888 ns), because the flow holds
+`scan_mode` at 0 and does not shape that net. Nothing is listed in
+`signoff/pending`. See `runs/README.rst` for every run.
 
 ## Layout of the repository
 
@@ -92,9 +101,17 @@ as installed. Nothing is downloaded at build time apart from `pytest`.
 | `make cts-trial` | clock tree and the insertion and skew check |
 | `make final` | detailed route, fill and the GDS of the base revision |
 | `make equiv`, `make scan-sim`, `make xprop-sim` | equivalence proof, scan shift and four-state simulation of a netlist |
+| `make synth-equiv`, `make final-equiv`, `make eco-equiv` | proofs of the synthesized, routed base and routed ECO netlists against the RTL |
+| `make shift-hold`, `make eco-shift-hold` | shift-mode hold between the clocks through each lockup latch, slow and fast corners |
 | `make eco` | the 12.5 ns timing ECO round on the routed base database |
 | `make signoff` | the final layouts, the project's own checks on them, and the whole sign-off runs of both revisions |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both revisions |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and clock figures of both revisions, read back |
+| `signoff run signoff/dfp.toml --release` | the release bars (likewise `signoff/dfp_eco.toml`, with its own `--out`) |
+
+Each of the project's own checks has a `-fail-check` target that shows it
+failing on a bad input: `equiv`, `final-equiv`, `scan-sim`, `xprop-sim`,
+`shift-hold`, `handoff-readback`, and `check-floorplan-fail` and
+`check-flow-fail` for the flow checks.
 
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files.
