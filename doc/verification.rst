@@ -63,7 +63,24 @@ mode:
 The sign-off proof cannot show this, because it removes the synchronizer
 instances, so both stay listed as survivors.
 
-4. Not covered
+4. Netlist checks
+=================
+
+The synthesized netlist and the routed netlists of both databases are each
+proved equal to the RTL by the equivalence checker (``make synth-equiv``,
+``make final-equiv``, ``make eco-equiv``), with the scan inputs held in
+functional mode and the SRAMs compared at their pins. The routed netlists
+are compared after a reset of four rounds of both clocks, because the clock
+tree copies the depth-output clock gate 220 times and the copies power up
+apart; the reset rounds themselves are not compared. The final netlist of
+the base also runs the scan shift simulation through all eight chains and a
+four-state simulation in which no control output is unknown after reset.
+Each of these checks has a target that shows it failing on a bad input: a
+netlist with one gate changed for the proofs, two swapped scan inputs for
+the shift simulation, and a register of ``depth_valid`` without its reset
+for the four-state simulation.
+
+5. Not covered
 ==============
 
 The bench does not check the exact cycle of a counter clear that coincides
