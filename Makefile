@@ -34,7 +34,7 @@ ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VA
 .PHONY: all ci signoff handoff clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
         check-flow-fail equiv equiv-fail-check sim-netlist scan-sim scan-sim-fail-check \
         xprop-sim xprop-sim-fail-check eco eco-db eco-equiv synth-equiv shift-hold eco-shift-hold \
-        shift-hold-fail-check final-equiv final-equiv-fail-check handoff-readback-fail-check clean FORCE
+        shift-hold-fail-check final-equiv final-equiv-fail-check handoff-readback-fail-check spares spares-fail-check clean FORCE
 all: grt
 
 .DELETE_ON_ERROR:
@@ -70,14 +70,19 @@ $(VIEWS) &: $(call hashed,scripts/macro_views.py)
 # Synthesis
 SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc)
 
-$(NETLIST): $(call hashed,$(SYNTH_INPUTS) $(VIEWS)) $(BUILD)/settings/synth.txt
-	mkdir -p $(@D)
-	DESIGN_NAME=dfp SYNTH_OUT_DIR=$(@D) SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" \
+# $(1) sources, $(2) folder
+define synthesize
+	mkdir -p $(2)
+	DESIGN_NAME=dfp SYNTH_OUT_DIR=$(2) SYNTH_SOURCES="$(abspath $(1))" \
 	SYNTH_SDC=$(CURDIR)/constraints/dfp_flow.sdc \
 	SLOW_CELL_LIB=$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	SRAM_LIB=$(word 1,$(VIEWS)) SRAM_LEF=$(word 2,$(VIEWS)) \
 	TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
-	$(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	$(SYNTH_CMD) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; false)
+endef
+
+$(NETLIST): $(call hashed,$(SYNTH_INPUTS) $(VIEWS)) $(BUILD)/settings/synth.txt
+	$(call synthesize,$(RTL_SOURCES),$(@D))
 
 synth: $(NETLIST)
 
@@ -99,7 +104,8 @@ $(RESULTS)/2_floorplan.odb: $(call hashed,$(FLOORPLAN_INPUTS)) $(BUILD)/settings
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement
-$(RESULTS)/3_3_place_gp.odb: $(call hashed,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl)
+$(RESULTS)/3_3_place_gp.odb: $(call hashed,$(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/scan_stitch.tcl \
+    flow/reset_trees.tcl flow/spare_cells.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call save_def,$@)
 
@@ -159,6 +165,20 @@ $(RESULTS)/6_final.gds: $(call hashed,$(RESULTS)/6_final.odb scripts/gds_pins.py
 
 gds: $(RESULTS)/6_final.gds
 final: $(RESULTS)/6_final.gds $(BUILD)/supplies.txt
+
+# Spare cells of the final base, used and left, and the report failing on a
+# layout without them
+spares: $(RESULTS)/6_final.odb
+	python3 scripts/spare_report.py --def $(RESULTS)/6_final.def --lef $(word 2,$(VIEWS)) \
+	    --core $$(sed -n 's/^export CORE_AREA *= *//p' $(BUILD)/floorplan.mk) > $(BUILD)/spares.txt; \
+	    status=$$?; cat $(BUILD)/spares.txt; exit $$status
+
+spares-fail-check: $(RESULTS)/2_floorplan.odb
+	python3 scripts/spare_report.py --def $(RESULTS)/2_floorplan.def --lef $(word 2,$(VIEWS)) \
+	    --core $$(sed -n 's/^export CORE_AREA *= *//p' $(BUILD)/floorplan.mk) > $(BUILD)/spares_none.txt; \
+	    test $$? -eq 1
+	grep -q "^FAIL no spare cells in the layout" $(BUILD)/spares_none.txt
+	@echo "spares-fail-check: the report fails on the floorplan, which has no spares"
 
 # Equivalence of the placed netlist with the RTL
 # Scan is held off and the scan outputs are left out on both sides, since the

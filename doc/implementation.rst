@@ -25,7 +25,8 @@ The table lists the stages in order.
    Outline          ``make floorplan``             ``flow/floorplan.py`` sizes the core at 45%
    Floorplan        ``make floorplan``             pins, scan flop swap, SRAM rows, keep-outs, taps,
                                                    power grid
-   Placement        ``make place``                 global placement, scan stitching, repair, legalization
+   Placement        ``make place``                 global placement, scan stitching, reset trees, spare
+                                                   cells, repair, legalization
    Clock tree       ``make cts-trial``             clock tree, constraints read again, repair
    Global route     ``make grt``                   global route with reduced layer capacity
    ================ ============================== ====================================================
@@ -87,7 +88,88 @@ lockup latch at the slow and fast corners, and fails on any negative slack
 between the clocks; ``make shift-hold-fail-check`` shows it failing on the
 layout with one ``pclk``-to-``clk`` latch taken out of its chain.
 
-5. Checks in the flow
+5. Reset trees
+==============
+
+Each reset synchronizer drives its unit's reset net through a ``scan_mode``
+bypass multiplexer, and the ``rst_n`` port net drives the bypasses and the
+first synchronizer. The flow holds ``scan_mode`` at 0, so in release 1.0 the
+bypass inputs were untimed during repair, and the nets were buffered for slew
+alone into chains of up to 63 buffers. The functional reset nets were strung
+out the same way, with up to 19 buffers in series on one net.
+
+After global placement ``flow/reset_trees.tcl`` takes every buffer off these
+17 nets and builds each as a tree. Loads are split in halves along the wider
+side of their spread until a group has at most 24 loads within 250 um (half
+perimeter), and each group gets a ``buf_6`` at its centre. The buffers are
+grouped again by 8 within 700 um, with a ``buf_12`` each, until the top of the
+tree is that small. Where the top lies more than 700 um from the driver, a
+chain of ``buf_16`` repeaters, one every 600 um at most, joins them. The
+bypass multiplexers become ``mux2_8`` and the ``rst_n`` port buffer a
+``buf_16``. The tree cells and nets are then marked ``dont_touch``, so later
+repair sizes neither, and the functional recovery and removal checks and the
+shift-mode bound from ``rst_n`` are timed on the trees as built.
+
+6. Spare cells
+==============
+
+Spare cells are placed in the base so that a late logic fix can be made in
+metal and via layers alone. They are inserted by ``flow/spare_cells.tcl``
+right after global placement, ahead of repair and legalization, in clusters
+at the middle of each cell of an 8 x 6 grid over the core. A grid cell is
+297.5 x 246.6 um, so a cluster at its middle is within 193 um of every point
+of the cell. Where an SRAM or its keep-out covers the middle of a grid cell,
+the cluster goes to the nearest free point, and further clusters are then
+added, one at a time, at the free point farthest from any cluster while that
+is over 200 um away. The SRAM layout needs three of them, which makes 51
+clusters.
+
+Every cluster holds the set below, and a cluster whose grid cell holds more
+logic cells than the median after global placement holds five more.
+
+.. table:: Spare cells of a cluster
+
+   ============== ============= ============= ==============================================
+   Cell           Every cluster Dense cluster Typical use
+   ============== ============= ============= ==============================================
+   ``inv_2``      1             2             polarity, enables
+   ``nand2_2``    1             2             gating, decoding
+   ``nor2_2``     1             2             gating, decoding
+   ``and2_2``     1             2             gating a bus bit
+   ``or2_2``      1             1             merging conditions
+   ``a21oi_2``    1             1             and-or term
+   ``o21ai_2``    1             1             or-and term
+   ``xor2_2``     1             1             comparison, parity
+   ``xnor2_2``    1             1             comparison
+   ``mux2_2``     1             2             select, gating a bus bit with a tied input
+   ``buf_2``      1             1             delay, short repeater
+   ``buf_8``      1             1             long wire, fanout
+   ``dfxtp``      1             1             added state on ``clk``
+   ``conb_1``     1             1             tie high and low
+   ``diode_2``    2             2             antenna repair of new wires
+   ============== ============= ============= ==============================================
+
+The 51 clusters hold 931 cells (829 gates and flops, 51 tie cells and 102
+diodes), 1.9% of the placed cells. Their count per cluster follows the logic
+only in this coarse way, because the grid already puts most clusters among
+logic. ``scripts/spare_report.py`` lists the clusters of a layout, the
+spares used and left, and the largest distance from a free point of the core
+to a cluster.
+
+Every input of a spare gate and the D input of a spare flop are tied to the
+low output of the cluster's ``conb_1``, outputs are left open, and the diodes
+are left unconnected. Gates, tie cells and tie nets are marked
+``dont_touch``, so no repair sizes, moves or removes them. A ``dont_touch``
+flop would stop the clock tree builder, so the spare flops are left free: they
+are ordinary sinks of the ``clk`` tree, balanced with the other flops, and no
+step removes a flop (repair may resize one). They are plain ``dfxtp`` cells
+and sit on no scan chain, so a fix that uses one adds a register that scan
+does not reach.
+
+A fix cuts the tie connections of the spares it uses and wires their inputs
+and outputs in metal 1 to metal 3 and their vias, which leaves the base layers
+(diffusion to local interconnect), met4, met5 and the clock tree as they are.
+7. Checks in the flow
 =====================
 
 ``make ci-flow`` holds the placed design to the plan:

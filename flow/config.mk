@@ -56,7 +56,7 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PLACE_DENSITY          = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/tie_padding.tcl
 export DONT_USE_CELLS        += sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf*
 
