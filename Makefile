@@ -135,7 +135,7 @@ $(RESULTS)/5_1_grt.odb: $(call hashed,$(RESULTS)/4_cts.odb flow/global_route_set
 grt: $(RESULTS)/5_1_grt.odb
 
 # Detailed route
-$(RESULTS)/5_2_route.odb: $(call hashed,$(RESULTS)/5_1_grt.odb flow/detail_route_setup.tcl)
+$(RESULTS)/5_2_route.odb: $(call hashed,$(RESULTS)/5_1_grt.odb flow/detail_route_setup.tcl flow/detail_route_finish.tcl)
 	$(ORFS) do-5_2_route
 	$(call save_def,$@)
 
@@ -287,7 +287,7 @@ $(ECO)/settings/%.txt: FORCE
 	@echo '$(SETTINGS_$*)' | cmp -s - $@ || echo '$(SETTINGS_$*)' > $@
 
 ECO_INPUTS = $(RESULTS)/6_final.odb eco/round1.tcl $(wildcard constraints/*.sdc) $(VIEWS) \
-    flow/tie_padding.tcl flow/detail_route_setup.tcl
+    flow/tie_padding.tcl flow/detail_route_setup.tcl flow/detail_route_finish.tcl
 
 $(ECO_RESULTS)/6_final.odb: $(call eco_hashed,$(ECO_INPUTS)) $(ECO)/settings/eco.txt
 	mkdir -p $(@D) $(ECO_LOGS)

@@ -169,7 +169,23 @@ does not reach.
 A fix cuts the tie connections of the spares it uses and wires their inputs
 and outputs in metal 1 to metal 3 and their vias, which leaves the base layers
 (diffusion to local interconnect), met4, met5 and the clock tree as they are.
-7. Checks in the flow
+A minimum-size flop or gate output takes about 100 um of added wire before it
+reaches the 1.0 ns slew limit at the slow corner, so a fix takes its spares
+beside the drivers it taps and lets the spare's own output carry the long
+wire.
+
+7. Short nets and met4
+======================
+
+A fix in met1 to met3 can only tap a net whose wires stay below met4, since
+the router reroutes a net whole once its layers are bounded. Global routing
+therefore holds every signal net whose pins span under 150 um (half
+perimeter) to met1 to met3, which is 46,394 of the 49,817 nets, and leaves
+met4 to the longer ones. In the timing ECO database at 12.5 ns this costs
+0.15 ns of setup slack at the slow corner against a route with met4 open to
+every net (0.448 against 0.598 ns, flow extraction).
+
+8. Checks in the flow
 =====================
 
 ``make ci-flow`` holds the placed design to the plan:

@@ -226,6 +226,7 @@ if {$changed > 0} {
         detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
             -output_drc $reports/eco_round1_drc.rpt -verbose 1
     }
+    source $::env(FLOW_DIR)/detail_route_finish.tcl
 
     filler_placement sky130_fd_sc_hd__fill_*
     global_connect

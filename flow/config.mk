@@ -86,6 +86,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 
 # Detailed route
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/detail_route_setup.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_finish.tcl
 
 # Fill
 # Empty sites get filler cells only. Metal fill is left out, since the stock

@@ -9,3 +9,17 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
 source [file join [file dirname [info script]] tie_padding.tcl]
+
+# Short nets stay on met1 to met3
+# met4 is kept for nets that span more than 150 um (half perimeter of their
+# pins), so that a later fix in met1 to met3 can tap any short net without
+# touching met4, which such a fix holds as it is.
+set short_span [expr {150 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set short_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < $short_span} { lappend short_nets [$net getName] }
+}
+set_net_routing -layers met1-met3 $short_nets
+puts "Short nets held to met1-met3: [llength $short_nets]"
