@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Slacks
 are in ns at the slow corner (ss_100C_1v60) unless marked, from the flow's
 own estimates at the stage named: placement-based parasitics up to detailed
 placement, global-route parasitics after it, and the sign-off's extracted
-parasitics for R009 to R012. Area is standard cells and macros
+parasitics for R009 to R013. Area is standard cells and macros
 as the flow reports it.
 
 .. table:: Runs
@@ -28,6 +28,8 @@ as the flow reports it.
    R011   fe7a6a4   ECO sign-off     12.5   +0.341   0.00     +0.123       --            0     unchanged
    R012   67f382b   release 1.0      13.0   +0.841   0.00     +0.123       --            0     502,962 (47.9%)
    R012   67f382b   release 1.0 ECO  12.5   +0.341   0.00     +0.123       --            0     unchanged
+   R013   9869223   sign-off (final) 13.0   +0.974   0.00     +0.121       --            0     515,707 (48.2%)
+   R013   9869223   ECO sign-off     12.5   +0.474   0.00     +0.121       --            0     unchanged
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
@@ -48,3 +50,4 @@ Records
 * ``r010_eco_round1.rst``: the first timing ECO round at 12.5 ns, which found nothing to repair.
 * ``r011_shift_hold_and_routed_proof.rst``: shift-mode hold between the clocks, chains that start and end on ``clk``, and the direct proof of both routed databases.
 * ``r012_release_1_0.rst``: release 1.0 from a clean checkout: ``make signoff``, ``make handoff`` and the release bars on both configurations.
+* ``r013_spares_and_reset_trees.rst``: spare cell clusters, reset trees and short nets off met4 in the base, and their cost against R012.

@@ -3,34 +3,34 @@ dfp,bench_accept_pct,100
 dfp,bench_accept_pct_single,100
 dfp,bench_accept_pct_steal,100
 dfp,bench_row_cycles,255
-dfp,cell_area_um2,502962
+dfp,cell_area_um2,515707
 dfp,core_area_um2,3.5217e+06
 dfp,die_area_um2,3.60388e+06
 dfp,excepted_endpoints,5047
 dfp,exceptions,14
-dfp,hold_slack_ns,0.122861
+dfp,hold_slack_ns,0.121154
 dfp,max_delays_ns,12.5
 dfp,period_ns,13
-dfp,power_mw,95.4571
-dfp,setup_slack_ns,0.84135
+dfp,power_mw,97.6903
+dfp,setup_slack_ns,0.973524
 dfp,synth_cells,39146
-dfp,timed_endpoints,37397
-dfp,wire_length_um,2.54419e+06
+dfp,timed_endpoints,37365
+dfp,wire_length_um,2.57703e+06
 dfp_eco,bench_accept_pct,100
 dfp_eco,bench_accept_pct_single,100
 dfp_eco,bench_accept_pct_steal,100
 dfp_eco,bench_row_cycles,255
-dfp_eco,cell_area_um2,502962
+dfp_eco,cell_area_um2,515707
 dfp_eco,core_area_um2,3.5217e+06
 dfp_eco,die_area_um2,3.60388e+06
 dfp_eco,eco_cells_spent,0
 dfp_eco,excepted_endpoints,5047
 dfp_eco,exceptions,14
-dfp_eco,hold_slack_ns,0.122861
+dfp_eco,hold_slack_ns,0.121154
 dfp_eco,max_delays_ns,12.5
 dfp_eco,period_ns,12.5
-dfp_eco,power_mw,96.5924
-dfp_eco,setup_slack_ns,0.34135
+dfp_eco,power_mw,98.8992
+dfp_eco,setup_slack_ns,0.473524
 dfp_eco,synth_cells,39146
-dfp_eco,timed_endpoints,37397
-dfp_eco,wire_length_um,2.54419e+06
+dfp_eco,timed_endpoints,37365
+dfp_eco,wire_length_um,2.57703e+06

@@ -31,12 +31,12 @@ start = "build/dfp/flow/results/sky130hd/dfp/base/6_final.def"
 keep  = ["logic", "ports", "pins", "outline", "clock_tree"]
 
 # ECO budget
-# At most 3% of the base's 46,489 placed cells, 1,394, may be added or
+# At most 3% of the base's 47,824 placed cells, 1,434, may be added or
 # moved over all rounds together.
 [[goal]]
 figure = "eco_cells_spent"
 value  = "cells_added + cells_moved"
-max    = 1394
+max    = 1434
 
 # Memories
 [[macro]]
