@@ -19,6 +19,10 @@ This document states everything that can be seen at the ports and in the
 registers. It is the reference for the testbench and for the Python model in
 ``model/``. Numbers are exact: every rounding and saturation is given.
 
+This is revision 1.1 of the specification. Release 1.0 of the block, from
+which the base and timing-ECO layouts are built, implements revision 1.0.
+Section 9 lists the differences.
+
 2. Ports
 ========
 
@@ -257,6 +261,15 @@ With ``m = min(m_0, m_1)`` and ``r = m >> CONF_SHIFT``, the confidence is 0
 when ``r < CONF_MIN`` or ``e_n* > WRAP_TOL``, and ``min(255, r)`` otherwise.
 A pixel whose centre is not present is sent with depth 0 and confidence 0.
 
+A pixel that is sent with confidence 0 is sent with depth 0, whatever made
+the confidence 0: a centre that is not present, ``r < CONF_MIN``,
+``e_n* > WRAP_TOL``, or ``r = 0`` with ``CONF_MIN = 0``. Its row and
+end-of-row fields are unchanged. A receiver can therefore take depth 0 as no
+measurement without reading the confidence. An error of exactly ``WRAP_TOL``
+is not ambiguous, so such a pixel keeps its depth. Note that a pixel with a
+confidence above 0 can still have depth 0, when ``n* = 0`` and
+``(phi_0 * DEPTH_SCALE) >> 16 = 0``.
+
 The fusion, phase and depth constants are those in the registers when the
 pass starts.
 
@@ -312,7 +325,7 @@ The table gives the fields of ``depth_data``.
    ======= ============ ==================================================
    Bits    Field        Meaning
    ======= ============ ==================================================
-   15:0    depth        depth, 0 for a pixel with no present centre
+   15:0    depth        depth, 0 for a pixel with confidence 0 (section 4.5)
    23:16   confidence   confidence, 0 to 255
    24      end_of_row   1 on column 127
    31:25   row          centre row, 0 to 95
@@ -341,7 +354,7 @@ The register map is given below. Reset values apply after ``rst_n``.
    ======== ============= ===== ============ =========================================
    Offset   Name          Type  Reset        Fields
    ======== ============= ===== ============ =========================================
-   0x000    ID            RO    0x0DF00001   block identification
+   0x000    ID            RO    0x0DF00002   block identification, revision 1.1
    0x008    RECIP0        RW    0x00000000   [19:0] reciprocal of period 0
    0x00C    RECIP1        RW    0x00000000   [19:0] reciprocal of period 1
    0x010    RATIO         RW    0x00000000   [17:0] period ratio
@@ -421,3 +434,19 @@ both clocks running. That length covers the synchronizers of both domains.
 The two resets may be asserted and released in any order and may overlap.
 When both are low together, the block behaves as after ``rst_n`` alone once
 both are released.
+
+9. Revisions
+============
+
+The table gives the changes of each revision of this specification that can
+be seen at the ports or in the registers.
+
+.. table:: Revisions
+
+   ========= ========== ===================================================================
+   Revision  ID         Change
+   ========= ========== ===================================================================
+   1.0       0x0DF00001 first release; a pixel with confidence 0 and a present centre
+                        is sent with the depth of section 4.5
+   1.1       0x0DF00002 a pixel with confidence 0 is sent with depth 0
+   ========= ========== ===================================================================

@@ -169,8 +169,9 @@ scan multiplexers, wires, OCV and uncertainty, because the ECO may not change
 the logic. The line buffer
 keeps a row tag and a valid flag for each pixel, cleared by ``rst_n``, so a
 row never written since reset, or lost to an overrun, is an absent neighbour. A pass that emits its centre row emits
-all 128 pixels, and an absent centre is sent with confidence 0, so the
-receiver can count pixels. A pass with no centre row (the pass of row 0, or
+all 128 pixels, and an absent centre is sent with depth 0 and confidence 0,
+so the receiver can count pixels. From revision 1.1 of the interface every
+pixel with confidence 0 is sent with depth 0. A pass with no centre row (the pass of row 0, or
 one after a missing row) emits nothing but still reads its row into the line
 buffer and takes a full pass time.
 
