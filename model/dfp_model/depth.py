@@ -49,4 +49,8 @@ def depth_and_confidence(phi0, phi1, amp0, amp1, config):
         confidence = 0
     else:
         confidence = min(255, level)
+
+    # A level of 0 with CONF_MIN 0 also gives confidence 0
+    if confidence == 0:
+        depth = 0
     return depth, confidence

@@ -4,7 +4,7 @@
 
 from dataclasses import dataclass
 
-ID_VALUE = 0x0DF00001
+ID_VALUE = 0x0DF00002
 COUNTER_MAX = 0xFFFF
 
 # offset: (name, kind, reset, writable mask)

@@ -25,7 +25,7 @@ WRITES = [(0, OFFSET["RECIP0"], recip_for_period(100)),
           (0, OFFSET["RECIP1"], recip_for_period(130)),
           (0, OFFSET["RATIO"], round(65536 * 100 / 130)),
           (0, OFFSET["DEPTH_SCALE"], 1000),
-          (0, OFFSET["WRAP"], 0x00400003),
+          (0, OFFSET["WRAP"], 0x20000003),
           (0, OFFSET["CONF"], 0x0204),
           (0, OFFSET["WEIGHT_LO"], 0x12345678)]
 
@@ -41,6 +41,13 @@ def test_own_stream_matches(stimulus):
     assert len(expected.words) == 5 * 128
     result = expected.compare(expected.words)
     assert result.ok and result.overrun == (0, 0)
+
+
+def test_confidence_zero_words_carry_depth_zero(stimulus):
+    words = run(stimulus, WRITES).words
+    zero = [word for word in words if (word >> 16) & 0xFF == 0]
+    assert zero and len(zero) < len(words)
+    assert all(word & 0xFFFF == 0 for word in zero)
 
 
 def test_broken_stream_is_detected(stimulus):
@@ -145,7 +152,7 @@ def test_order_dependent_overflow_accepts_both():
 
 def test_write_near_pass_start_takes_one_value_for_the_row(stimulus):
     # a weight write in the cycle of the row end that starts the pass of row 2
-    late = WRITES + [(1809, OFFSET["WEIGHT_LO"], 0x8)]
+    late = WRITES + [(1809, OFFSET["WEIGHT_LO"], 0xF)]
     open_run = run(stimulus, late)
     assert not open_run.determined
     old = run(stimulus, late, choices={"config": {2: 0}}).words

@@ -72,5 +72,18 @@ def test_confidence_thresholds():
     assert depth_and_confidence(16384, 45056, 1 << 20, 1 << 20, config())[1] == 255
 
 
+def test_confidence_zero_sends_depth_zero():
+    # 2,250 is the depth of every case below before the rule
+    assert depth_and_confidence(16384, 45056 + 150, 5000, 3000, config(wrap_tol=150)) == (2250, 187)
+    assert depth_and_confidence(16384, 45056 + 151, 5000, 3000, config(wrap_tol=150)) == (0, 0)
+    assert depth_and_confidence(16384, 45056, 5000, 159, config(conf_min=10)) == (0, 0)
+    assert depth_and_confidence(16384, 45056, 5000, 15, config(conf_min=0)) == (0, 0)
+    assert depth_and_confidence(16384, 45056, 5000, 16, config(conf_min=0)) == (2250, 1)
+
+
+def test_depth_zero_with_confidence():
+    assert depth_and_confidence(40, 45056, 5000, 3000, config(num_cand_m1=0)) == (0, 187)
+
+
 def test_depth_saturates():
-    assert depth_and_confidence(16384, 45056, 100, 100, config(depth_scale=65535))[0] == 65535
+    assert depth_and_confidence(16384, 45056, 5000, 3000, config(depth_scale=65535)) == (65535, 187)

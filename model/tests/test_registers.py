@@ -7,7 +7,7 @@ from dfp_model import RegisterFile, counter_value
 
 def test_reset_values_and_id():
     registers = RegisterFile()
-    assert registers.read(0x000) == (0x0DF00001, False)
+    assert registers.read(0x000) == (0x0DF00002, False)
     assert registers.read(0x018) == (0xFFFF0000, False)
     assert registers.read(0x020) == (0x00000008, False)
     config = registers.config()
@@ -33,7 +33,7 @@ def test_unmapped_and_read_only():
         assert registers.read(address) == (0, True)
         assert registers.write(address, 1) is True
     assert registers.write(0x000, 0) is False
-    assert registers.read(0x000) == (0x0DF00001, False)
+    assert registers.read(0x000) == (0x0DF00002, False)
 
 
 def test_counters_saturate_and_clear():
