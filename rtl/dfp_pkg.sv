@@ -39,6 +39,6 @@ package dfp_pkg;
   localparam logic [11:0] ADDR_DROP_BASE   = 12'h030;
   localparam logic [11:0] ADDR_OVERRUN     = 12'h040;
 
-  localparam logic [31:0] ID_VALUE         = 32'h0DF0_0001;
+  localparam logic [31:0] ID_VALUE         = 32'h0DF0_0002;
 
 endpackage
