@@ -154,6 +154,27 @@ module dfp_tb;
   int           apb_accesses;
   int           apb_last_cycles;
 
+  // Confidence-0 pixels that the row checks reached. zeroed counts those
+  // with a nonzero computed depth, which revision 1.0 sends as computed and
+  // revision 1.1 as 0. Each run marks in zero_need the counts that it must
+  // not leave at 0.
+  typedef struct {
+    int zeroed;
+    int faint;
+    int level_zero;
+    int ambiguous;
+    int stalled;
+    int at_tolerance;
+    int past_tolerance;
+    int absent;
+    int changed_passes;
+    int changed_zeroed;
+  } zero_counts_t;
+
+  bit           rev_1_0;
+  zero_counts_t zero_total;
+  zero_counts_t zero_need;
+
   initial begin
     errors          = 0;
     cyc             = 0;
@@ -181,7 +202,23 @@ module dfp_tb;
     offered_total   = 0;
     dropped_total   = 0;
     for (int r = 0; r < 96; r++) emitted_rows[r] = 0;
+    zero_total      = '{default: 0};
+    zero_need       = '{default: 0};
   end
+
+  // Revision 1.1 unless +rev=1.0
+  initial begin
+    string revision;
+    rev_1_0 = 0;
+    if ($value$plusargs("rev=%s", revision)) begin
+      if (revision == "1.0") rev_1_0 = 1;
+      else if (revision != "1.1") fail($sformatf("unknown revision %s", revision));
+    end
+  end
+
+  function automatic logic [31:0] expected_id();
+    return rev_1_0 ? ID_REV_1_0 : ID_REV_1_1;
+  endfunction
 
   // ==========================================================================
   // Model: reset
@@ -419,9 +456,11 @@ module dfp_tb;
     return $sformatf("depth %0d confidence %0d end_of_row %0d row %0d", w[15:0], w[23:16], w[24], w[31:25]);
   endfunction
 
-  // Returns the number of leading pixels that match
+  // Returns the number of leading pixels that match. A pixel is counted in
+  // counts only when every reading of the overrun cuts that matches agrees.
   function automatic int try_pass(regs_t cfg, pass_record p, inout bit [128:0] kt, inout bit [128:0] kc,
-                                  inout bit [128:0] kb, output logic [31:0] expected);
+                                  inout bit [128:0] kb, output logic [31:0] expected,
+                                  output zero_counts_t counts);
     int          rt [$];
     int          rc [$];
     int          rb [$];
@@ -434,8 +473,18 @@ module dfp_tb;
     bit          any;
     bit          first;
     logic [31:0] w;
+    pixel_info_t info;
+    bit          zeroed;
+    bit          all_zeroed;
+    bit          all_faint;
+    bit          all_level_zero;
+    bit          all_ambiguous;
+    bit          all_at_tolerance;
+    bit          all_past_tolerance;
+    bit          all_absent;
 
     expected = 32'h0;
+    counts   = '{default: 0};
     for (int x = 0; x < p.xfers; x++) begin
       k_classes(p.top, kt, x, rt, mt);
       k_classes(p.centre, kc, x, rc, mc);
@@ -445,15 +494,31 @@ module dfp_tb;
       ab    = '0;
       any   = 0;
       first = 1;
+      all_zeroed         = 1;
+      all_faint          = 1;
+      all_level_zero     = 1;
+      all_ambiguous      = 1;
+      all_at_tolerance   = 1;
+      all_past_tolerance = 1;
+      all_absent         = 1;
       foreach (rt[i]) begin
         foreach (rc[j]) begin
           foreach (rb[k]) begin
-            w = pixel_word(cfg, p.top, p.centre, p.bottom, rt[i], rc[j], rb[k], p.centre_row, x);
+            w = pixel_word(cfg, p.top, p.centre, p.bottom, rt[i], rc[j], rb[k], p.centre_row, x, rev_1_0, info);
             if (w == p.pixels[x]) begin
               any = 1;
               at  = at | mt[i];
               ac  = ac | mc[j];
               ab  = ab | mb[k];
+              zeroed             = info.present && w[23:16] == 8'd0 && info.depth != 16'd0;
+              all_zeroed         = all_zeroed && zeroed;
+              all_faint          = all_faint && zeroed && info.faint;
+              all_level_zero     = all_level_zero && zeroed && info.level_zero;
+              all_ambiguous      = all_ambiguous && zeroed && info.ambiguous;
+              all_past_tolerance = all_past_tolerance && zeroed && info.past_tolerance;
+              all_at_tolerance   = all_at_tolerance && info.present && info.at_tolerance && w[23:16] != 8'd0
+                                   && w[15:0] != 16'd0;
+              all_absent         = all_absent && !info.present;
             end else if (first) begin
               expected = w;
               first    = 0;
@@ -462,6 +527,14 @@ module dfp_tb;
         end
       end
       if (!any) return x;
+      counts.zeroed         += int'(all_zeroed);
+      counts.faint          += int'(all_faint);
+      counts.level_zero     += int'(all_level_zero);
+      counts.ambiguous      += int'(all_ambiguous);
+      counts.past_tolerance += int'(all_past_tolerance);
+      counts.stalled        += int'(all_zeroed && p.stalled[x]);
+      counts.at_tolerance   += int'(all_at_tolerance);
+      counts.absent         += int'(all_absent);
       if (p.top != null)    kt = kt & at;
       if (p.centre != null) kc = kc & ac;
       if (p.bottom != null) kb = kb & ab;
@@ -469,19 +542,54 @@ module dfp_tb;
     return p.xfers;
   endfunction
 
+  function automatic zero_counts_t zero_min(zero_counts_t a, zero_counts_t b);
+    zero_counts_t m;
+    m.zeroed         = (a.zeroed < b.zeroed) ? a.zeroed : b.zeroed;
+    m.faint          = (a.faint < b.faint) ? a.faint : b.faint;
+    m.level_zero     = (a.level_zero < b.level_zero) ? a.level_zero : b.level_zero;
+    m.ambiguous      = (a.ambiguous < b.ambiguous) ? a.ambiguous : b.ambiguous;
+    m.stalled        = (a.stalled < b.stalled) ? a.stalled : b.stalled;
+    m.at_tolerance   = (a.at_tolerance < b.at_tolerance) ? a.at_tolerance : b.at_tolerance;
+    m.past_tolerance = (a.past_tolerance < b.past_tolerance) ? a.past_tolerance : b.past_tolerance;
+    m.absent         = (a.absent < b.absent) ? a.absent : b.absent;
+    m.changed_passes = 0;
+    m.changed_zeroed = 0;
+    return m;
+  endfunction
+
+  // A write of another CONF_MIN or WRAP_TOL than the pass's, started after
+  // its first pixel and done before its last
+  function automatic bit written_in_pass(pass_record p, regs_t cfg);
+    longint last;
+    bit     changed;
+    last = (p.t_last_xfer >= 0) ? p.t_last_xfer : cyc;
+    foreach (wlog[i]) begin
+      if (wlog[i].s < p.t_first_valid || wlog[i].d > last) continue;
+      changed = 0;
+      if (wlog[i].r == REG_CONF) changed = wlog[i].data[15:8] != cfg.conf[15:8];
+      if (wlog[i].r == REG_WRAP) changed = wlog[i].data[31:16] != cfg.wrap[31:16];
+      if (changed) return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void check_pass(pass_record p);
-    regs_t       cands [$];
-    bit [128:0]  kt;
-    bit [128:0]  kc;
-    bit [128:0]  kb;
-    bit [128:0]  ut;
-    bit [128:0]  uc;
-    bit [128:0]  ub;
-    int          good;
-    int          best;
-    logic [31:0] expected;
-    logic [31:0] best_expected;
-    bit          ok;
+    regs_t        cands [$];
+    zero_counts_t counts;
+    zero_counts_t kept;
+    bit           kept_set;
+    bit           written;
+    bit [128:0]   kt;
+    bit [128:0]   kc;
+    bit [128:0]   kb;
+    bit [128:0]   ut;
+    bit [128:0]   uc;
+    bit [128:0]   ub;
+    int           good;
+    int           best;
+    logic [31:0]  expected;
+    logic [31:0]  best_expected;
+    bit           ok;
 
     pass_configs(p.t_end, p.t_first_valid, cands);
     ok   = 0;
@@ -490,6 +598,9 @@ module dfp_tb;
     uc   = '0;
     ub   = '0;
     best_expected = 0;
+    kept          = '{default: 0};
+    kept_set      = 0;
+    written       = 1;
     foreach (cands[i]) begin
       kt   = '0;
       kc   = '0;
@@ -497,12 +608,15 @@ module dfp_tb;
       if (p.top != null)    kt = p.top.kset;
       if (p.centre != null) kc = p.centre.kset;
       if (p.bottom != null) kb = p.bottom.kset;
-      good = try_pass(cands[i], p, kt, kc, kb, expected);
+      good = try_pass(cands[i], p, kt, kc, kb, expected, counts);
       if (good == p.xfers) begin
         ok = 1;
         ut = ut | kt;
         uc = uc | kc;
         ub = ub | kb;
+        kept     = kept_set ? zero_min(kept, counts) : counts;
+        kept_set = 1;
+        written  = written && written_in_pass(p, cands[i]);
       end else if (good > best) begin
         best          = good;
         best_expected = expected;
@@ -516,6 +630,18 @@ module dfp_tb;
       if (p.top != null)    p.top.kset    = ut;
       if (p.centre != null) p.centre.kset = uc;
       if (p.bottom != null) p.bottom.kset = ub;
+      zero_total.zeroed         += kept.zeroed;
+      zero_total.faint          += kept.faint;
+      zero_total.level_zero     += kept.level_zero;
+      zero_total.ambiguous      += kept.ambiguous;
+      zero_total.past_tolerance += kept.past_tolerance;
+      zero_total.stalled        += kept.stalled;
+      zero_total.at_tolerance   += kept.at_tolerance;
+      zero_total.absent         += kept.absent;
+      if (written) begin
+        zero_total.changed_passes++;
+        zero_total.changed_zeroed += kept.zeroed;
+      end
     end else begin
       fail($sformatf("row %0d column %0d (pass ended at cycle %0d): got %s, expected %s%s",
                      p.centre_row, best, p.t_end, pixel_text(p.pixels[best]), pixel_text(best_expected),
@@ -619,8 +745,12 @@ module dfp_tb;
     end
     if (p != null) begin
       if (p.xfers > 0 && depth_ready !== 1'b1) p.ready_low = 1;
+      if (depth_valid === 1'b1 && depth_ready !== 1'b1) p.stalled[p.xfers] = 1;
     end
     if (depth_valid === 1'b1 && depth_ready === 1'b1 && p != null) begin
+      if (!rev_1_0 && depth_data[23:16] === 8'd0 && depth_data[15:0] !== 16'd0)
+        fail($sformatf("row %0d column %0d sent with confidence 0 and depth %0d (cycle %0d)",
+                       depth_data[31:25], p.xfers, depth_data[15:0], cyc));
       p.pixels[p.xfers] = depth_data;
       if (p.xfers == 0) p.t_first_xfer = cyc;
       p.xfers++;
@@ -775,7 +905,7 @@ module dfp_tb;
     end
 
     if (r == REG_ID) begin
-      if (rdata !== ID_VALUE) fail($sformatf("ID read %h, expected %h", rdata, ID_VALUE));
+      if (rdata !== expected_id()) fail($sformatf("ID read %h, expected %h", rdata, expected_id()));
     end else if (reg_is_rw(r)) begin
       expected = reg_value(regs, r);
       if (rdata !== expected) fail($sformatf("%s read %h, expected %h", reg_name(r), rdata, expected));
@@ -1036,10 +1166,44 @@ module dfp_tb;
     $display("rows checked %0d, pixels %0d, events offered %0d, dropped by the queue rules %0d",
              rows_checked, pixels_checked, offered_total, dropped_total);
     $display("APB accesses %0d, longest %0d pclk cycles", apb_accesses, apb_cycles_max);
+    zero_report();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
   endtask
+
+  function automatic void zero_need_check(string what, int count, int need);
+    if (need != 0 && count == 0) fail($sformatf("the run checked no %s", what));
+  endfunction
+
+  function automatic void zero_report();
+    string revision;
+    string sent;
+    revision = "1.1";
+    sent     = "with depth 0";
+    if (rev_1_0) begin
+      revision = "1.0";
+      sent     = "with that depth";
+    end
+    $display("revision %s: %0d pixels with confidence 0 and a nonzero computed depth, checked to be sent %s",
+             revision, zero_total.zeroed, sent);
+    $display("  of them: below CONF_MIN %0d, level 0 at CONF_MIN 0 %0d, over WRAP_TOL %0d (by exactly 1: %0d),",
+             zero_total.faint, zero_total.level_zero, zero_total.ambiguous, zero_total.past_tolerance);
+    $display("  held by depth_ready %0d, in passes with CONF_MIN or WRAP_TOL written while they ran %0d (%0d passes)",
+             zero_total.stalled, zero_total.changed_zeroed, zero_total.changed_passes);
+    $display("  error of exactly WRAP_TOL with the depth kept %0d, absent centres %0d", zero_total.at_tolerance,
+             zero_total.absent);
+    zero_need_check("confidence-0 pixel with a nonzero computed depth", zero_total.zeroed, zero_need.zeroed);
+    zero_need_check("such pixel below CONF_MIN", zero_total.faint, zero_need.faint);
+    zero_need_check("such pixel with level 0 at CONF_MIN 0", zero_total.level_zero, zero_need.level_zero);
+    zero_need_check("such pixel over WRAP_TOL", zero_total.ambiguous, zero_need.ambiguous);
+    zero_need_check("such pixel held by depth_ready", zero_total.stalled, zero_need.stalled);
+    zero_need_check("such pixel over WRAP_TOL by exactly 1", zero_total.past_tolerance, zero_need.past_tolerance);
+    zero_need_check("pixel with an error of exactly WRAP_TOL", zero_total.at_tolerance, zero_need.at_tolerance);
+    zero_need_check("absent centre", zero_total.absent, zero_need.absent);
+    zero_need_check("such pixel in a pass with CONF_MIN or WRAP_TOL written while it ran", zero_total.changed_zeroed,
+                    zero_need.changed_zeroed);
+  endfunction
 
   function automatic pass_record pass_of_row(int num);
     for (int i = passes.size() - 1; i >= 0; i--) begin
@@ -1155,6 +1319,8 @@ module dfp_tb;
     int row;
     int dwell;
     int inner;
+    zero_need.zeroed = 1;
+
     start_run(13);
     apb::write_regs(random_regs());
     idle_cycles(10);
@@ -1291,6 +1457,9 @@ module dfp_tb;
     int        gaps [8] = '{0, 1, 2, 3, 4, 6, 11, 40};
     int        base;
     int        c;
+    zero_need.zeroed     = 1;
+    zero_need.level_zero = 1;
+
     start_run(15);
     apb::write_regs(direct_regs());
     idle_cycles(10);
@@ -1346,6 +1515,8 @@ module dfp_tb;
     int        n;
     int        b;
     int        last;
+    zero_need.zeroed = 1;
+
     start_run(16);
     apb::write_regs(direct_regs());
     idle_cycles(10);
@@ -1528,6 +1699,8 @@ module dfp_tb;
     bit          aborted;
     int          seed;
 
+    zero_need.zeroed = 1;
+
     seed = 17;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -1651,6 +1824,9 @@ module dfp_tb;
   // ==========================================================================
 
   task automatic test_frame();
+    zero_need.zeroed     = 1;
+    zero_need.level_zero = 1;
+
     start_run(18);
     apb::write_regs(direct_regs());
     idle_cycles(10);
@@ -1705,6 +1881,10 @@ module dfp_tb;
   endtask
 
   task automatic test_overrun();
+    zero_need.zeroed  = 1;
+    zero_need.stalled = 1;
+    zero_need.absent  = 1;
+
     start_run(19);
     apb::write_regs(direct_regs());
     idle_cycles(10);
@@ -1739,6 +1919,13 @@ module dfp_tb;
     apb::read_counters();
     apb::write(ADDR_OVERRUN, 0);
     run_row(15, 420, 1, LOAD_LIGHT);
+
+    // Confidence-0 pixels held by depth_ready, rows long enough for no overrun
+    ready_mode = READY_RANDOM;
+    ready_pct  = 40;
+    for (int r = 16; r < 19; r++) run_row(r, 1000, 1, LOAD_LIGHT);
+    wait_outputs(2000);
+    ready_mode = READY_HIGH;
     finish_run();
   endtask
 
@@ -1789,6 +1976,14 @@ module dfp_tb;
 
   task automatic test_saturate();
     regs_t r;
+    zero_need.zeroed         = 1;
+    zero_need.faint          = 1;
+    zero_need.level_zero     = 1;
+    zero_need.ambiguous      = 1;
+    zero_need.past_tolerance = 1;
+    zero_need.at_tolerance   = 1;
+    zero_need.absent         = 1;
+
     start_run(20);
     r           = direct_regs();
     r.weight_lo = 32'h9ABC_DEF9;
@@ -1918,7 +2113,7 @@ module dfp_tb;
   endtask
 
   // Confidence is zero exactly where the error is over the tolerance, and the
-  // depth follows the count
+  // depth follows the count, or is 0 with confidence 0 in revision 1.1
   function automatic void wrap_check();
     pass_record  p;
     logic [31:0] word;
@@ -1937,6 +2132,7 @@ module dfp_tb;
       word  = p.pixels[wrap_pixels[i].column];
       depth = wrap_pixels[i].count * WRAP_SCALE + ((wrap_pixels[i].phase0 * WRAP_SCALE) >> 16);
       zero  = wrap_pixels[i].error > wrap_pixels[i].tolerance;
+      if (zero && !rev_1_0) depth = 0;
       if (word[15:0] !== 16'(depth) || (word[23:16] === 8'd0) != zero)
         fail($sformatf("row %0d column %0d, count %0d with error %0d at tolerance %0d: got %s, expected depth %0d%s",
                        wrap_pixels[i].row, wrap_pixels[i].column, wrap_pixels[i].count, wrap_pixels[i].error,
@@ -1979,6 +2175,9 @@ module dfp_tb;
     bit          aborted;
     regs_t       r;
     logic [11:0] unmapped [8] = '{12'h004, 12'h028, 12'h02C, 12'h044, 12'h048, 12'h100, 12'h808, 12'hFFC};
+
+    zero_need.zeroed         = 1;
+    zero_need.changed_zeroed = 1;
 
     start_run(21);
     apb::read_all();
@@ -2026,10 +2225,14 @@ module dfp_tb;
     fork
       run_row(2, 420, 1, LOAD_LIGHT);
       begin
-        // The running pass keeps its constants
+        // The running pass keeps its constants. The new CONF_MIN and WRAP_TOL
+        // give most pixels confidence 0, so a pass that took them in part
+        // would show.
         wait_pass_pixels(1, 20);
         apb::write(ADDR_WEIGHT_LO, 32'h0000_000F);
         apb::write(ADDR_RATIO, 32'h0_4000);
+        apb::write(ADDR_CONF, {16'd0, 8'd200, 4'd0, 4'd5});
+        apb::write(ADDR_WRAP, {16'd100, 13'd0, 3'd7});
       end
     join
     // Writes on either side of a row end and of the first pixel

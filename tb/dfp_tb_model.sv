@@ -25,7 +25,10 @@ package dfp_tb_model;
   localparam logic [11:0] ADDR_WEIGHT_HI   = 12'h024;
   localparam logic [11:0] ADDR_DROP_BASE   = 12'h030;
   localparam logic [11:0] ADDR_OVERRUN     = 12'h040;
-  localparam logic [31:0] ID_VALUE         = 32'h0DF0_0001;
+
+  // ID of each revision
+  localparam logic [31:0] ID_REV_1_0       = 32'h0DF0_0001;
+  localparam logic [31:0] ID_REV_1_1       = 32'h0DF0_0002;
 
   // ==========================================================================
   // Tables
@@ -366,6 +369,7 @@ package dfp_tb_model;
     int           xfers;
     bit           ready_low;
     logic [31:0]  pixels [128];
+    bit           stalled [128];
 
     function new(bit is_flush, row_record top_row, row_record centre_row_rec, row_record bottom_row, int c, longint t);
       flush         = is_flush;
@@ -382,7 +386,10 @@ package dfp_tb_model;
       t_complete    = -1;
       xfers         = 0;
       ready_low     = 0;
-      for (int i = 0; i < 128; i++) pixels[i] = 32'h0;
+      for (int i = 0; i < 128; i++) begin
+        pixels[i]  = 32'h0;
+        stalled[i] = 0;
+      end
     endfunction
   endclass
 
@@ -424,8 +431,21 @@ package dfp_tb_model;
     end
   endfunction
 
+  // Causes of a pixel's confidence, and its depth before the confidence-0
+  // rule of revision 1.1
+  typedef struct packed {
+    bit          present;
+    bit          faint;
+    bit          level_zero;
+    bit          ambiguous;
+    bit          at_tolerance;
+    bit          past_tolerance;
+    logic [15:0] depth;
+  } pixel_info_t;
+
   function automatic logic [31:0] pixel_word(regs_t regs, row_record top, row_record cen, row_record bot,
-                                             int k_top, int k_cen, int k_bot, int c, int x);
+                                             int k_top, int k_cen, int k_bot, int c, int x, bit rev_1_0,
+                                             output pixel_info_t info);
     logic [31:0] word;
     longint f [4];
     longint d;
@@ -445,10 +465,12 @@ package dfp_tb_model;
     row_record rr;
     int     kk;
 
+    info        = '0;
     word        = 32'h0;
     word[31:25] = c[6:0];
     word[24]    = (x == 127);
     if (!present(cen, k_cen, x)) return word;
+    info.present = 1;
 
     for (int i = 0; i < 4; i++) f[i] = 0;
     for (int dr = -1; dr <= 1; dr++) begin
@@ -476,6 +498,16 @@ package dfp_tb_model;
     r = m >> regs.conf[3:0];
     if (r < longint'(regs.conf[15:8]) || best_e > tol) conf = 0;
     else conf = (r > 255) ? 255 : int'(r);
+
+    info.faint          = r < longint'(regs.conf[15:8]);
+    info.level_zero     = r == 0 && regs.conf[15:8] == 8'd0;
+    info.ambiguous      = best_e > tol;
+    info.at_tolerance   = best_e == tol;
+    info.past_tolerance = best_e == tol + 1;
+    info.depth          = depth[15:0];
+
+    // Revision 1.1 sends depth 0 with confidence 0
+    if (conf == 0 && !rev_1_0) depth = 0;
 
     word[15:0]  = depth[15:0];
     word[23:16] = conf[7:0];
