@@ -1,7 +1,7 @@
 {
   "top": "dfp",
   "files": [
-    "rtl/dfp_pkg.sv",
+    "rtl/release_1_0/dfp_pkg.sv",
     "rtl/dfp_sync.sv",
     "rtl/dfp_reset_sync.sv",
     "rtl/dfp_clock_gate.sv",
@@ -15,7 +15,7 @@
     "rtl/dfp_window.sv",
     "rtl/dfp_csa_tree.sv",
     "rtl/dfp_fusion.sv",
-    "rtl/dfp_depth.sv",
+    "rtl/release_1_0/dfp_depth.sv",
     "rtl/dfp_depth_out.sv",
     "rtl/dfp_apb_bridge.sv",
     "rtl/dfp_regs.sv",
@@ -58,18 +58,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=fullload",
-      "+test=random +seed=1",
-      "+test=random +seed=2 +pclk_ns=40.37 +pclk_phase_ns=23.9",
-      "+test=collide",
-      "+test=forward",
-      "+test=rowend",
-      "+test=reset +pclk_ns=39.71 +pclk_phase_ns=11.3",
-      "+test=frame",
-      "+test=overrun",
-      "+test=saturate",
-      "+test=regs"
+      "+test=workload +rev=1.0",
+      "+test=fullload +rev=1.0",
+      "+test=random +seed=1 +rev=1.0",
+      "+test=random +seed=2 +pclk_ns=40.37 +pclk_phase_ns=23.9 +rev=1.0",
+      "+test=collide +rev=1.0",
+      "+test=forward +rev=1.0",
+      "+test=rowend +rev=1.0",
+      "+test=reset +pclk_ns=39.71 +pclk_phase_ns=11.3 +rev=1.0",
+      "+test=frame +rev=1.0",
+      "+test=overrun +rev=1.0",
+      "+test=saturate +rev=1.0",
+      "+test=regs +rev=1.0"
     ]
   },
   "spec": "doc/interface.rst",
