@@ -1997,6 +1997,7 @@ module dfp_tb;
     run_row(4, 420, 1, LOAD_LIGHT);
     run_row(5, 420, 1, LOAD_LIGHT);
     wrap_tolerance(6);
+    level_bits(11);
     finish_run();
   endtask
 
@@ -2163,6 +2164,103 @@ module dfp_tb;
     run_row(first + 4, 420, 1, LOAD_NONE);
     wait_outputs(1000);
     wrap_check();
+  endtask
+
+  // ==========================================================================
+  // Confidence of one bit
+  // ==========================================================================
+
+  // Each confidence from 1 to 128 with a single bit set must keep its depth,
+  // so that no bit of the confidence is missing from the depth's gate. Test
+  // pixels sit as for the wrap tolerance, each with events at phase 0 and at
+  // phase b on both periods. The first b whose amplitude leaves the wanted
+  // level after LEVEL_SHIFT is taken.
+  localparam int LEVEL_SHIFT = 4;
+
+  typedef struct {
+    int row;
+    int column;
+    int level;
+  } level_pixel_t;
+
+  level_pixel_t level_pixels [$];
+
+  task automatic level_row(int row);
+    tdc_word_t w;
+    int        stamp [int];
+    int        phase;
+    longint    amplitude;
+    int        level;
+    int        column;
+
+    for (int b = 0; b < 1024; b++) begin
+      cordic(WRAP_WEIGHT * (cosine(0) + cosine(b)), WRAP_WEIGHT * (sine(0) + sine(b)), phase, amplitude);
+      level = int'(amplitude >> LEVEL_SHIFT);
+      if (level inside {1, 2, 4, 8, 16, 32, 64, 128} && !stamp.exists(level)) stamp[level] = b;
+    end
+
+    w       = tdc::idle();
+    w.start = 1;
+    w.row   = 7'(row);
+    tdc::push(w);
+    column = 0;
+    for (int k = 0; k < 8; k++) begin
+      if (!stamp.exists(1 << k)) begin
+        bench_error($sformatf("no phase gives confidence %0d", 1 << k));
+        continue;
+      end
+      for (int period = 0; period < 2; period++) begin
+        w = tdc::idle();
+        tdc::put(w, 0, column, 0, period);
+        tdc::put(w, 1, column, stamp[1 << k], period);
+        tdc::push(w);
+      end
+      // Idle cycles drain the bank's queues, so that no event is dropped
+      for (int i = 0; i < 4; i++) tdc::push(tdc::idle());
+      level_pixels.push_back('{row: row, column: column, level: 1 << k});
+      column += 2;
+    end
+    while (tdc::size() < 419) tdc::push(tdc::idle());
+    w      = tdc::idle();
+    w.stop = 1;
+    tdc::push(w);
+    tdc::push(tdc::idle());
+    tdc_drain();
+  endtask
+
+  function automatic void level_check();
+    pass_record  p;
+    logic [31:0] word;
+    foreach (level_pixels[i]) begin
+      p = pass_of_row(level_pixels[i].row + 1);
+      if (p == null) begin
+        fail($sformatf("row %0d of the confidence bits never left", level_pixels[i].row));
+        continue;
+      end
+      if (p.state != PASS_DONE) begin
+        fail($sformatf("row %0d of the confidence bits left %0d of 128 pixels", level_pixels[i].row, p.xfers));
+        continue;
+      end
+      word = p.pixels[level_pixels[i].column];
+      if (word[23:16] !== 8'(level_pixels[i].level) || word[15:0] === 16'd0)
+        fail($sformatf("row %0d column %0d: got %s, expected confidence %0d with a depth above 0",
+                       level_pixels[i].row, level_pixels[i].column, pixel_text(word), level_pixels[i].level));
+    end
+  endfunction
+
+  // WRAP_TOL at its largest, so that no test pixel is ambiguous
+  task automatic level_bits(int first);
+    regs_t cfg;
+
+    wait_outputs(1000);
+    cfg      = wrap_regs('hFFFF);
+    cfg.conf = {16'd0, 8'd0, 4'd0, 4'(LEVEL_SHIFT)};
+    apb::write(ADDR_WRAP, cfg.wrap);
+    apb::write(ADDR_CONF, cfg.conf);
+    level_row(first);
+    run_row(first + 1, 420, 1, LOAD_NONE);
+    wait_outputs(1000);
+    level_check();
   endtask
 
   // ==========================================================================
