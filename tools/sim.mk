@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# sim.mk : poppy command lines for gate-level simulation
+# sim.mk : poppy command lines for netlist and RTL simulation
 # ----------------------------------------------------------------------------
 
 SIM_EXE     ?= poppy
@@ -11,3 +11,8 @@ SIM_THREADS ?= 4
 # edge that reaches some flops through a gate or a buffer cannot race the
 # data launched at the same edge.
 sim_gates = $(SIM_EXE) sim --top $(1) --threads $(SIM_THREADS) -DFUNCTIONAL -DUNIT_DELAY=\#1 $(2)
+
+# Four-state run of an RTL testbench with the kit's functional cell models
+# $(1) testbench top, $(2) sources and plusargs.
+# Cells switch with no delay, as in the sign-off's runs of the bench.
+sim_rtl = $(SIM_EXE) sim --top $(1) --threads $(SIM_THREADS) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(2)
