@@ -544,3 +544,41 @@ handoff-readback-fail-check:
 	$(call handoff_readback,$(HANDOFF)/base,13.0,$(HANDOFF)/base/broken.lef,broken_readback,1)
 	grep -q "^READBACK FAIL: .*depth_ready" $(HANDOFF)/base/broken_readback.txt
 	@echo "handoff-readback-fail-check: the missing pin was found"
+
+# ----------------------------------------------------------------------------
+# Revision 1.1 bench on both releases
+# ----------------------------------------------------------------------------
+
+# The revision 1.1 bench must fail on the release 1.0 RTL and pass on the
+# revision 1.1 RTL. The forward run reads no register, so it can fail only
+# on the depth of a confidence-0 pixel, and the regs run reads ID before any
+# row. A failure counts only with the bench's own verdict and the expected
+# message, so that a run that could not start is not taken for one.
+REVISION_CHECK  := $(BUILD)/revision_check
+REVISION_PERIOD := 12.5
+
+.PHONY: revision-bench-check
+
+# RTL and bench files of a design file
+design_sources = $(shell python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+# $(1) design file, $(2) run, $(3) log
+revision_run = $(call sim_rtl,dfp_tb,$(GATE_MODELS) $(call design_sources,$(1)) +test=$(2) +period_ns=$(REVISION_PERIOD)) > $(3) 2>&1
+
+# $(1) log
+revision_passed = grep -A3 "^revision 1.1" $(1); test $$status -eq 0 && grep -q "^BENCH PASS" $(1) && \
+	! grep -q "^ERROR\|^BENCH FAIL" $(1)
+
+revision-bench-check:
+	mkdir -p $(REVISION_CHECK)
+	$(call revision_run,design.json,forward,$(REVISION_CHECK)/release_1_0_forward.log); test $$? -ne 0
+	grep -m 4 "sent with confidence 0 and depth" $(REVISION_CHECK)/release_1_0_forward.log
+	grep "^BENCH FAIL" $(REVISION_CHECK)/release_1_0_forward.log
+	$(call revision_run,design.json,regs,$(REVISION_CHECK)/release_1_0_regs.log); test $$? -ne 0
+	grep -m 1 "^ERROR" $(REVISION_CHECK)/release_1_0_regs.log | grep "ID read 0df00001, expected 0df00002"
+	grep "^BENCH FAIL" $(REVISION_CHECK)/release_1_0_regs.log
+	$(call revision_run,designs/dfp_rev11.json,forward,$(REVISION_CHECK)/revision_1_1_forward.log); status=$$?; \
+	    $(call revision_passed,$(REVISION_CHECK)/revision_1_1_forward.log)
+	$(call revision_run,designs/dfp_rev11.json,regs,$(REVISION_CHECK)/revision_1_1_regs.log); status=$$?; \
+	    $(call revision_passed,$(REVISION_CHECK)/revision_1_1_regs.log)
+	@echo "revision-bench-check: release 1.0 fails on the depth and the ID, revision 1.1 passes"
