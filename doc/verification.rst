@@ -13,6 +13,13 @@ Where the specification leaves an outcome free, the bench accepts each
 allowed outcome and no other. Its runs are listed below; each ends with
 ``BENCH PASS`` only if every check passed and every expected row arrived.
 
+One bench serves both revisions of the interface. Without a plusarg it
+expects revision 1.1, and with ``+rev=1.0`` it expects release 1.0: ID
+``0x0DF00001`` and the computed depth sent with confidence 0. The base and
+ECO configurations (``design.json``, ``designs/dfp_eco.json``) run the
+release 1.0 RTL with ``+rev=1.0`` on every run, and ``designs/dfp_rev11.json``
+runs the revision 1.1 RTL without it.
+
 .. table:: Bench runs
 
    ======================================== ===============================================================
@@ -28,17 +35,61 @@ allowed outcome and no other. Its runs are listed below; each ends with
    ``+test=rowend``                         events in the last cycles of a row with full queues (R2)
    ``+test=reset ...``                      each reset alone and together in every cycle of a transfer (R4)
    ``+test=frame``                          rows 0 to 95 from reset, flush pass, reset in mid-frame (R5)
-   ``+test=overrun``                        ``depth_ready`` low across one and two row ends (R6)
+   ``+test=overrun``                        ``depth_ready`` low across one and two row ends (R6), then
+                                            three rows with ``depth_ready`` high 40% of cycles
    ``+test=saturate``                       saturation of each component (R7), then each wrap count
-                                            winning with an error of ``WRAP_TOL`` and ``WRAP_TOL`` + 1
-   ``+test=regs``                           register map, reserved bits, writes during rows and passes
+                                            winning with an error of ``WRAP_TOL`` and ``WRAP_TOL`` + 1,
+                                            then confidences 1, 2, 4 to 128, each with its depth
+   ``+test=regs``                           register map, reserved bits, writes during rows and passes,
+                                            ``CONF_MIN`` and ``WRAP_TOL`` written during a pass
    ======================================== ===============================================================
+
+1.1 Confidence-0 pixels
+-----------------------
+
+Every run compares each pixel with the model, so every run checks the
+revision 1.1 rule that a pixel with confidence 0 carries depth 0. In
+revision 1.1 each transferred word with confidence 0 and a depth other than
+0 also fails at once. Each run prints how many pixels it checked with
+confidence 0 and a computed depth other than 0, which are the pixels that
+the two revisions send apart, and how many of them came from each cause. A
+pixel is counted only where every allowed outcome of the overruns agrees.
+The run fails when a count that the table below names stays at 0.
+
+.. table:: Counts each run must reach
+
+   ==================== ==================================================================
+   Run                  Counts above 0
+   ==================== ==================================================================
+   ``random`` (both)    confidence 0 with a computed depth
+   ``forward``          the same, and level 0 at ``CONF_MIN`` 0
+   ``rowend``           confidence 0 with a computed depth
+   ``reset``            confidence 0 with a computed depth
+   ``frame``            the same, and level 0 at ``CONF_MIN`` 0
+   ``overrun``          the same, held by ``depth_ready``, and absent centres
+   ``saturate``         the same, below ``CONF_MIN``, level 0 at ``CONF_MIN`` 0, over
+                        ``WRAP_TOL``, over it by exactly 1, error of exactly ``WRAP_TOL``
+                        with the depth kept, and absent centres
+   ``regs``             the same, in a pass during which ``CONF_MIN`` and ``WRAP_TOL``
+                        were written
+   ==================== ==================================================================
+
+The ``saturate`` run also checks by name that each of the 32 test pixels
+with an error of exactly ``WRAP_TOL`` keeps its depth, that each of the 32
+with ``WRAP_TOL`` + 1 is sent with depth 0 in revision 1.1, and that the
+confidences 1, 2, 4 to 128 keep their depth, so that every bit of the
+confidence takes part in the depth's gate. The run records give the counts.
+
+``make revision-bench-check`` runs the revision 1.1 bench on the release 1.0
+RTL and requires it to fail, in ``forward`` on the depth of a confidence-0
+pixel (that run reads no register) and in ``regs`` on the ID, which is its
+first error. It then requires both runs to pass on the revision 1.1 RTL.
 
 2. Unit benches and model
 =========================
 
 The Python model in ``model/`` is the reference for the specification, with
-its own tests (65). Unit benches in ``tests/unit/`` cover the event side
+its own tests (68). Unit benches in ``tests/unit/`` cover the event side
 (lanes, queues, banks, row control) with a cycle-exact queue model, the
 pixel path with fusion sums computed in the bench, the depth stage against
 vectors from the specification's formulas, and the register handshake with
@@ -47,10 +98,24 @@ both clocks asynchronous. All run for 2, 3 and 4 banks.
 3. Coverage and mutants
 =======================
 
-Line and branch coverage of all bench runs passes sign-off's 90% bars. Of
-the mutants drawn by sign-off, all 30 of the general set and 18 of the 20 in
-control logic are caught. The two survivors change no output in functional
-mode:
+The sources are signed off in two configurations: ``signoff/dfp.toml`` with
+the release 1.0 RTL and ``+rev=1.0``, and ``signoff/dfp_rev11.toml`` with the
+revision 1.1 RTL. Their figures are given below.
+
+.. table:: Coverage and mutants of the sources
+
+   ========================= ========================= =========================
+   Figure                    Release 1.0 (base)        Revision 1.1
+   ========================= ========================= =========================
+   lines                     100% (1,155 of 1,155)     100% (1,156 of 1,156)
+   branches                  99.83% (581 of 582)       99.83% (581 of 582)
+   mutants, general set      30 of 30 caught           30 of 30 caught
+   mutants, control logic    18 of 20 caught           18 of 20 caught
+   ========================= ========================= =========================
+
+The branch not reached is the scan-mode arm of ``dfp_reset_sync``. The two
+survivors are the same in both configurations and change no output in
+functional mode:
 
 * ``dfp_event_lane``, ``phase_valid`` never reset: its only readers are
   reset by the same unit reset, which holds them for at least four clock
@@ -62,6 +127,13 @@ mode:
 
 The sign-off proof cannot show this, because it removes the synchronizer
 instances, so both stay listed as survivors.
+
+The sign-off draws no mutant in the revision 1.1 gate of ``px_depth``. Changes
+to that gate were therefore tried by hand, each in a build of its own, and
+each failed some run of the revision 1.1 bench: the gate without the level-0
+case, without the ``CONF_MIN`` term, without the ``WRAP_TOL`` term, and with
+one bit of the confidence left out of its zero test (bits 0, 1, 3, 5 and 7).
+These trials are not repeated by CI.
 
 4. Netlist checks
 =================
@@ -87,4 +159,6 @@ The bench does not check the exact cycle of a counter clear that coincides
 with counts (only a range is visible at the pins), ``OVERRUN`` saturation,
 rows shorter than about 400 cycles, the next frame's row 0 ending while the
 flush pass runs, and sums that land exactly on the saturation limits. Scan
-is checked by the shift simulation of the netlist, not by the bench.
+is checked by the shift simulation of the netlist, not by the bench. The
+netlist checks of section 4 cover the release 1.0 databases. Revision 1.1 is
+checked on its sources only, since no netlist of it has been built.
