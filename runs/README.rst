@@ -30,6 +30,7 @@ as the flow reports it.
    R012   67f382b   release 1.0 ECO  12.5   +0.341   0.00     +0.123       --            0     unchanged
    R013   9869223   sign-off (final) 13.0   +0.974   0.00     +0.121       --            0     515,707 (48.2%)
    R013   9869223   ECO sign-off     12.5   +0.474   0.00     +0.121       --            0     unchanged
+   R014   (rev11)   sources (1.1)    12.5   --       --       --           --            --    --
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
@@ -51,3 +52,4 @@ Records
 * ``r011_shift_hold_and_routed_proof.rst``: shift-mode hold between the clocks, chains that start and end on ``clk``, and the direct proof of both routed databases.
 * ``r012_release_1_0.rst``: release 1.0 from a clean checkout: ``make signoff``, ``make handoff`` and the release bars on both configurations.
 * ``r013_spares_and_reset_trees.rst``: spare cell clusters, reset trees and short nets off met4 in the base, and their cost against R012.
+* ``r014_revision_1_1_sources.rst``: revision 1.1, confidence-0 pixels sent with depth 0: sign-off of the sources of both configurations and the revision bench check.

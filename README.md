@@ -22,8 +22,17 @@ script of the project's own that it runs passed. `make handoff` then built
 every view of both and read them back, and the release bars
 (`signoff run ... --release`) passed on both configurations with the same
 counts. The release record is `runs/r012_release_1_0.rst` (run R012); the
-figures below are from that run unless another is named. Later commits
-change only documents.
+figures below are from that run unless another is named. The commits after
+it up to 8a5cd28 change only documents.
+
+**Revision 1.1.** `rtl/` now holds revision 1.1 of the interface (section 9
+of `doc/interface.rst`): a pixel with confidence 0 is sent with depth 0, and
+ID reads 0x0DF00002. The release 1.0 sources of the two files that it
+changes stay in `rtl/release_1_0/`, and the base and ECO sign-off
+configurations read them, with the bench set to release 1.0 (`+rev=1.0`).
+Revision 1.1 has passed the sign-off of its sources only
+(`signoff/dfp_rev11.toml`: design, bench, coverage, mutants; run R013). No
+netlist or layout of it has been built.
 
 **RTL freeze.** The RTL is frozen at commit 354493d (the last change to
 `rtl/`), with the outline that the floorplan derived from it at 45%
@@ -107,6 +116,7 @@ as installed. Nothing is downloaded at build time apart from `pytest`.
 | `make signoff` | the final layouts, the project's own checks on them, and the whole sign-off runs of both revisions |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and clock figures of both revisions, read back |
 | `signoff run signoff/dfp.toml --release` | the release bars (likewise `signoff/dfp_eco.toml`, with its own `--out`) |
+| `make revision-bench-check` | the revision 1.1 bench, which must fail on the release 1.0 RTL and pass on revision 1.1 |
 
 Each of the project's own checks has a `-fail-check` target that shows it
 failing on a bad input: `equiv`, `final-equiv`, `scan-sim`, `xprop-sim`,
