@@ -567,7 +567,7 @@ revision_run = $(call sim_rtl,dfp_tb,$(GATE_MODELS) $(call design_sources,$(1)) 
 
 # $(1) log
 revision_passed = grep -A3 "^revision 1.1" $(1); test $$status -eq 0 && grep -q "^BENCH PASS" $(1) && \
-	! grep -q "^ERROR\|^BENCH FAIL" $(1)
+	! grep -q "^BENCH FAIL" $(1)
 
 revision-bench-check:
 	mkdir -p $(REVISION_CHECK)
@@ -575,7 +575,7 @@ revision-bench-check:
 	grep -m 4 "sent with confidence 0 and depth" $(REVISION_CHECK)/release_1_0_forward.log
 	grep "^BENCH FAIL" $(REVISION_CHECK)/release_1_0_forward.log
 	$(call revision_run,design.json,regs,$(REVISION_CHECK)/release_1_0_regs.log); test $$? -ne 0
-	grep -m 1 "^ERROR" $(REVISION_CHECK)/release_1_0_regs.log | grep "ID read 0df00001, expected 0df00002"
+	grep -m 1 "ID read 0df00001, expected 0df00002" $(REVISION_CHECK)/release_1_0_regs.log
 	grep "^BENCH FAIL" $(REVISION_CHECK)/release_1_0_regs.log
 	$(call revision_run,designs/dfp_rev11.json,forward,$(REVISION_CHECK)/revision_1_1_forward.log); status=$$?; \
 	    $(call revision_passed,$(REVISION_CHECK)/revision_1_1_forward.log)

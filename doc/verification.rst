@@ -82,8 +82,8 @@ confidence takes part in the depth's gate. The run records give the counts.
 
 ``make revision-bench-check`` runs the revision 1.1 bench on the release 1.0
 RTL and requires it to fail, in ``forward`` on the depth of a confidence-0
-pixel (that run reads no register) and in ``regs`` on the ID, which is its
-first error. It then requires both runs to pass on the revision 1.1 RTL.
+pixel (that run reads no register) and in ``regs`` on the ID, which it reads
+before any row. It then requires both runs to pass on the revision 1.1 RTL.
 
 2. Unit benches and model
 =========================

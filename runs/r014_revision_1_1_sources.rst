@@ -87,16 +87,17 @@ that each kept its computed depth.
 
 ``make revision-bench-check`` ran the revision 1.1 bench on the release 1.0
 RTL. The forward run, which reads no register, failed on the depth, and the
-regs run failed on the ID first:
+regs run failed on the ID first. The bench's messages, without the
+simulator's prefix, were:
 
 ::
 
-   ERROR: tb/dfp_tb.sv:108: row 0 column 4 sent with confidence 0 and depth 65528 (cycle 1070)
-   ERROR: tb/dfp_tb.sv:108: row 0 column 16 sent with confidence 0 and depth 65535 (cycle 1094)
-   ERROR: tb/dfp_tb.sv:108: row 0 column 18 sent with confidence 0 and depth 65528 (cycle 1098)
-   ERROR: tb/dfp_tb.sv:108: row 0 column 22 sent with confidence 0 and depth 65535 (cycle 1106)
+   row 0 column 4 sent with confidence 0 and depth 65528 (cycle 1070)        (forward)
+   row 0 column 16 sent with confidence 0 and depth 65535 (cycle 1094)
+   row 0 column 18 sent with confidence 0 and depth 65528 (cycle 1098)
+   row 0 column 22 sent with confidence 0 and depth 65535 (cycle 1106)
    BENCH FAIL (591 errors)
-   ERROR: tb/dfp_tb.sv:108: ID read 0df00001, expected 0df00002
+   ID read 0df00001, expected 0df00002                                       (regs)
    BENCH FAIL (941 errors)
 
 Both runs then passed on the revision 1.1 RTL. With the bench's default set
