@@ -15,8 +15,8 @@
     "rtl/dfp_window.sv",
     "rtl/dfp_csa_tree.sv",
     "rtl/dfp_fusion.sv",
-    "rtl/release_1_0/dfp_depth.sv",
-    "rtl/dfp_depth_out.sv",
+    "rtl/dfp_depth.sv",
+    "rtl/release_1_0/dfp_depth_out.sv",
     "rtl/dfp_apb_bridge.sv",
     "rtl/dfp_regs.sv",
     "rtl/dfp.sv"

@@ -11,7 +11,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from dfp_model import Config, cordic, depth_and_confidence, fuse, wrap_select  # noqa: E402
+from dfp_model import Config, cordic, depth_unit, fuse, wrap_select  # noqa: E402
 
 COMMAND = "python3 model/gen_vectors.py"
 DEFAULT_OUT = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -124,7 +124,7 @@ def depth_lines(rng):
                    "NUM_CAND_M1[2:0] WRAP_TOL[15:0] CONF_SHIFT[3:0] CONF_MIN[7:0] "
                    "depth[15:0] confidence[7:0] count[2:0] error[15:0]")
     for phi0, phi1, amp0, amp1, config in depth_cases(rng):
-        depth, confidence = depth_and_confidence(phi0, phi1, amp0, amp1, config)
+        depth, confidence = depth_unit(phi0, phi1, amp0, amp1, config)
         count, error = wrap_select(phi0, phi1, config.ratio, config.num_cand_m1)
         lines.append(f"{phi0:04x} {phi1:04x} {amp0:06x} {amp1:06x} {config.ratio:05x} "
                      f"{config.depth_scale:04x} {config.num_cand_m1:x} {config.wrap_tol:04x} "

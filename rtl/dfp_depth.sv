@@ -410,7 +410,6 @@ module dfp_depth #(
   logic        faint;
   logic        ambiguous;
   logic [7:0]  confidence;
-  logic [7:0]  sent_confidence;
 
   assign depth_sum = 19'(fraction5)
                    + (best_count5[0] ? 19'(cfg_depth_scale)         : 19'h0)
@@ -422,13 +421,9 @@ module dfp_depth #(
   assign ambiguous  = best_error5 > cfg_wrap_tol;
   assign confidence = level_high5 ? 8'hFF : level_low5;
 
-  assign sent_confidence = (present5 && !faint && !ambiguous) ? confidence : 8'h00;
-
-  // A level of 0 with CONF_MIN 0 is not faint but still sends confidence 0,
-  // so the depth is cleared on the confidence value itself
   always_ff @(posedge clk) begin
-    px_depth <= (sent_confidence != 8'h00) ? depth : 16'h0000;
-    px_conf  <= sent_confidence;
+    px_depth <= present5 ? depth : 16'h0000;
+    px_conf  <= (present5 && !faint && !ambiguous) ? confidence : 8'h00;
     px_row   <= row5;
     px_eor   <= eor5;
   end

@@ -84,7 +84,8 @@ module dfp_depth_out #(
   logic [31:0] px_word;
   logic        transfer;
 
-  assign px_word  = {px_row, px_eor, px_conf, px_depth};
+  // A pixel sent with confidence 0 carries depth 0
+  assign px_word  = {px_row, px_eor, px_conf, (px_conf != 8'h00) ? px_depth : 16'h0000};
   assign transfer = depth_valid && depth_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -2,7 +2,7 @@
 # __init__.py : reference model of the depth fusion processor
 # ----------------------------------------------------------------------------
 
-from .depth import ATAN_TABLE, cordic, depth_and_confidence, wrap_select
+from .depth import ATAN_TABLE, cordic, depth_and_confidence, depth_unit, wrap_select
 from .events import RegisterTimeline, RowData, accumulate
 from .fusion import bitlen, distance, fuse, neighbour_weight
 from .lane import SINE_TABLE, cosine, event_phase, event_terms, recip_for_period, sine

@@ -40,7 +40,8 @@ def wrap_select(phi0, phi1, ratio, num_cand_m1):
     return best_count, best_error
 
 
-def depth_and_confidence(phi0, phi1, amp0, amp1, config):
+def depth_unit(phi0, phi1, amp0, amp1, config):
+    """Depth and confidence as the depth unit registers them."""
     count, error = wrap_select(phi0, phi1, config.ratio, config.num_cand_m1)
     depth = min(65535, count * config.depth_scale + ((phi0 * config.depth_scale) >> 16))
 
@@ -49,6 +50,12 @@ def depth_and_confidence(phi0, phi1, amp0, amp1, config):
         confidence = 0
     else:
         confidence = min(255, level)
+    return depth, confidence
+
+
+def depth_and_confidence(phi0, phi1, amp0, amp1, config):
+    """Depth and confidence as the depth stream sends them."""
+    depth, confidence = depth_unit(phi0, phi1, amp0, amp1, config)
 
     # A level of 0 with CONF_MIN 0 also gives confidence 0
     if confidence == 0:

@@ -54,10 +54,10 @@ def candidate_errors(phase0, phase1, ratio, count):
 
 
 def pixel(sums, present, config):
-    """Return (depth, confidence, depth before the confidence-0 rule) of one pixel."""
+    """Return (depth, confidence) of one pixel."""
     ratio, scale, num_cand_m1, wrap_tol, conf_shift, conf_min = config
     if not present:
-        return 0, 0, 0
+        return 0, 0
     phase0, amp0 = cordic(*sums[0])
     phase1, amp1 = cordic(*sums[1])
     errors = candidate_errors(phase0, phase1, ratio, num_cand_m1 + 1)
@@ -65,12 +65,8 @@ def pixel(sums, present, config):
     depth = min(65535, best * scale + ((phase0 * scale) >> 16))
     level = min(amp0, amp1) >> conf_shift
     if level < conf_min or errors[best] > wrap_tol:
-        confidence = 0
-    else:
-        confidence = min(255, level)
-    if confidence == 0:
-        return 0, 0, depth
-    return depth, confidence, depth
+        return depth, 0
+    return depth, min(255, level)
 
 
 # ----------------------------------------------------------------------------
@@ -162,10 +158,10 @@ def main():
 
     lines = []
     counts = {"corner": 0, "tie": 0, "random": 0, "absent": 0,
-              "saturated": 0, "confident": 0, "zeroed": 0}
+              "saturated": 0, "confident": 0}
 
     def emit(config, sums, present):
-        depth, confidence, computed = pixel(sums, present, config)
+        depth, confidence = pixel(sums, present, config)
         (re0, im0), (re1, im1) = sums
         gap = rng.choice([0, 0, 0, 1, 2, 5])
         row = rng.randint(0, 95)
@@ -176,7 +172,6 @@ def main():
         counts["saturated"] += depth == 65535
         counts["confident"] += confidence > 0
         counts["absent"] += not present
-        counts["zeroed"] += computed != 0 and confidence == 0
 
     corners = corner_sums()
     for index, config in enumerate(configs(rng)):

@@ -499,7 +499,7 @@ module tb_pixel_path;
       end
     end
     if (rst_n && pipe_enable && px_valid) begin
-      taken.push_back({px_row, px_eor, px_conf, px_depth});
+      taken.push_back({px_row, px_eor, px_conf, (px_conf != 8'h00) ? px_depth : 16'h0000});
     end
   end
 
