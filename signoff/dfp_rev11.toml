@@ -7,13 +7,14 @@ include = ["signoff/dfp.limits.toml", "signoff/dfp.supplies.toml"]
 design  = "designs/dfp_rev11.json"
 
 [vars]
-eco = "build/eco/flow/results/sky130hd/dfp/eco"
+rev = "build/rev11/flow/results/sky130hd/dfp/rev11"
 
-# The ECO keeps the base's logic, so synthesis stays the base's
+# The revision's RTL synthesized on its own, against which the patched
+# layout is proved
 [files]
-synth = "build/dfp/synth/dfp.v"
-def   = "$eco/6_final.def"
-gds   = "$eco/6_final.gds"
+synth = "build/rev11/synth/dfp.v"
+def   = "$rev/6_final.def"
+gds   = "$rev/6_final.gds"
 
 # Modes
 [[mode]]
@@ -25,18 +26,12 @@ vars = { CLK_PERIOD = "12.5" }
 name = "shift"
 sdc  = ["constraints/dfp_shift.sdc"]
 
-# Frozen at netlist freeze
+# Metal only: the timing ECO database with its cells, ports, pins, outline
+# and clock tree as they are, and nothing changed on met4, via4 or met5
 [frozen]
-start = "build/dfp/flow/results/sky130hd/dfp/base/6_final.def"
-keep  = ["logic", "ports", "pins", "outline", "clock_tree"]
-
-# ECO budget
-# At most 3% of the base's 46,489 placed cells, 1,394, may be added or
-# moved over all rounds together.
-[[goal]]
-figure = "eco_cells_spent"
-value  = "cells_added + cells_moved"
-max    = 1394
+start  = "build/eco/flow/results/sky130hd/dfp/eco/6_final.def"
+keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["met4", "via4", "met5"]
 
 # Memories
 [[macro]]
