@@ -10,7 +10,8 @@ had only the requirements and the plan. Each worked concrete cases through the
 plan step by step and reported the faults that they could show. The first
 review covered the original plan (R1 to R10), the second the plan as then
 fixed (S1 to S3), and the third the plan with spill words and the corrected
-reset rules (T1 to T5). Every serious finding names the test or run that would
+reset rules (T1 to T5). Revision 1.1 of the specification and its RTL change
+were reviewed the same way (V1 to V4). Every serious finding names the test or run that would
 fail without its fix. Bench runs are named by their plusargs in
 ``design.json``.
 
@@ -90,3 +91,42 @@ The table lists the findings on the plan with spill words.
    T5   a pass of row 0 was said both to emit nothing and to      minor    only emitting passes send 128 pixels; a pass that   bench ``test=frame``
         emit 128 pixels                                                    emits nothing still reads its row and can overrun
    ==== ========================================================= ======== =================================================== ===============================
+
+5. Review of revision 1.1
+=========================
+
+Revision 1.1 was reviewed by a reader who had only the requirements, the
+specification of revision 1.1 and the RTL change (the depth field of the
+stream word gated on the confidence in ``dfp_depth_out.sv``, and
+``ID_VALUE``). The cases examined were a pixel with no present centre,
+``CONF_MIN = 0`` with a level of 0, an error of exactly ``WRAP_TOL`` and one
+more, back-pressure on ``depth_ready`` with the spare word in use, a pass
+during which the registers change, and the ID over APB, including a read in
+reset and a write. The reviewer ran the revision 1.1 bench, the revision
+check, and two scratch tests with a mutant each (a unit bench of
+``dfp_depth_out`` under back-pressure, and register writes inside a pass);
+every case passed on the RTL and each mutant was caught. The findings were
+in the specification's text alone.
+
+.. table:: Review of revision 1.1
+
+   ==== ========================================================= ======== =================================================== ===============================
+   No.  Failing case                                              Severity Fix                                                 Covered by
+   ==== ========================================================= ======== =================================================== ===============================
+   V1   ``DEPTH_SCALE`` at its reset value 0: every pixel with    minor    the text says that a nonzero depth is always a      specification section 4.5
+        ``r >= 1`` is sent with depth 0 and a confidence above 0,          measurement, and names the case in which the
+        against "depth 0 means no measurement"                             formula itself gives 0
+   V2   the stated condition for depth 0 with a confidence above  minor    the condition reads ``n* * DEPTH_SCALE = 0``        specification section 4.5
+        0 named ``n* = 0`` only, while ``DEPTH_SCALE = 0`` gives
+        it for any ``n*``
+   V3   "an error of exactly ``WRAP_TOL`` keeps its depth" read   minor    the sentence says that such an error leaves the     specification section 4.5
+        as unconditional, while ``r < CONF_MIN`` still zeroes it           confidence, and with it the depth, to the level
+   V4   the revision table called the release 1.0 depth "the      minor    it points at the formula of section 4.5             specification section 9
+        depth of section 4.5", which now holds the zeroing rule
+   ==== ========================================================= ======== =================================================== ===============================
+
+No fault was found in the RTL for any of the cases. The reviewer also noted
+that section 8.1 does not say which read data an access cut by ``rst_n``
+after its acknowledge returns (the bridge returns ``pslverr`` with the held
+read data); this predates revision 1.1 and is left open in the
+specification.

@@ -264,11 +264,13 @@ A pixel whose centre is not present is sent with depth 0 and confidence 0.
 A pixel that is sent with confidence 0 is sent with depth 0, whatever made
 the confidence 0: a centre that is not present, ``r < CONF_MIN``,
 ``e_n* > WRAP_TOL``, or ``r = 0`` with ``CONF_MIN = 0``. Its row and
-end-of-row fields are unchanged. A receiver can therefore take depth 0 as no
-measurement without reading the confidence. An error of exactly ``WRAP_TOL``
-is not ambiguous, so such a pixel keeps its depth. Note that a pixel with a
-confidence above 0 can still have depth 0, when ``n* = 0`` and
-``(phi_0 * DEPTH_SCALE) >> 16 = 0``.
+end-of-row fields are unchanged. A nonzero depth is therefore always a
+measurement, and a receiver can take depth 0 as no measurement without
+reading the confidence, except where the formula above itself gives 0 with
+a confidence above 0: when ``n* * DEPTH_SCALE = 0`` and
+``(phi_0 * DEPTH_SCALE) >> 16 = 0``, which holds for every pixel while
+``DEPTH_SCALE`` is 0. An error of exactly ``WRAP_TOL`` is not ambiguous, so
+it leaves the confidence, and with it the depth, to the level ``r``.
 
 The fusion, phase and depth constants are those in the registers when the
 pass starts.
@@ -447,6 +449,6 @@ be seen at the ports or in the registers.
    Revision  ID         Change
    ========= ========== ===================================================================
    1.0       0x0DF00001 first release; a pixel with confidence 0 and a present centre
-                        is sent with the depth of section 4.5
+                        is sent with the depth given by the formula of section 4.5
    1.1       0x0DF00002 a pixel with confidence 0 is sent with depth 0
    ========= ========== ===================================================================
