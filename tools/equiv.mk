@@ -18,11 +18,12 @@ EQUIV_ROUTED_KEYS   = --mode reset $(addprefix --reset ,$(EQUIV_RESETS)) --reset
                       --settle-on each_clock --clock-gates as_enables
 
 # Reference
-# $(1) reference file, written from the RTL with the cut ports left out
+# $(1) reference file, written from the RTL with the cut ports left out,
+# $(2) sources (RTL_SOURCES if left out)
 define equiv_reference
 	mkdir -p $(dir $(1))
 	$(SYNTH_EXE) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) -D DFP_NUM_BANKS=$(NUM_BANKS) \
-	    $(addprefix --remove-port ,$(EQUIV_CUT_PORTS)) --findings $(1).findings -o $(1) $(RTL_SOURCES) \
+	    $(addprefix --remove-port ,$(EQUIV_CUT_PORTS)) --findings $(1).findings -o $(1) $(or $(2),$(RTL_SOURCES)) \
 	    > $(1).log 2>&1 || (tail -20 $(1).log; false)
 endef
 
