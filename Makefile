@@ -8,7 +8,10 @@ NUM_CORES   ?= 8
 CLK_PERIOD  ?= 13.0
 BUILD_DIR   ?= build/dfp
 PYTHON_EXE  ?= python3
-RTL_SOURCES ?= rtl/dfp_pkg.sv $(filter-out rtl/dfp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Revision 1.1 sources, and those of the base and timing ECO layouts: release
+# 1.0, whose files that the revision changed are kept in rtl/release_1_0
+REV_SOURCES ?= rtl/dfp_pkg.sv $(filter-out rtl/dfp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_SOURCES ?= $(foreach file,$(REV_SOURCES),$(firstword $(wildcard rtl/release_1_0/$(notdir $(file))) $(file)))
 
 include tools/tools.mk
 include tools/equiv.mk
@@ -31,7 +34,7 @@ export NUM_CORES CLK_PERIOD NUM_BANKS
 
 ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VARIANT=base
 
-.PHONY: all ci signoff handoff clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
+.PHONY: all ci signoff handoff rev-synth rev11-db rev11 rev11-equiv rev11-equiv-old-rtl rev11-shift-hold rev11-masks-fail-check clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
         check-flow-fail equiv equiv-fail-check sim-netlist scan-sim scan-sim-fail-check \
         xprop-sim xprop-sim-fail-check eco eco-db eco-equiv synth-equiv shift-hold eco-shift-hold \
         shift-hold-fail-check final-equiv final-equiv-fail-check handoff-readback-fail-check spares spares-fail-check clean FORCE
@@ -330,6 +333,105 @@ $(ECO_EQUIV)/verdict.txt: $(call eco_hashed,$(ECO_EQUIV)/netlist.v $(ECO_EQUIV)/
 
 eco-equiv: $(ECO_EQUIV)/verdict.txt
 
+# Revision 1.1 in metal
+# The patch of eco/revision_1_1.tcl rewires spare cells of the routed timing
+# ECO database. The revision's RTL is synthesized on its own, for the sign-off
+# of the patched layout and for its proof.
+REV_BUILD    ?= build/rev11
+REV          := $(abspath $(REV_BUILD))
+REV_RESULTS  := $(REV)/flow/results/sky130hd/dfp/rev11
+REV_LOGS     := $(REV)/flow/logs/sky130hd/dfp/rev11
+REV_HASH     := $(REV)/hash
+REV_NETLIST  := $(REV)/synth/dfp.v
+
+rev_hashed = $(foreach file,$(1),$(REV_HASH)$(abspath $(file)).sha256)
+
+$(REV_HASH)/%.sha256: /% FORCE
+	@mkdir -p $(@D)
+	@sha256sum /$* | cmp -s - $@ || sha256sum /$* > $@
+
+$(REV)/settings/%.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SETTINGS_$*)' | cmp -s - $@ || echo '$(SETTINGS_$*)' > $@
+
+SETTINGS_rev_synth = NUM_BANKS=$(NUM_BANKS) CLK_PERIOD=$(CLK_PERIOD) RTL=$(REV_SOURCES)
+
+$(REV_NETLIST): $(call rev_hashed,$(REV_SOURCES) tools/synth.tcl tools/tools.mk $(wildcard constraints/*.sdc) $(VIEWS)) \
+        $(REV)/settings/rev_synth.txt
+	$(call synthesize,$(REV_SOURCES),$(@D))
+
+rev-synth: $(REV_NETLIST)
+
+REV_INPUTS = $(ECO_RESULTS)/6_final.odb eco/revision_1_1.tcl $(wildcard constraints/*.sdc) $(VIEWS) \
+    flow/detail_route_setup.tcl flow/detail_route_finish.tcl
+
+$(REV_RESULTS)/6_final.odb: $(call rev_hashed,$(REV_INPUTS))
+	mkdir -p $(@D) $(REV_LOGS)
+	REV_BASE=$(ECO_RESULTS)/6_final.odb REV_RESULTS=$(@D) REV_REPORTS=$(REV)/reports \
+	REV_SDC=$(CURDIR)/constraints/dfp_flow.sdc CLK_PERIOD=$(ECO_PERIOD) \
+	SLOW_LIB_FILES="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))" \
+	FAST_LIB_FILES="$(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 1,$(VIEWS))" \
+	SLOW_RC_RULES=$(RC_RULES)/rules.openrcx.sky130A.max.calibre \
+	FAST_RC_RULES=$(RC_RULES)/rules.openrcx.sky130A.min.calibre \
+	PLATFORM_DIR=$(PLATFORM) FLOW_DIR=$(CURDIR)/flow \
+	    $(PNR_CMD) -threads $(NUM_CORES) $(CURDIR)/eco/revision_1_1.tcl > $(REV_LOGS)/revision_1_1.log 2>&1 || \
+	    (tail -20 $(REV_LOGS)/revision_1_1.log; rm -f $@; false)
+	grep "^REV " $(REV_LOGS)/revision_1_1.log
+	test -s $(REV_RESULTS)/6_final.def
+
+# Masks of the revision against the timing ECO, and its spares
+REV_MASKS = python3 scripts/route_diff.py --start $(ECO_RESULTS)/6_final.def --held met4 via4 met5
+
+$(REV)/masks.txt: $(call rev_hashed,$(REV_RESULTS)/6_final.odb scripts/route_diff.py scripts/spare_report.py)
+	$(REV_MASKS) --final $(REV_RESULTS)/6_final.def > $@.tmp || (cat $@.tmp; rm $@.tmp; false)
+	python3 scripts/spare_report.py --def $(REV_RESULTS)/6_final.def --lef $(word 2,$(VIEWS)) \
+	    --core $$(sed -n 's/^export CORE_AREA *= *//p' $(BUILD)/floorplan.mk) >> $@.tmp || (cat $@.tmp; rm $@.tmp; false)
+	mv $@.tmp $@
+	grep -v "^rerouted" $@
+
+# The comparison must fail on a copy of the revision with one met4 wire moved
+rev11-masks-fail-check: $(REV_RESULTS)/6_final.odb
+	python3 scripts/move_wire.py --def $(REV_RESULTS)/6_final.def --layer met4 --out $(REV)/moved.def
+	$(REV_MASKS) --final $(REV)/moved.def > $(REV)/moved.txt; test $$? -eq 1
+	grep "^FAIL" $(REV)/moved.txt
+	grep -q "^FAIL held layer met4 changed" $(REV)/moved.txt
+	@echo "rev11-masks-fail-check: the moved met4 wire was found"
+
+$(REV_RESULTS)/6_final.gds: $(call rev_hashed,$(REV_RESULTS)/6_final.odb scripts/gds_pins.py)
+	mkdir -p $(REV_LOGS)
+	$(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(REV)/flow FLOW_VARIANT=rev11 do-gds
+	$(PYTHON_EXE) scripts/gds_pins.py --in $(REV_RESULTS)/6_1_merged.gds --out $@ --top dfp
+
+rev11-db: $(REV_RESULTS)/6_final.odb
+rev11: $(REV_RESULTS)/6_final.gds $(REV)/masks.txt
+
+# The patched routed netlist against the revision's RTL, by the recipe of
+# final-equiv, and the same proof failing against the release 1.0 RTL. The
+# revision's own synthesis guides the search.
+REV_EQUIV := $(REV)/equiv
+
+$(REV_EQUIV)/reference.v: $(call rev_hashed,$(REV_SOURCES) $(EQUIV_LIBS) $(EQUIV_FILES)) $(REV)/settings/rev_synth.txt
+	$(call equiv_reference,$@,$(REV_SOURCES))
+
+$(REV_EQUIV)/netlist.v: $(call rev_hashed,$(REV_RESULTS)/6_final.odb scripts/write_netlist.tcl)
+	$(call equiv_netlist,$(REV_RESULTS)/6_final.odb,$@)
+
+$(REV_EQUIV)/verdict.txt: EQUIV_HINTS = $(REV)/synth/stages
+$(REV_EQUIV)/verdict.txt: $(call rev_hashed,$(REV_EQUIV)/netlist.v $(REV_EQUIV)/reference.v $(EQUIV_FILES)) $(REV_NETLIST)
+	rm -f $@
+	$(call equiv_prove,$(REV_EQUIV)/proof,$(REV_EQUIV)/netlist.v,$(REV_EQUIV)/reference.v,0,$(EQUIV_ROUTED_KEYS))
+	cp $(REV_EQUIV)/proof/run.log $@
+
+rev11-equiv: $(REV_EQUIV)/verdict.txt
+
+rev11-equiv-old-rtl: EQUIV_HINTS = $(REV)/synth/stages
+rev11-equiv-old-rtl: $(REV_EQUIV)/netlist.v $(EQUIV)/reference.v $(REV_NETLIST)
+	$(call equiv_prove,$(REV_EQUIV)/old_rtl,$(REV_EQUIV)/netlist.v,$(EQUIV)/reference.v,1,$(EQUIV_ROUTED_KEYS))
+	@echo "rev11-equiv-old-rtl: the patched layout is not equal to the release 1.0 RTL"
+
+rev11-shift-hold: $(REV_RESULTS)/6_final.odb
+	$(call shift_hold,$<,$(REV)/shift_hold)
+
 # Gate-level simulation of a saved stage
 # These checks read the stage's database as the flow left it and never start
 # the flow, so its netlist is written again on every call.
@@ -478,6 +580,15 @@ signoff: final
 	$(MAKE) eco-equiv
 	$(MAKE) eco-shift-hold
 	signoff run signoff/dfp_eco.toml --out build/signoff/dfp_eco
+	$(MAKE) spares
+	$(MAKE) spares-fail-check
+	$(MAKE) rev-synth
+	$(MAKE) rev11
+	$(MAKE) rev11-masks-fail-check
+	$(MAKE) rev11-equiv
+	$(MAKE) rev11-equiv-old-rtl
+	$(MAKE) rev11-shift-hold
+	signoff run signoff/dfp_rev11.toml --out build/signoff/dfp_rev11
 
 # Hand-off views of the base and ECO databases: GDS, LEF, Liberty and SPEF
 # at the slow and fast corners, netlist and the constraints of both modes
@@ -530,9 +641,10 @@ define handoff_readback
 	    grep -E "^(LEF|Liberty|Netlist|READBACK)" $(1)/$(4).txt || tail -5 $(1)/$(4).txt; test $$status -eq $(5)
 endef
 
-handoff: final eco
+handoff: final eco rev11
 	$(call handoff_views,$(RESULTS)/6_final.odb,$(HANDOFF)/base,13.0)
 	$(call handoff_views,$(ECO_RESULTS)/6_final.odb,$(HANDOFF)/eco,12.5)
+	$(call handoff_views,$(REV_RESULTS)/6_final.odb,$(HANDOFF)/rev11,12.5)
 	$(MAKE) handoff-readback-fail-check
 
 # The read-back must fail on a copy of the base abstract without one pin
