@@ -28,7 +28,13 @@ The table lists the stages in order.
    Placement        ``make place``                 global placement, scan stitching, reset trees, spare
                                                    cells, repair, legalization
    Clock tree       ``make cts-trial``             clock tree, constraints read again, repair
-   Global route     ``make grt``                   global route with reduced layer capacity
+   Global route     ``make grt``                   global route with reduced layer capacity, short nets
+                                                   on met1 to met3
+   Detailed route   ``make route``                 detailed route, set-flop ports blocked for mcon
+   Final            ``make final``                 fill cells, final database, GDS
+   Timing ECO       ``make eco``                   round 1 on the routed base at 12.5 ns
+   Revision 1.1     ``make rev11``                 patch on spare cells of the timing ECO database,
+                                                   met1 to met3
    ================ ============================== ====================================================
 
 2. Outline
@@ -185,7 +191,48 @@ met4 to the longer ones. In the timing ECO database at 12.5 ns this costs
 0.15 ns of setup slack at the slow corner against a route with met4 open to
 every net (0.448 against 0.598 ns, flow extraction).
 
-8. Checks in the flow
+8. Metal-only revision
+======================
+
+Revision 1.1 is made on the routed timing ECO database by
+``eco/revision_1_1.tcl`` (``make rev11``), into ``build/rev11``. The script
+finds its taps by register name, and the few cells of the synthesized
+netlist that it names (the access term and the address-0 decode of the
+register file) are checked for their type and inputs, so a rebuilt base
+either gives the same patch or stops with an error.
+
+Each patch gate takes the nearest free spare of its kind, beside the drivers
+of its inputs, or, for the OR of the confidence register, the nearest
+cluster that holds all eight gates of the tree. A spare's inputs are cut
+from its tie net and joined to their nets, and its output takes over the
+loads. Its ``dont_touch`` is lifted for the edit and set again.
+
+Routing holds every wire that the patch does not need to change:
+
+* Nets whose pins change (tie nets, new nets, nets that lose loads) are
+  routed again whole, on met1 to met3, within an incremental global route.
+* Nets that only gain a pin are joined after that route, so that they keep
+  their wires and the router adds only the branch, also on met1 to met3.
+* Every other net is marked special for the detailed route, which then
+  leaves its wires as they are, and the route is limited to met3.
+
+Neither kind of changed net may have met4 wires, since a layer bound would
+have the router route such a net anew; the script stops if one has. The base
+keeps short nets off met4 for this (section 7), and where the net that
+carries a signal has met4 wires, the patch taps a copy of the signal behind
+a buffer or inverter that has none. Antennas on the new wires are cured by
+the router's layer jumps alone (``-bridge_antennas``), and the script stops
+if any remain; revision 1.1 needed no spare diode. It also stops if any cell
+was added, removed, moved or resized.
+
+``scripts/route_diff.py`` compares the revision's DEF with the timing ECO
+database's (``make rev11`` writes ``build/rev11/masks.txt``): cells, pins and
+special nets must be unchanged, every net whose pins did not change must
+keep its wires exactly, and no wire or via on met4, via4 or met5 may change.
+It lists the layers that changed. ``make rev11-masks-fail-check`` shows it
+failing on a copy with one met4 wire moved.
+
+9. Checks in the flow
 =====================
 
 ``make ci-flow`` holds the placed design to the plan:

@@ -128,12 +128,12 @@ functional mode:
 The sign-off proof cannot show this, because it removes the synchronizer
 instances, so both stay listed as survivors.
 
-The sign-off draws no mutant in the revision 1.1 gate of ``px_depth``. Changes
-to that gate were therefore tried by hand, each in a build of its own, and
-each failed some run of the revision 1.1 bench: the gate without the level-0
-case, without the ``CONF_MIN`` term, without the ``WRAP_TOL`` term, and with
-one bit of the confidence left out of its zero test (bits 0, 1, 3, 5 and 7).
-These trials are not repeated by CI.
+The sign-off's mutants did not land on the revision 1.1 gate of the depth
+field in ``dfp_depth_out`` in the runs of R014. Changes to that gate were
+therefore tried by hand, each in a build of its own, and each failed some
+run of the revision 1.1 bench: the gate taken out, its condition inverted,
+and each of the eight confidence bits left out of its zero test. These
+trials are not repeated by CI.
 
 4. Netlist checks
 =================

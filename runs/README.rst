@@ -30,7 +30,7 @@ as the flow reports it.
    R012   67f382b   release 1.0 ECO  12.5   +0.341   0.00     +0.123       --            0     unchanged
    R013   9869223   sign-off (final) 13.0   +0.974   0.00     +0.121       --            0     515,707 (48.2%)
    R013   9869223   ECO sign-off     12.5   +0.474   0.00     +0.121       --            0     unchanged
-   R014   (rev11)   sources (1.1)    12.5   --       --       --           --            --    --
+   R014   d5f0129   sources (1.1)    12.5   --       --       --           --            --    --
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7

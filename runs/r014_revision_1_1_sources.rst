@@ -6,40 +6,43 @@ R014 Revision 1.1 sources sign-off
 ======
 
 Revision 1.1 of the interface sends depth 0 with every confidence of 0 and
-changes the ID to ``0x0DF00002``. ``px_depth`` in ``dfp_depth`` now takes its
-next value from ``px_conf``'s, and ``ID_VALUE`` in ``dfp_pkg`` changed. The
-release 1.0 copies of both files stay in ``rtl/release_1_0/`` for the base
-and ECO configurations. At commit 7484f64 the sources of both were signed off
-one after the other, each with ``--only design,bench,coverage,mutants`` and
-4 threads, and ``make revision-bench-check`` was run. No netlist or layout
-of revision 1.1 was built.
+changes the ID to ``0x0DF00002``. In ``dfp_depth_out`` the depth field of the
+stream word is now 0 when the confidence field beside it is 0, and
+``ID_VALUE`` in ``dfp_pkg`` changed. A first version gated ``px_depth``'s
+next value in ``dfp_depth``; the gate was moved after the pixel registers,
+where the path has about 9 ns of slack at 12.5 ns against 0.5 ns at
+``px_depth``'s input, so that the change can be made in metal. The release
+1.0 copies of both changed files stay in ``rtl/release_1_0/`` for the base
+and timing-ECO configurations. At commit d5f0129 the sources of both were
+signed off side by side, each with ``--only design,bench,coverage,mutants``
+and 4 threads, and ``make revision-bench-check`` was run.
 
 .. table:: Steps
 
    ================================================== ========= ================
    Step                                               Wall time Result
    ================================================== ========= ================
-   ``signoff/dfp.toml`` (release 1.0 RTL, +rev=1.0)   192 s     4 checks pass
-   ``signoff/dfp_rev11.toml`` (revision 1.1 RTL)      166 s     4 checks pass
+   ``signoff/dfp.toml`` (release 1.0 RTL, +rev=1.0)   222 s     4 checks pass
+   ``signoff/dfp_rev11.toml`` (revision 1.1 RTL)      213 s     4 checks pass
    ``make revision-bench-check``                      2.6 s     pass
    ================================================== ========= ================
 
 Both sign-off runs end ``SIGNOFF PARTIAL``, as every run with ``--only``
-does, with design, bench, coverage and mutants passed. The twelve bench runs
-took 2.2 s (base) and 2.4 s (revision 1.1) of simulation together.
+does, with design, bench, coverage and mutants passed. The first version of
+the change, at ``px_depth``, passed the same four checks on the same bench
+at commit 7484f64.
 
 2. Coverage and mutants
 =======================
 
-The two configurations give the same figures, apart from the one line that
-the revision adds.
+The two configurations give the same figures.
 
 .. table:: Sign-off figures of the sources
 
    ========================= ========================= =========================
    Figure                    Release 1.0 (base)        Revision 1.1
    ========================= ========================= =========================
-   lines                     100% (1,155 of 1,155)     100% (1,156 of 1,156)
+   lines                     100% (1,155 of 1,155)     100% (1,155 of 1,155)
    branches                  99.83% (581 of 582)       99.83% (581 of 582)
    mutants, general set      30 of 30 caught           30 of 30 caught
    mutants, control logic    18 of 20 caught           18 of 20 caught
@@ -47,7 +50,8 @@ the revision adds.
 
 The two control survivors are those of R009 (``phase_valid`` without reset
 in ``dfp_event_lane``, ``access`` stuck at 1 in ``dfp_regs``). The draw has
-no mutant in the new gate, so it was probed by hand (section 4).
+no mutant in the new gate (``dfp_depth_out.sv`` line 88), so it was probed
+by hand (section 4).
 
 3. Confidence-0 pixels
 ======================
@@ -104,36 +108,38 @@ Both runs then passed on the revision 1.1 RTL. With the bench's default set
 to release 1.0, the target failed at its first step, because the release 1.0
 RTL passed.
 
-Changes to the new gate were built by hand in Verilator, as the sign-off
-builds the bench, and run against the revision 1.1 bench. Each was caught,
-as the table shows.
+Changes to the new gate were built by hand, each in a copy of
+``dfp_depth_out.sv``, and run through the twelve runs of the revision 1.1
+bench in the simulator. Each was caught, as the table shows.
 
-.. table:: Changes to the gate of ``px_depth`` tried by hand
+.. table:: Changes to the gate of the depth field tried by hand
 
    ================================================ ======================================
    Change                                           Runs that fail
    ================================================ ======================================
-   gate on present, not faint, not ambiguous only   forward, frame, saturate
-   (level 0 at ``CONF_MIN`` 0 missed)
-   ``CONF_MIN`` term left out                       random (both), collide, regs
-   ``WRAP_TOL`` term left out                       all but fullload and collide
+   gate taken out (release 1.0)                     all twelve
+   condition inverted                               all twelve
    confidence bit 0 left out of the zero test       saturate
-   confidence bit 1 left out                        reset, saturate
+   confidence bit 1 left out                        reset, frame, saturate
+   confidence bit 2 left out                        reset, frame, saturate
    confidence bit 3 left out                        reset, frame, saturate
+   confidence bit 4 left out                        rowend, reset, frame, overrun,
+                                                    saturate, regs
    confidence bit 5 left out                        random (both), rowend, reset, frame,
                                                     saturate
-   confidence bit 7 left out                        random (both), frame, overrun, saturate
+   confidence bit 6 left out                        random (both), forward, rowend, frame,
+                                                    overrun, saturate
+   confidence bit 7 left out                        random (both), rowend, frame, overrun,
+                                                    saturate, regs
    ================================================ ======================================
 
-Bit 0 at first survived every run, because no run sent a confidence of
-exactly 1. The saturate run then gained a row with confidences 1, 2, 4 to
-128, each of which must keep its depth.
+Bit 0 is caught by the saturate run alone, through the row of confidences 1,
+2, 4 to 128 that was added for the first version, after bit 0 had survived
+every run there.
 
 5. Not checked
 ==============
 
-Gate-level simulation, equivalence and every layout check of revision 1.1
-were not run, since it has no netlist yet. Synthesis by ``make`` still reads
-``rtl/*.sv``, which is now revision 1.1, so the base and ECO databases
-rebuilt at this commit would not hold release 1.0 logic until synthesis
-reads ``rtl/release_1_0/``.
+This run covers the sources only. The layout of revision 1.1, its proofs
+and its gate-level simulation are in R015. The hand trials are not repeated
+by CI.
