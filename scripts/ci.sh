@@ -54,6 +54,7 @@ step flow_check_fail make check-flow-fail NUM_CORES="$threads"
 step equiv_fail      make equiv-fail-check NUM_CORES="$threads"
 step scan_sim_fail   make scan-sim-fail-check NUM_CORES="$threads"
 step xprop_sim_fail  make xprop-sim-fail-check NUM_CORES="$threads"
+step spares_fail     make spares-fail-check NUM_CORES="$threads"
 
 if ((failed)); then
     echo "failed steps: ${failures[*]}"
