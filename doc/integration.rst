@@ -5,11 +5,14 @@ Depth fusion processor: integration notes
 1. Hand-off views
 =================
 
-The block is delivered as one hard macro, ``dfp``, in two databases: the base
-revision closed at 13.0 ns and the ECO revision closed at 12.5 ns. ``make
-handoff`` builds every view of both from a clean checkout, for the base into
-``build/dfp/handoff/base`` and for the ECO revision into
-``build/dfp/handoff/eco``. No view is committed. Each Liberty view and its
+The block is delivered as one hard macro, ``dfp``, in three databases, all
+from the same placement: the base closed at 13.0 ns, the timing ECO closed at
+12.5 ns, and revision 1.1, the timing ECO with the functional change of
+specification revision 1.1 made in metal. Release 1.1 delivers revision 1.1;
+the base and timing ECO hold release 1.0's logic. ``make handoff`` builds
+every view of all three from a clean checkout into ``build/dfp/handoff/base``,
+``build/dfp/handoff/eco`` and ``build/dfp/handoff/rev11``. No view is
+committed. Each Liberty view and its
 SPEF are written in a session of their own corner, with the two clocks alone
 as constraints, so that no view carries another corner's delays or a driving
 cell on the clock port.
@@ -49,15 +52,49 @@ timing. The minimum and maximum clock tree paths in each Liberty view are
 the timing model's own figures, which were not compared with those of
 section 3.2.
 
-The ECO database holds the base's cells and wires. Round 1 found nothing to
-repair at 12.5 ns and changed no cell, so its LEF, netlist, SPEF and Liberty
-views are byte for byte those of the base, its GDS holds the same layout
-(KLayout's layout comparison finds no difference; only the time stamps in
-the file differ), and only its constraints differ, by the period (run R012). A later round may resize, add or move cells within the 3% budget
-and reroute the nets it touches; the outline, the pins, the supply grid, the
-SRAMs and the clock tree (its nets, buffers and sinks) are frozen, so that a
-chip that has integrated the base can take the ECO revision without a change
-at its level.
+The timing ECO database holds the base's cells and wires. Round 1 found
+nothing to repair at 12.5 ns and changed no cell, so its LEF, netlist, SPEF
+and Liberty views are those of the base and only its constraints differ, by
+the period (runs R012 and R013). A later round may resize, add or move cells
+within the 3% budget and reroute the nets it touches; the outline, the pins,
+the supply grid, the SRAMs and the clock tree (its nets, buffers and sinks)
+are frozen, so that a chip that has integrated the base can take the ECO
+revision without a change at its level.
+
+Revision 1.1 holds the timing ECO's cells in their places, its pins, outline,
+supply grid and clock tree, and every wire of a net whose pins did not
+change. It differs from the timing ECO on six masks alone: mcon, met1, met2,
+met3, via and via2 (run R015). Base layers, via3, met4, via4 and met5 are the
+same, so the two can share every other mask. At the chip, its views replace
+the timing ECO's: the LEF differs in its met1 to met3 obstructions, the
+netlist in 21 spare cells now wired, and the Liberty views in the
+``depth_ready`` setup time, which the gated selects of the depth word lengthen
+by 0.53 ns at the slow corner (within the pin's 6.0 ns budget).
+
+Revision 1.1 used 21 spares from eight clusters. The table lists those
+clusters; every other cluster of the 51 is whole (its 15 or 20 cells). ``make spares`` lists them all for a database, and ``build/rev11/masks.txt``
+for revision 1.1.
+
+.. table:: Spare clusters used by revision 1.1
+
+   ======= ============== ===== ==== ==== ==========================================
+   Cluster Place (um)     Cells Used Left Used for
+   ======= ============== ===== ==== ==== ==========================================
+   45      1737.7 1375.1  20    9    11   OR of the confidence register
+   46      1946.5 1374.7  20    3    17   gated select of the depth bits
+   37      1657.0 1037.0  15    1    14   gated select of the depth bits
+   38      1950.1 1125.3  20    1    19   buffer of a gated select
+   50      1557.3 1473.3  15    1    14   gated select of the depth bits
+   25      466.5 1003.1   15    4    11   ID load term, read data bit 1
+   32      165.9 1125.1   20    1    19   read data bit 0
+   34      758.3 1037.1   20    1    19   buffer of the address-0 decode
+   ======= ============== ===== ==== ==== ==========================================
+
+Left in all clusters together: 859 cells, among them 74 ``mux2_2``, 73
+``nand2_2``, 72 ``inv_2``, 71 ``nor2_2``, 67 ``and2_2``, 51 ``dfxtp_1``, 47
+``buf_8`` and 102 diodes. A next change should take its spares beside the
+drivers it taps, as revision 1.1 did, because a minimum-size output reaches
+the slow corner's slew limit with about 100 um of added wire.
 
 2. Pins, edges and supplies
 ===========================
@@ -116,25 +153,23 @@ taken off), over every clock sink: flops, latches, clock gates and SRAM clock
 pins. They are written by ``make handoff`` into ``clock_slow.txt`` and
 ``clock_fast.txt`` of each hand-off folder.
 
-.. table:: Clock insertion delay and skew at nominal delays, run R012
+.. table:: Clock insertion delay and skew at nominal delays, runs R013 and R015
 
-   ======== ======== ============ ===== ============= =========== ========= =========
-   Database Clock    Corner       Sinks Earliest (ns) Latest (ns) Mean (ns) Skew (ns)
-   ======== ======== ============ ===== ============= =========== ========= =========
-   base     ``clk``  ss_100C_1v60 7,838 2.485         2.836       2.681     0.351
-   base     ``clk``  ff_n40C_1v95 7,838 0.917         1.050       0.989     0.133
-   base     ``pclk`` ss_100C_1v60 91    0.629         0.724       0.717     0.096
-   base     ``pclk`` ff_n40C_1v95 91    0.237         0.283       0.279     0.046
-   ECO      ``clk``  ss_100C_1v60 7,838 2.485         2.836       2.681     0.351
-   ECO      ``clk``  ff_n40C_1v95 7,838 0.917         1.050       0.989     0.133
-   ECO      ``pclk`` ss_100C_1v60 91    0.629         0.724       0.717     0.096
-   ECO      ``pclk`` ff_n40C_1v95 91    0.237         0.283       0.279     0.046
-   ======== ======== ============ ===== ============= =========== ========= =========
+   ============ ======== ============ ===== ============= =========== ========= =========
+   Database     Clock    Corner       Sinks Earliest (ns) Latest (ns) Mean (ns) Skew (ns)
+   ============ ======== ============ ===== ============= =========== ========= =========
+   all three    ``clk``  ss_100C_1v60 7,889 2.798         3.190       3.036     0.392
+   all three    ``clk``  ff_n40C_1v95 7,889 1.034         1.163       1.109     0.129
+   all three    ``pclk`` ss_100C_1v60 91    0.630         0.724       0.719     0.094
+   all three    ``pclk`` ff_n40C_1v95 91    0.238         0.283       0.280     0.045
+   ============ ======== ============ ===== ============= =========== ========= =========
 
-The ``clk`` sinks include the twelve SRAM clock pins. The latest ``clk`` sink
-is a flop of the first accumulator bank and the earliest a flop of the depth
-unit at the slow corner. The two databases measure the same, since round 1
-left the base's tree and wires as they were.
+The ``clk`` sinks include the twelve SRAM clock pins and the 51 spare flops.
+At the slow corner the latest ``clk`` sink is a spare flop in the cluster
+between the line-buffer SRAMs and the earliest a flop of an event lane; at
+the fast corner the latest is a flop of the first accumulator bank. The three
+databases measure the same, since neither the timing ECO nor revision 1.1
+changed the tree or its wires.
 
 3.3 Crossings
 -------------
@@ -186,6 +221,10 @@ row. For periods ``P0`` and ``P1`` in TDC bins:
 New values can be written at any time. The lanes use them from the next row,
 and the fusion from the next pass, so a row never mixes two settings.
 
+Software tells the revisions apart by ``ID``: ``0x0DF00001`` for release 1.0
+(the base and timing ECO databases) and ``0x0DF00002`` for revision 1.1, which
+sends depth 0 with every pixel of confidence 0.
+
 5. Test
 =======
 
@@ -195,4 +234,6 @@ In functional mode ``scan_en`` and ``scan_mode`` are tied low. In test mode
 ``scan_out[7:0]``, and shift at up to 25 MHz with ``clk`` and ``pclk``
 driven in phase. Every chain starts and ends on a ``clk`` flop; three chains
 pass through the ``pclk`` flops between two lockup latches, six in all. The
-shift-mode hold slack through each latch is in the release record.
+shift-mode hold slack through each latch is in the release record. The 51
+spare flops are on no chain, so a later fix that uses one adds a register
+that scan does not reach.
