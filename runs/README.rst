@@ -53,5 +53,5 @@ Records
 * ``r011_shift_hold_and_routed_proof.rst``: shift-mode hold between the clocks, chains that start and end on ``clk``, and the direct proof of both routed databases.
 * ``r012_release_1_0.rst``: release 1.0 from a clean checkout: ``make signoff``, ``make handoff`` and the release bars on both configurations.
 * ``r013_spares_and_reset_trees.rst``: spare cell clusters, reset trees and short nets off met4 in the base, and their cost against R012.
-* ``r015_revision_1_1_metal.rst``: revision 1.1 in metal on 21 spares of the timing ECO database: the patch, the changed masks, the proofs and the sign-off.
 * ``r014_revision_1_1_sources.rst``: revision 1.1, confidence-0 pixels sent with depth 0: sign-off of the sources of both configurations and the revision bench check.
+* ``r015_revision_1_1_metal.rst``: revision 1.1 in metal on 21 spares of the timing ECO database: the patch, the changed masks, the proofs and the sign-off.

@@ -24,8 +24,8 @@ with ``--record``.
    ``rev11-equiv-old-rtl`` (release 1.0 RTL)        29 s      NOT-EQUIVALENT, as it must be
    ``rev11-shift-hold``                             8 s       pass, 6 lockup latches
    ``make handoff`` (three databases)               204 s     all views read back
-   sign-off, ``signoff/dfp_rev11.toml``             about     30 checks pass, ``record`` fails
-                                                    1,330 s   (no figures recorded yet)
+   sign-off, ``signoff/dfp_rev11.toml``             1,313 s   30 checks pass, ``record`` fails
+                                                              (no figures recorded yet)
    ================================================ ========= ===================================
 
 2. The patch

@@ -8,73 +8,75 @@ leaves through a 3 x 3 spatial fusion, a CORDIC phase stage and a two-period
 unwrap as a 32-bit valid/ready stream at one pixel every two cycles. An APB3
 port sets the constants. The block is one flat level in sky130hd with six
 256 x 32 SRAMs, clocked at 13.0 ns (76.9 MHz) in the base revision and 12.5 ns
-(80 MHz) after the timing ECO.
+(80 MHz) after the timing ECO, and in revision 1.1.
 
-![Final layout of the base revision, 13.0 ns](runs/images/r011_final_13ns.png)
+![Revision 1.1, delivered with release 1.1, 12.5 ns](runs/images/r015_revision_1_1.png)
 
-## Status: Release 1.0
+## Status: Release 1.1
 
-Release 1.0 is commit 67f382b. From a clean checkout of it, with `build/`
-empty, one `make signoff` rebuilt both databases and gave
-`SIGNOFF PASS dfp: 30 passed` for the base revision at 13.0 ns and
-`SIGNOFF PASS dfp_eco: 31 passed` for the ECO revision at 12.5 ns, and every
-script of the project's own that it runs passed. `make handoff` then built
-every view of both and read them back, and the release bars
-(`signoff run ... --release`) passed on both configurations with the same
-counts. The release record is `runs/r012_release_1_0.rst` (run R012); the
-figures below are from that run unless another is named. The commits after
-it up to 8a5cd28 change only documents.
+Release 1.1 is commit @REL@. It delivers revision 1.1 of the interface
+(section 9 of `doc/interface.rst`): a pixel with confidence 0 is sent with
+depth 0, and ID reads 0x0DF00002. Revision 1.1 was made on the routed 12.5 ns
+database in metal only, on spare cells that the base holds for such fixes.
+From a clean checkout of @REL@, with `build/` empty, one `make signoff`
+@SIGNOFF@
+The release record is `runs/r016_release_1_1.rst` (run R016); the figures
+below are from that run unless another is named.
 
-**Revision 1.1.** `rtl/` now holds revision 1.1 of the interface (section 9
-of `doc/interface.rst`): a pixel with confidence 0 is sent with depth 0, and
-ID reads 0x0DF00002. The release 1.0 sources of the two files that it
-changes stay in `rtl/release_1_0/`, and the base and ECO sign-off
-configurations read them, with the bench set to release 1.0 (`+rev=1.0`).
-Revision 1.1 has passed the sign-off of its sources only
-(`signoff/dfp_rev11.toml`: design, bench, coverage, mutants; run R013). No
-netlist or layout of it has been built.
+Release 1.0 stays at commit 67f382b (record `runs/r012_release_1_0.rst`),
+and its RTL is kept in `rtl/release_1_0/` for the two files that revision 1.1
+changed. The base and timing ECO databases of release 1.1 hold that logic.
 
-**RTL freeze.** The RTL is frozen at commit 354493d (the last change to
-`rtl/`), with the outline that the floorplan derived from it at 45%
-utilization: die 2,400.28 x 1,501.44 um, die area 3,603,876 um2, core
-2,380.04 x 1,479.68 um. The outline is one of the limits (die area goal).
+Release 1.1 has three databases, all from one placement:
+
+| Database | Configuration | Period | Logic | What changed |
+|---|---|---|---|---|
+| base | `signoff/dfp.toml` | 13.0 ns | release 1.0 | spare cells, reset trees and short nets off met4 (R013) |
+| timing ECO | `signoff/dfp_eco.toml` | 12.5 ns | release 1.0 | none: round 1 changed no cell |
+| revision 1.1 | `signoff/dfp_rev11.toml` | 12.5 ns | revision 1.1 | mcon, met1 to met3, via and via2 only (R015) |
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS at 13.0 ns, ss_100C_1v60 with OCV | >= 0 | +0.841 ns | R012 |
-| Setup WNS at 12.5 ns after the ECO | >= 0 | +0.341 ns, 0 cells changed of the 3% budget | R012 |
-| Hold, all modes, ff_n40C_1v95 | >= 0 | +0.123 ns | R012 |
-| Shift-mode hold through the lockup latches | >= 0 | +0.202 ns into a latch, +19.51 ns out of one | R012 |
-| Clock insertion delay (`clk`) | <= 3.5 ns | 2.836 ns latest sink, mean 2.681 ns at nominal delays (slow); 1.050 ns (fast); sign-off mean 2.641 ns | R012 |
-| Clock skew (`clk`) | <= 0.6 ns | 0.447 ns at sign-off (0.363 ns among flops); 0.351 ns (slow) and 0.133 ns (fast) at nominal delays | R012 |
-| Die area | 3,603,600 to 3,604,200 um2 | 3,603,876 um2 | R012 |
-| Routing layers | met1 to met4, met5 power | no signal wire on met5 | R012 |
-| Static IR drop | <= 3% per rail | 0.41% (6.6 mV), an estimate: SRAMs at 8 mW each | R012 |
-| DRC, LVS | clean | 0 markers, LVS clean | R012 |
-| Equivalence, routed netlists against the RTL | proved | both databases equivalent after reset | R012 |
-| Cells | about 38,000 | 39,146 at synthesis, 46,334 placed with scan, tree and repair | R012 |
-| Row time (row_cycles) | <= 256 | 255 | R012, bench |
-| Events accepted (accept_pct) | 100 | 100, also at single period and steal pattern | R012, bench |
+| Setup WNS at 13.0 ns, ss_100C_1v60 with OCV | >= 0 | +0.974 ns | R016 |
+| Setup WNS at 12.5 ns, timing ECO and revision 1.1 | >= 0 | +0.474 ns each | R016 |
+| Hold, all modes, ff_n40C_1v95 | >= 0 | +0.121 ns on all three | R016 |
+| Shift-mode hold through the lockup latches | >= 0 | +0.203 ns into a latch, +19.31 ns out of one | R016 |
+| Shift-mode bound from `rst_n` to the reset pins | 12.5 ns | 6.19 ns (+6.593 ns slack; R012 +0.888 ns) | R016 |
+| Recovery, func, 12.5 ns | >= 0 | +8.227 ns (R012 +6.835 ns) | R016 |
+| Clock insertion delay (`clk`) | <= 3.5 ns | 3.190 ns latest sink, mean 3.036 ns at nominal delays (slow); 1.163 ns (fast); sign-off mean 2.988 ns | R016 |
+| Clock skew (`clk`) | <= 0.6 ns | 0.572 ns at sign-off; 0.392 ns (slow) and 0.129 ns (fast) at nominal delays | R016 |
+| Die area | 3,603,600 to 3,604,200 um2 | 3,603,876 um2 | R016 |
+| Static IR drop | <= 3% per rail | 0.41% (6.6 mV), an estimate: SRAMs at 8 mW each | R016 |
+| DRC, LVS | clean | 0 markers, LVS clean, on all three | R016 |
+| Metal only (revision 1.1 against the timing ECO) | base layers, via3 to met5 unchanged | 0 changes (sign-off `frozen`) | R016 |
+| Equivalence, routed netlists against their RTL | proved | all three equivalent after reset | R016 |
+| Cells | about 38,000 | 39,146 at synthesis, 47,824 placed with scan, tree, repair and 931 spares | R016 |
+| Row time (row_cycles) | <= 256 | 255 | R016, bench |
+| Events accepted (accept_pct) | 100 | 100, also at single period and steal pattern | R016, bench |
 
 Figures through the SRAMs rest on their typical-only view with a 10% derate
 and are estimates.
 
-Closed: the whole sign-off of both revisions, from one `make signoff`; the
-direct equivalence proof of each routed database against the RTL (after a
-4-round reset, with clock gates as enables; `make final-equiv`,
-`make eco-equiv`); shift-mode hold between `clk` and `pclk`, latch by latch
-(`make shift-hold`); clock insertion and skew on the final layouts; scan shift
-of all eight chains; four-state simulation of the final netlist; the
-hand-off views of both databases, read back. The block is flat, so flat
-timing across a hierarchy does not apply.
+Closed: the whole sign-off of all three databases from one `make signoff`;
+the spare cells, planned in `doc/implementation.rst` section 6 and committed
+with both signed-off databases (R013) before the RTL change; the reset nets
+built as trees, which won back the shift-mode margin of R009 and more; the
+change of revision 1.1 in metal on 21 spares, with only mcon, met1 to met3,
+via and via2 changed, proved equal to the revision 1.1 RTL and shown not
+equal to release 1.0's; the review of revision 1.1 (`doc/design_review.rst`,
+V1 to V4); the hand-off views of all three databases, read back.
 
-Open: metal fill and density are not drawn and not checked. The proof of the
-routed netlists does not compare the reset rounds themselves (the four-state
+Open: metal fill and density are not drawn and not checked. The proofs of the
+routed netlists do not compare the reset rounds themselves (the four-state
 simulation runs through them), and two control mutants survive, reasoned in
-`doc/verification.rst` to change no output. A weakness: in shift mode
-`rst_n` reaches the reset bypass of every unit through a chain of 63
-buffers, 12.0 ns of its 12.5 ns bound (+0.888 ns), because the flow holds
-`scan_mode` at 0 and does not shape that net. Nothing is listed in
+`doc/verification.rst` to change no output; no sign-off mutant lands on the
+new gate of revision 1.1, which hand trials cover instead. The spares cost
+2.5% of cell area and 2.2 mW, and the clock skew rose from 0.447 to 0.572 ns
+of its 0.6 ns limit, because the tree reaches the spare flops. Of the metal
+change, what was not checked: the spare flops sit on no scan chain; the
+revision's Liberty differs from the timing ECO's in the `depth_ready` setup
+time (+0.53 ns, within its budget), so a chip must take the revision's views
+with its masks; the reset rounds, as above. Nothing is listed in
 `signoff/pending`. See `runs/README.rst` for every run.
 
 ## Layout of the repository
@@ -113,15 +115,20 @@ as installed. Nothing is downloaded at build time apart from `pytest`.
 | `make synth-equiv`, `make final-equiv`, `make eco-equiv` | proofs of the synthesized, routed base and routed ECO netlists against the RTL |
 | `make shift-hold`, `make eco-shift-hold` | shift-mode hold between the clocks through each lockup latch, slow and fast corners |
 | `make eco` | the 12.5 ns timing ECO round on the routed base database |
-| `make signoff` | the final layouts, the project's own checks on them, and the whole sign-off runs of both revisions |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and clock figures of both revisions, read back |
-| `signoff run signoff/dfp.toml --release` | the release bars (likewise `signoff/dfp_eco.toml`, with its own `--out`) |
+| `make rev11` | revision 1.1 in metal on the timing ECO database, with the changed masks in `build/rev11/masks.txt` |
+| `make rev11-equiv`, `make rev11-equiv-old-rtl` | the patched netlist proved against the revision 1.1 RTL, and the same proof failing against release 1.0's |
+| `make spares` | the spare clusters of the base, used and left |
+| `make signoff` | the final layouts, the project's own checks on them, and the whole sign-off runs of all three databases |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and clock figures of all three databases, read back |
+| `signoff run signoff/dfp.toml --release` | the release bars (likewise `signoff/dfp_eco.toml` and `signoff/dfp_rev11.toml`, each with its own `--out`) |
 | `make revision-bench-check` | the revision 1.1 bench, which must fail on the release 1.0 RTL and pass on revision 1.1 |
 
 Each of the project's own checks has a `-fail-check` target that shows it
 failing on a bad input: `equiv`, `final-equiv`, `scan-sim`, `xprop-sim`,
-`shift-hold`, `handoff-readback`, and `check-floorplan-fail` and
-`check-flow-fail` for the flow checks.
+`shift-hold`, `handoff-readback`, `spares`, `rev11-masks` (the mask
+comparison), and `check-floorplan-fail` and `check-flow-fail` for the flow
+checks. `make rev11-equiv-old-rtl` shows the proof of revision 1.1 failing
+against the release 1.0 RTL.
 
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files.
