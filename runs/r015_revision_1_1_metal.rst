@@ -120,7 +120,9 @@ Every check but ``record`` passed, among them ``frozen`` (8 of 8 items, 0
 changes on base layers, ports, pins, outline, clock tree, met4, via4 and
 met5), ``equiv`` against the revision's own synthesis, ``rtl``, ``gatesim``
 on the patched netlist, ``drc`` and ``lvs``. The run with ``--record`` that
-wrote the figures gave: @RECORD@
+wrote the figures gave::
+
+   SIGNOFF PASS dfp_rev11: 30 passed; not applicable: rebuilt, levels, faults, record
 
 .. table:: Sign-off figures of revision 1.1 against the timing ECO (R013)
 

@@ -34,3 +34,20 @@ dfp_eco,setup_slack_ns,0.473524
 dfp_eco,synth_cells,39146
 dfp_eco,timed_endpoints,37365
 dfp_eco,wire_length_um,2.57703e+06
+dfp_rev11,bench_accept_pct,100
+dfp_rev11,bench_accept_pct_single,100
+dfp_rev11,bench_accept_pct_steal,100
+dfp_rev11,bench_row_cycles,255
+dfp_rev11,cell_area_um2,515707
+dfp_rev11,core_area_um2,3.5217e+06
+dfp_rev11,die_area_um2,3.60388e+06
+dfp_rev11,excepted_endpoints,5047
+dfp_rev11,exceptions,14
+dfp_rev11,hold_slack_ns,0.121282
+dfp_rev11,max_delays_ns,12.5
+dfp_rev11,period_ns,12.5
+dfp_rev11,power_mw,98.9099
+dfp_rev11,setup_slack_ns,0.473524
+dfp_rev11,synth_cells,39286
+dfp_rev11,timed_endpoints,37365
+dfp_rev11,wire_length_um,2.58311e+06
