@@ -99,7 +99,9 @@ routing, and none of the 24 set flops has a via there.
 5. Cost against R012
 ====================
 
-The table compares the sign-off figures of the record runs with R012's.
+The table compares the sign-off figures of the record runs with R012's, the
+slacks at both corners taken over both modes from the sign-off's timing
+reports (R012's from the rebuild of section 1).
 
 .. table:: Sign-off figures, R012 against R013
 
@@ -107,7 +109,10 @@ The table compares the sign-off figures of the record runs with R012's.
    Figure                             R012        R013
    ================================== =========== ===========
    setup slack, 13.0 ns (ss)          +0.841      +0.974
+   setup slack, 13.0 ns (ff)          +5.024      +5.022
    setup slack, 12.5 ns (ss)          +0.341      +0.474
+   setup slack, 12.5 ns (ff)          +4.767      +4.772
+   hold slack (ss)                    +0.384      +0.393
    hold slack (ff)                    +0.123      +0.121
    placed cells                       46,334      47,824
    cell area (um2)                    502,962     515,707

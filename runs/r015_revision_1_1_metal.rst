@@ -130,6 +130,8 @@ wrote the figures gave::
    Figure                       Timing ECO    Revision 1.1
    ============================ ============= =============
    setup slack, 12.5 ns (ss)    +0.474        +0.474
+   setup slack, 12.5 ns (ff)    +4.772        +4.435
+   hold slack (ss)              +0.393        +0.393
    hold slack (ff)              +0.121        +0.121
    synthesized cells            39,146        39,286
    placed cells                 47,824        47,824
