@@ -142,6 +142,11 @@ wrote the figures gave::
    IR drop                      0.41%         0.42%
    ============================ ============= =============
 
+At the fast corner the worst setup path is now the patch's: from
+``depth_ready`` through a gated select to ``u_depth_out.spare_data[12]``
+(+4.435 ns), the same path that lengthens the ``depth_ready`` setup time of
+the revision's Liberty views by 0.53 ns.
+
 The ``rtl`` check compares the layout with the RTL register by register and
 leaves 432 of 24,262 compare points (the fusion's distance registers, which
 synthesis restructures) to 20,000 random cycles, as it leaves 436 for the
