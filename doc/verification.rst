@@ -138,10 +138,14 @@ trials are not repeated by CI.
 4. Netlist checks
 =================
 
-The synthesized netlist and the routed netlists of both databases are each
-proved equal to the RTL by the equivalence checker (``make synth-equiv``,
-``make final-equiv``, ``make eco-equiv``), with the scan inputs held in
-functional mode and the SRAMs compared at their pins. The routed netlists
+The synthesized netlist and the routed netlists of the base and timing ECO
+databases are each proved equal to the release 1.0 RTL by the equivalence
+checker (``make synth-equiv``, ``make final-equiv``, ``make eco-equiv``), and
+the routed netlist of revision 1.1 to the revision 1.1 RTL (``make
+rev11-equiv``), with the scan inputs held in functional mode and the SRAMs
+compared at their pins. The same proof of revision 1.1 against the release
+1.0 RTL must fail (``make rev11-equiv-old-rtl``), and names the ID bit and
+the patch's gates. The routed netlists
 are compared after a reset of four rounds of both clocks, because the clock
 tree copies the depth-output clock gate 220 times and the copies power up
 apart; the reset rounds themselves are not compared. The final netlist of
@@ -150,7 +154,10 @@ four-state simulation in which no control output is unknown after reset.
 Each of these checks has a target that shows it failing on a bad input: a
 netlist with one gate changed for the proofs, two swapped scan inputs for
 the shift simulation, and a register of ``depth_valid`` without its reset
-for the four-state simulation.
+for the four-state simulation. That revision 1.1 changed metal alone is
+shown twice: by the sign-off's ``frozen`` check, and by
+``scripts/route_diff.py`` in ``make rev11``, which fails on a copy with one
+met4 wire moved (``make rev11-masks-fail-check``).
 
 5. Not covered
 ==============
@@ -160,5 +167,5 @@ with counts (only a range is visible at the pins), ``OVERRUN`` saturation,
 rows shorter than about 400 cycles, the next frame's row 0 ending while the
 flush pass runs, and sums that land exactly on the saturation limits. Scan
 is checked by the shift simulation of the netlist, not by the bench. The
-netlist checks of section 4 cover the release 1.0 databases. Revision 1.1 is
-checked on its sources only, since no netlist of it has been built.
+scan shift and four-state simulations of section 4 run on the base; the
+sign-off's gate-level simulation runs the bench on all three databases.
