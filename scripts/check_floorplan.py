@@ -21,6 +21,7 @@ CHAIN_BALANCE = 0.05
 PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+$")
 FLOP = re.compile(r"sky130_fd_sc_hd__s?df\w+_\d+$")
+SPARE = re.compile(r"spare_\d+_")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf\w+_\d+$")
 LOCKUP = re.compile(r"sky130_fd_sc_hd__dlxtn_\d+$")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
@@ -369,8 +370,10 @@ def check_scan(layout, masters, miss):
                 return None
         return None
 
+    # Spare flops hold no state of the design and join no chain
     scan_flops = {name for name, c in components.items() if SCAN_FLOP.match(c["master"])}
-    plain_flops = {name for name, c in components.items() if FLOP.match(c["master"]) and name not in scan_flops}
+    plain_flops = {name for name, c in components.items()
+                   if FLOP.match(c["master"]) and name not in scan_flops and not SPARE.match(name)}
     if plain_flops:
         miss(f"{len(plain_flops)} flip-flops are not scan flops, such as {sorted(plain_flops)[0]}")
     seen = set()
