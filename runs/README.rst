@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Slacks
 are in ns at the slow corner (ss_100C_1v60) unless marked, from the flow's
 own estimates at the stage named: placement-based parasitics up to detailed
 placement, global-route parasitics after it, and the sign-off's extracted
-parasitics for R009 to R015. Area is standard cells and macros
+parasitics for R009 to R016. Area is standard cells and macros
 as the flow reports it.
 
 .. table:: Runs
@@ -32,6 +32,9 @@ as the flow reports it.
    R013   9869223   ECO sign-off     12.5   +0.474   0.00     +0.121       --            0     unchanged
    R014   d5f0129   sources (1.1)    12.5   --       --       --           --            --    --
    R015   d5f0129   revision 1.1     12.5   +0.474   0.00     +0.121       --            0     unchanged
+   R016   c83bf58   release 1.1      13.0   +0.974   0.00     +0.121       --            0     515,707 (48.2%)
+   R016   c83bf58   release 1.1 ECO  12.5   +0.474   0.00     +0.121       --            0     unchanged
+   R016   c83bf58   release 1.1 rev  12.5   +0.474   0.00     +0.121       --            0     unchanged
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
@@ -55,3 +58,4 @@ Records
 * ``r013_spares_and_reset_trees.rst``: spare cell clusters, reset trees and short nets off met4 in the base, and their cost against R012.
 * ``r014_revision_1_1_sources.rst``: revision 1.1, confidence-0 pixels sent with depth 0: sign-off of the sources of both configurations and the revision bench check.
 * ``r015_revision_1_1_metal.rst``: revision 1.1 in metal on 21 spares of the timing ECO database: the patch, the changed masks, the proofs and the sign-off.
+* ``r016_release_1_1.rst``: release 1.1 from a clean checkout: ``make signoff`` of the three databases, ``make handoff`` and the release bars on all three configurations.

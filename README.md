@@ -12,15 +12,21 @@ port sets the constants. The block is one flat level in sky130hd with six
 
 ![Revision 1.1, delivered with release 1.1, 12.5 ns](runs/images/r015_revision_1_1.png)
 
-## Status: Release 1.1, before its release run
+## Status: Release 1.1
 
-Revision 1.1 of the interface (section 9 of `doc/interface.rst`) sends depth
-0 with every pixel of confidence 0, and ID reads 0x0DF00002. It was made on
-the routed 12.5 ns database in metal only, on spare cells that the base holds
-for such fixes. Each of the three databases passed sign-off in runs of its
-own (R013 for the base and timing ECO, R015 for revision 1.1); the release
-run from a clean checkout has not been made yet. The figures below are from
-those runs.
+Release 1.1 is commit c83bf58. It delivers revision 1.1 of the interface
+(section 9 of `doc/interface.rst`): a pixel with confidence 0 is sent with
+depth 0, and ID reads 0x0DF00002. Revision 1.1 was made on the routed 12.5 ns
+database in metal only, on spare cells that the base holds for such fixes.
+From a clean checkout of c83bf58, with `build/` empty, one `make signoff`
+rebuilt all three databases and gave `SIGNOFF PASS dfp: 30 passed` (base,
+13.0 ns), `SIGNOFF PASS dfp_eco: 31 passed` (timing ECO, 12.5 ns) and
+`SIGNOFF PASS dfp_rev11: 31 passed` (revision 1.1, 12.5 ns), with every
+script of the project's own that it runs passing. `make handoff` built and
+read back the views of all three, and the release bars (`signoff run ...
+--release`) passed on all three configurations. The release record is
+`runs/r016_release_1_1.rst` (run R016); the figures below are from that run
+unless another is named. Later commits change only documents.
 
 Release 1.0 stays at commit 67f382b (record `runs/r012_release_1_0.rst`),
 and its RTL is kept in `rtl/release_1_0/` for the two files that revision 1.1
@@ -36,22 +42,22 @@ Release 1.1 has three databases, all from one placement:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS at 13.0 ns, ss_100C_1v60 with OCV | >= 0 | +0.974 ns | R013, R015 |
-| Setup WNS at 12.5 ns, timing ECO and revision 1.1 | >= 0 | +0.474 ns each | R013, R015 |
-| Hold, all modes, ff_n40C_1v95 | >= 0 | +0.121 ns on all three | R013, R015 |
-| Shift-mode hold through the lockup latches | >= 0 | +0.203 ns into a latch, +19.31 ns out of one | R013, R015 |
-| Shift-mode bound from `rst_n` to the reset pins | 12.5 ns | 6.19 ns (+6.593 ns slack; R012 +0.888 ns) | R013, R015 |
-| Recovery, func, 12.5 ns | >= 0 | +8.227 ns (R012 +6.835 ns) | R013, R015 |
-| Clock insertion delay (`clk`) | <= 3.5 ns | 3.190 ns latest sink, mean 3.036 ns at nominal delays (slow); 1.163 ns (fast); sign-off mean 2.988 ns | R013, R015 |
-| Clock skew (`clk`) | <= 0.6 ns | 0.572 ns at sign-off; 0.392 ns (slow) and 0.129 ns (fast) at nominal delays | R013, R015 |
-| Die area | 3,603,600 to 3,604,200 um2 | 3,603,876 um2 | R013, R015 |
-| Static IR drop | <= 3% per rail | 0.41% (6.6 mV), an estimate: SRAMs at 8 mW each | R013, R015 |
-| DRC, LVS | clean | 0 markers, LVS clean, on all three | R013, R015 |
-| Metal only (revision 1.1 against the timing ECO) | base layers, via3 to met5 unchanged | 0 changes (sign-off `frozen`) | R013, R015 |
-| Equivalence, routed netlists against their RTL | proved | all three equivalent after reset | R013, R015 |
-| Cells | about 38,000 | 39,146 at synthesis, 47,824 placed with scan, tree, repair and 931 spares | R013, R015 |
-| Row time (row_cycles) | <= 256 | 255 | R013, R015, bench |
-| Events accepted (accept_pct) | 100 | 100, also at single period and steal pattern | R013, R015, bench |
+| Setup WNS at 13.0 ns, ss_100C_1v60 with OCV | >= 0 | +0.974 ns | R016 |
+| Setup WNS at 12.5 ns, timing ECO and revision 1.1 | >= 0 | +0.474 ns each | R016 |
+| Hold, all modes, ff_n40C_1v95 | >= 0 | +0.121 ns on all three | R016 |
+| Shift-mode hold through the lockup latches | >= 0 | +0.203 ns into a latch, +19.31 ns out of one | R016 |
+| Shift-mode bound from `rst_n` to the reset pins | 12.5 ns | 6.19 ns (+6.593 ns slack; R012 +0.888 ns) | R016 |
+| Recovery, func, 12.5 ns | >= 0 | +8.227 ns (R012 +6.835 ns) | R016 |
+| Clock insertion delay (`clk`) | <= 3.5 ns | 3.190 ns latest sink, mean 3.036 ns at nominal delays (slow); 1.163 ns (fast); sign-off mean 2.988 ns | R016 |
+| Clock skew (`clk`) | <= 0.6 ns | 0.572 ns at sign-off; 0.392 ns (slow) and 0.129 ns (fast) at nominal delays | R016 |
+| Die area | 3,603,600 to 3,604,200 um2 | 3,603,876 um2 | R016 |
+| Static IR drop | <= 3% per rail | 0.41% (6.6 mV), an estimate: SRAMs at 8 mW each | R016 |
+| DRC, LVS | clean | 0 markers, LVS clean, on all three | R016 |
+| Metal only (revision 1.1 against the timing ECO) | base layers, via3 to met5 unchanged | 0 changes (sign-off `frozen`) | R016 |
+| Equivalence, routed netlists against their RTL | proved | all three equivalent after reset | R016 |
+| Cells | about 38,000 | 39,146 at synthesis, 47,824 placed with scan, tree, repair and 931 spares | R016 |
+| Row time (row_cycles) | <= 256 | 255 | R016, bench |
+| Events accepted (accept_pct) | 100 | 100, also at single period and steal pattern | R016, bench |
 
 Figures through the SRAMs rest on their typical-only view with a 10% derate
 and are estimates.
