@@ -7,7 +7,7 @@
 The chip grid joins the block at the ends of its met5 straps on the west and
 east edges, so every strap that reaches either edge gets a feed point there,
 half a strap width inside the die. The output is committed as
-signoff/dfp.supplies.toml, and the build compares its own copy with it.
+signoff/LEVEL.supplies.toml, and the build compares its own copy with it.
 """
 
 import argparse
@@ -62,13 +62,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--name", default="dfp.supplies.toml", help="name of the committed file")
     args = parser.parse_args()
 
     units, die, wires = read_def(args.def_file)
     west, east = die[0], die[2]
     lines = [
         "# " + "-" * 76,
-        "# dfp.supplies.toml : supply feed points, written by scripts/power_sources.py",
+        f"# {args.name} : supply feed points, written by scripts/power_sources.py",
         "# " + "-" * 76,
         "",
         "[power]",
