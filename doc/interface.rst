@@ -23,6 +23,11 @@ This is revision 1.1 of the specification. Release 1.0 of the block, from
 which the base and timing-ECO layouts are built, implements revision 1.0.
 Section 9 lists the differences.
 
+The block is built as two products that differ only in the number of
+accumulator banks: ``dfp`` with two banks and ``dfp4`` with four. ``dfp4``
+implements revision 1.1, and the ID register names the product (section
+7.2).
+
 2. Ports
 ========
 
@@ -138,11 +143,12 @@ on either period, from several lanes in one cycle.
 3.4 Queues and drops
 --------------------
 
-Columns are interleaved over ``NUM_BANKS`` banks (2 in this design): column
-``x`` belongs to bank ``x mod NUM_BANKS``. Each bank accepts one event each
-cycle. Each bank keeps a first-in first-out queue of 4 events for each lane,
-and the events of all lanes reach the queues with the same delay from the
-pins. The queues follow these rules exactly, cycle by cycle:
+Columns are interleaved over ``NUM_BANKS`` banks (2 in ``dfp``, 4 in
+``dfp4``): column ``x`` belongs to bank ``x mod NUM_BANKS``. Each bank
+accepts one event each cycle. Each bank keeps a first-in first-out queue of
+4 events for each lane, and the events of all lanes reach the queues with
+the same delay from the pins. The queues follow these rules exactly, cycle
+by cycle:
 
 1. An arriving event is dropped, and counted by the bank's drop counter, if
    its lane's queue holds 4 events at the start of the cycle. Otherwise it
@@ -356,7 +362,7 @@ The register map is given below. Reset values apply after ``rst_n``.
    ======== ============= ===== ============ =========================================
    Offset   Name          Type  Reset        Fields
    ======== ============= ===== ============ =========================================
-   0x000    ID            RO    0x0DF00002   block identification, revision 1.1
+   0x000    ID            RO    see below    [31:16] product, [15:0] revision
    0x008    RECIP0        RW    0x00000000   [19:0] reciprocal of period 0
    0x00C    RECIP1        RW    0x00000000   [19:0] reciprocal of period 1
    0x010    RATIO         RW    0x00000000   [17:0] period ratio
@@ -375,7 +381,22 @@ The register map is given below. Reset values apply after ``rst_n``.
 The counters (type CNT) saturate at 65535. A read does not change a counter,
 and a write of any value clears it. When a clear falls in the same ``clk`` cycle as k counts, the
 counter holds k afterwards, so no count is lost. DROPn of a bank that does
-not exist reads 0.
+not exist reads 0. In ``dfp4`` all four drop counters count, and in ``dfp``
+DROP2 and DROP3 read 0.
+
+The ID register names the product in bits 31:16 and the revision of this
+specification in bits 15:0, so one read tells the two-bank block from the
+four-bank block. Its values are given below.
+
+.. table:: ID values
+
+   ========= ====== ========= ============
+   Product   Banks  Revision  ID
+   ========= ====== ========= ============
+   ``dfp``   2      1.0       0x0DF00001
+   ``dfp``   2      1.1       0x0DF00002
+   ``dfp4``  4      1.1       0x0DF40002
+   ========= ====== ========= ============
 
 7.3 When writes take effect
 ---------------------------

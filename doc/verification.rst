@@ -20,6 +20,13 @@ ECO configurations (``design.json``, ``designs/dfp_eco.json``) run the
 release 1.0 RTL with ``+rev=1.0`` on every run, and ``designs/dfp_rev11.json``
 runs the revision 1.1 RTL without it.
 
+The bench takes only the bank count from the design's package.
+``designs/dfp4.json`` runs the same twelve runs, without plusargs, on the
+four-bank ``dfp4``, which is the revision 1.1 RTL with the package of
+``rtl/dfp4``. At four banks the bench expects the ID of ``dfp4`` and fails on
+``+rev=1.0``, since ``dfp4`` has no release 1.0. The full loads then put an
+event on every lane in every cycle, one for each bank.
+
 .. table:: Bench runs
 
    ======================================== ===============================================================
@@ -41,8 +48,28 @@ runs the revision 1.1 RTL without it.
                                             winning with an error of ``WRAP_TOL`` and ``WRAP_TOL`` + 1,
                                             then confidences 1, 2, 4 to 128, each with its depth
    ``+test=regs``                           register map, reserved bits, writes during rows and passes,
-                                            ``CONF_MIN`` and ``WRAP_TOL`` written during a pass
+                                            ``CONF_MIN`` and ``WRAP_TOL`` written during a pass, then a
+                                            different number of drops on each bank, each read from its
+                                            own counter, which must not read 0
    ======================================== ===============================================================
+
+The ``workload`` and ``fullload`` runs give the throughput figures below,
+measured by ``signoff run`` on ``signoff/dfp.toml``, ``signoff/dfp_rev11.toml``
+and ``signoff/dfp4.toml``, each with ``--only
+lock,design,bench,coverage,mutants``. The two configurations of ``dfp`` gave
+the same figures. Each bank was offered one event in every cycle of each
+load.
+
+.. table:: Throughput figures
+
+   ======================= ============ ====================== ======================
+   Figure                  Run          ``dfp``, two banks     ``dfp4``, four banks
+   ======================= ============ ====================== ======================
+   ``accept_pct``          workload     100 of 17,680 events   100 of 35,360 events
+   ``accept_pct_single``   fullload     100 of 5,040 events    100 of 10,080 events
+   ``accept_pct_steal``    fullload     100 of 5,040 events    100 of 10,080 events
+   ``row_cycles``          workload     255                    255
+   ======================= ============ ====================== ======================
 
 1.1 Confidence-0 pixels
 -----------------------
@@ -89,33 +116,40 @@ before any row. It then requires both runs to pass on the revision 1.1 RTL.
 =========================
 
 The Python model in ``model/`` is the reference for the specification, with
-its own tests (68). Unit benches in ``tests/unit/`` cover the event side
+its own tests (102). Those that depend on the bank count, among them the
+queues, the drop counters, the ID and whole frames, run at two and at four
+banks. Unit benches in ``tests/unit/`` cover the event side
 (lanes, queues, banks, row control) with a cycle-exact queue model, the
 pixel path with fusion sums computed in the bench, the depth stage against
 vectors from the specification's formulas, and the register handshake with
-both clocks asynchronous. All run for 2, 3 and 4 banks.
+both clocks asynchronous. The event side and the registers run for 2, 3 and
+4 banks, and the pixel path for 4 banks (``--banks`` selects another count).
+At four banks the benches build the package of ``dfp4``, and the register
+bench expects its ID.
 
 3. Coverage and mutants
 =======================
 
-The sources are signed off in two configurations: ``signoff/dfp.toml`` with
-the release 1.0 RTL and ``+rev=1.0``, and ``signoff/dfp_rev11.toml`` with the
-revision 1.1 RTL. Their figures are given below.
+The sources are signed off in three configurations: ``signoff/dfp.toml`` with
+the release 1.0 RTL and ``+rev=1.0``, ``signoff/dfp_rev11.toml`` with the
+revision 1.1 RTL, and ``signoff/dfp4.toml`` with the revision 1.1 RTL at four
+banks. The figures below were measured by ``signoff run`` on each
+configuration with ``--only lock,design,bench,coverage,mutants``.
 
 .. table:: Coverage and mutants of the sources
 
-   ========================= ========================= =========================
-   Figure                    Release 1.0 (base)        Revision 1.1
-   ========================= ========================= =========================
-   lines                     100% (1,155 of 1,155)     100% (1,156 of 1,156)
-   branches                  99.83% (581 of 582)       99.83% (581 of 582)
-   mutants, general set      30 of 30 caught           30 of 30 caught
-   mutants, control logic    18 of 20 caught           18 of 20 caught
-   ========================= ========================= =========================
+   ========================= ========================= ========================= =========================
+   Figure                    Release 1.0 (base)        Revision 1.1              ``dfp4``, four banks
+   ========================= ========================= ========================= =========================
+   lines                     100% (1,155 of 1,155)     100% (1,155 of 1,155)     100% (1,155 of 1,155)
+   branches                  99.83% (581 of 582)       99.83% (581 of 582)       99.83% (581 of 582)
+   mutants, general set      30 of 30 caught           30 of 30 caught           30 of 30 caught
+   mutants, control logic    18 of 20 caught           18 of 20 caught           17 of 20 caught
+   ========================= ========================= ========================= =========================
 
 The branch not reached is the scan-mode arm of ``dfp_reset_sync``. The two
-survivors are the same in both configurations and change no output in
-functional mode:
+survivors of ``dfp`` are the same in both of its configurations and change
+no output in functional mode:
 
 * ``dfp_event_lane``, ``phase_valid`` never reset: its only readers are
   reset by the same unit reset, which holds them for at least four clock
@@ -127,6 +161,26 @@ functional mode:
 
 The sign-off proof cannot show this, because it removes the synchronizer
 instances, so both stay listed as survivors.
+
+The mutants of ``dfp4`` are drawn from a design with more instances, so its
+draw differs. Its three survivors change no output either. The first is the
+``phase_valid`` survivor above. The other two are both in bank 2:
+
+* ``dfp_reset_sync`` of the accumulator of bank 2, ``first_stage`` never
+  reset: that accumulator leaves reset one cycle before the other units. In
+  that cycle its queue, the row control and the window are still in reset,
+  so all of its inputs are idle and none of its state changes.
+* ``dfp_accum_bank`` of bank 2, ``drain_valid`` stuck at 1: the window takes
+  column k two cycles after column k - 1, so it needs bank 2 four cycles
+  after bank 0 in each pass and every eight cycles after that. A bank reads
+  one part of a word a cycle, at most four, so the first word of bank 2 is
+  never more than three cycles behind that of bank 0, and later words are
+  ready well before they are needed. The window therefore never waits for
+  bank 2, and the valid that the mutant holds high is high anyway whenever
+  the window reads it.
+
+The sign-off proof decided neither of the two, so both stay listed as
+survivors.
 
 The sign-off's mutants did not land on the revision 1.1 gate of the depth
 field in ``dfp_depth_out`` in the runs of R014. Changes to that gate were
@@ -169,3 +223,5 @@ flush pass runs, and sums that land exactly on the saturation limits. Scan
 is checked by the shift simulation of the netlist, not by the bench. The
 scan shift and four-state simulations of section 4 run on the base; the
 sign-off's gate-level simulation runs the bench on all three databases.
+The layout of ``dfp4`` is not built yet, so its bench has run on the RTL
+only, and none of the netlist checks of section 4 has run at four banks.

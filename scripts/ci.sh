@@ -36,9 +36,11 @@ step unit_event env BUILD_DIR="$log_dir/unit_event" tests/unit/run_unit.sh
 step unit_pixel python3 tests/unit/run_pixel_path.py --build "$log_dir/unit_pixel"
 step unit_depth python3 tests/unit/run_depth_registers.py --build "$log_dir/unit_depth"
 
-# Sign-off of the sources: release 1.0 for the base, and revision 1.1
+# Sign-off of the sources: release 1.0 for the base, revision 1.1, and the
+# four-bank dfp4
 step signoff_sources signoff run signoff/dfp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-sources
 step signoff_rev11   signoff run signoff/dfp_rev11.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-rev11
+step signoff_dfp4    signoff run signoff/dfp4.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-dfp4-sources
 step revision_bench  make revision-bench-check NUM_CORES="$threads"
 
 # Flow through placement, its checks and the proof of its netlist

@@ -214,9 +214,12 @@ module dfp_tb;
       if (revision == "1.0") rev_1_0 = 1;
       else if (revision != "1.1") fail($sformatf("unknown revision %s", revision));
     end
+    if (rev_1_0 && NB == 4) fail("dfp4 has no revision 1.0");
   end
 
+  // Four banks is dfp4, two banks dfp of either revision
   function automatic logic [31:0] expected_id();
+    if (NB == 4) return ID_DFP4_REV_1_1;
     return rev_1_0 ? ID_REV_1_0 : ID_REV_1_1;
   endfunction
 
@@ -2272,6 +2275,7 @@ module dfp_tb;
     bit          err;
     bit          aborted;
     regs_t       r;
+    tdc_word_t   w;
     logic [11:0] unmapped [8] = '{12'h004, 12'h028, 12'h02C, 12'h044, 12'h048, 12'h100, 12'h808, 12'hFFC};
 
     zero_need.zeroed         = 1;
@@ -2343,6 +2347,30 @@ module dfp_tb;
           apb::write(ADDR_CONF, $urandom & 32'h0000_0F03);
         end
       join
+    end
+    apb::read_all();
+
+    // A different number of drops on each bank, read from its own counter
+    apb::clear_counters();
+    w       = tdc::idle();
+    w.start = 1;
+    w.row   = 7'd9;
+    tdc::push(w);
+    for (int b = 0; b < NB; b++) begin
+      tdc::burst(4, b, 6 + 3 * b, 0);
+      for (int i = 0; i < 10; i++) tdc::push(tdc::load(LOAD_LIGHT, i));
+    end
+    while (tdc::size() < 419) tdc::push(tdc::load(LOAD_LIGHT, 0));
+    w      = tdc::idle();
+    w.stop = 1;
+    tdc::push(w);
+    tdc_drain();
+    wait_outputs(1000);
+    idle_cycles(40);
+    for (int b = 0; b < 4; b++) begin
+      apb::read(ADDR_DROP_BASE + 12'(4 * b), rdata);
+      $display("DROP%0d %0d", b, rdata[15:0]);
+      if (b < NB && rdata[15:0] == 16'h0) fail($sformatf("DROP%0d read 0 after drops on bank %0d", b, b));
     end
     apb::read_all();
     finish_run();

@@ -26,9 +26,10 @@ package dfp_tb_model;
   localparam logic [11:0] ADDR_DROP_BASE   = 12'h030;
   localparam logic [11:0] ADDR_OVERRUN     = 12'h040;
 
-  // ID of each revision
+  // ID of each product and revision
   localparam logic [31:0] ID_REV_1_0       = 32'h0DF0_0001;
   localparam logic [31:0] ID_REV_1_1       = 32'h0DF0_0002;
+  localparam logic [31:0] ID_DFP4_REV_1_1  = 32'h0DF4_0002;
 
   // ==========================================================================
   // Tables

@@ -7,7 +7,7 @@ from .events import RegisterTimeline, RowData, accumulate
 from .fusion import bitlen, distance, fuse, neighbour_weight
 from .lane import SINE_TABLE, cosine, event_phase, event_terms, recip_for_period, sine
 from .queues import BankQueues
-from .registers import Config, REGISTER_MAP, OFFSET, RegisterFile, counter_value
+from .registers import Config, REGISTER_MAP, OFFSET, RegisterFile, counter_value, id_value
 from .simulate import CompareResult, Expected, compare_words, run
 from .stimulus import Pins, RowSpec, Stimulus
 from .stream import Pixel, pack_pixel

@@ -4,12 +4,22 @@
 
 from dataclasses import dataclass
 
-ID_VALUE = 0x0DF00002
 COUNTER_MAX = 0xFFFF
 
-# offset: (name, kind, reset, writable mask)
+# ID bits 31:16 name the product by its bank count, bits 15:0 the revision
+PRODUCT_CODE = {2: 0x0DF0, 4: 0x0DF4}
+REVISION_CODE = 0x0002
+
+
+def id_value(num_banks):
+    if num_banks not in PRODUCT_CODE:
+        raise ValueError(f"no product has {num_banks} banks")
+    return (PRODUCT_CODE[num_banks] << 16) | REVISION_CODE
+
+
+# offset: (name, kind, reset, writable mask), with the ID set by the bank count
 REGISTER_MAP = {
-    0x000: ("ID",          "RO", ID_VALUE,   0x00000000),
+    0x000: ("ID",          "RO", None,       0x00000000),
     0x008: ("RECIP0",      "RW", 0x00000000, 0x000FFFFF),
     0x00C: ("RECIP1",      "RW", 0x00000000, 0x000FFFFF),
     0x010: ("RATIO",       "RW", 0x00000000, 0x0003FFFF),
@@ -79,6 +89,7 @@ class RegisterFile:
 
     def __init__(self, num_banks=4):
         self.num_banks = num_banks
+        self.id = id_value(num_banks)
         self.values = reset_values()
         self.counters = {"DROP0": 0, "DROP1": 0, "DROP2": 0, "DROP3": 0, "OVERRUN": 0}
 
@@ -86,9 +97,9 @@ class RegisterFile:
         offset = address & 0xFFC
         if offset not in REGISTER_MAP:
             return 0, True
-        name, kind, reset, _ = REGISTER_MAP[offset]
+        name, kind, _, _ = REGISTER_MAP[offset]
         if kind == "RO":
-            return reset, False
+            return self.id, False
         if kind == "RC":
             return self.counters[name], False
         return self.values[name], False

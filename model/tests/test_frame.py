@@ -10,18 +10,23 @@ DWELL = 400
 GAIN = 1.6467602581
 
 
-def uniform_row(row, start):
-    """Every pixel gets cosine 127 on both periods (time 0 gives phase 0)."""
+def uniform_row(row, start, num_banks):
+    """Every pixel gets cosine 127 on both periods (time 0 gives phase 0).
+
+    Lane b feeds bank b with one event a cycle, so nothing is dropped.
+    """
+    words = 128 // num_banks
     events = []
-    for offset in range(64):
-        period = offset // 32
-        for lane in range(4):
-            events.append((offset, lane, 4 * (offset % 32) + lane, 0, period))
+    for offset in range(2 * words):
+        period = offset // words
+        for lane in range(num_banks):
+            events.append((offset, lane, num_banks * (offset % words) + lane, 0, period))
     return RowSpec(row, start, DWELL, events)
 
 
-def frame_rows(numbers, first=10):
-    return [uniform_row(row, first + position * (DWELL + 1)) for position, row in enumerate(numbers)]
+def frame_rows(numbers, num_banks, first=10):
+    return [uniform_row(row, first + position * (DWELL + 1), num_banks)
+            for position, row in enumerate(numbers)]
 
 
 WRITES = [(0, OFFSET["WEIGHT_LO"], 0x1), (0, OFFSET["CONF"], 0x3)]
@@ -39,10 +44,10 @@ def expected_count(centre, column, held_rows):
 
 
 @pytest.fixture(scope="module")
-def full_frame():
+def full_frame(num_banks):
     # the flush pass needs a frame gap at this short dwell
-    rows = frame_rows(range(96)) + frame_rows([0, 1], first=10 + 97 * (DWELL + 1))
-    return run(Stimulus.from_rows(rows), WRITES)
+    rows = frame_rows(range(96), num_banks) + frame_rows([0, 1], num_banks, first=10 + 97 * (DWELL + 1))
+    return run(Stimulus.from_rows(rows), WRITES, num_banks=num_banks)
 
 
 def test_frame_row_order(full_frame):
@@ -75,8 +80,9 @@ def test_counts_spot_values(full_frame):
     assert present_count(pixels[128 * 95 + 127]) == 4  # flush pass, corner
 
 
-def test_start_mid_frame_and_missing_row():
-    expected = run(Stimulus.from_rows(frame_rows([5, 6, 7, 9, 10, 11])), WRITES)
+def test_start_mid_frame_and_missing_row(num_banks):
+    expected = run(Stimulus.from_rows(frame_rows([5, 6, 7, 9, 10, 11], num_banks)), WRITES,
+                   num_banks=num_banks)
     pixels = expected.pixels()
     # pass 5 and pass 9 emit nothing
     assert [pixels[128 * k].row for k in range(len(pixels) // 128)] == [5, 6, 9, 10]
@@ -86,6 +92,6 @@ def test_start_mid_frame_and_missing_row():
     assert present_count(pixels[384 + 64]) == 9
 
 
-def test_no_flush_without_row_95():
-    expected = run(Stimulus.from_rows(frame_rows([93, 94])), WRITES)
+def test_no_flush_without_row_95(num_banks):
+    expected = run(Stimulus.from_rows(frame_rows([93, 94], num_banks)), WRITES, num_banks=num_banks)
     assert [p.row for p in expected.pixels()[::128]] == [93]

@@ -5,7 +5,7 @@
 from dfp_model import BankQueues, RegisterTimeline, RowSpec, Stimulus, accumulate
 
 
-def offer(pattern, cycles, num_banks=4):
+def offer(pattern, cycles, num_banks):
     """Offer (lane, bank) pairs every cycle, then drain; return drops and issue order."""
     queues = BankQueues(num_banks)
     drops = [0] * num_banks
@@ -21,18 +21,31 @@ def offer(pattern, cycles, num_banks=4):
     return drops, issued
 
 
-def test_four_lanes_on_one_bank():
+def test_four_lanes_on_one_bank(num_banks):
     # full from cycle 4 on lane 3, then three drops every cycle from cycle 5
-    drops, issued = offer([(0, 0), (1, 0), (2, 0), (3, 0)], 10)
-    assert drops == [16, 0, 0, 0]
-    assert len(issued) == 24
-    assert [lane for _, lane in issued[:6]] == [0, 1, 2, 3, 0, 1]
+    for bank in range(num_banks):
+        drops, issued = offer([(lane, bank) for lane in range(4)], 10, num_banks)
+        assert drops == [16 if b == bank else 0 for b in range(num_banks)]
+        assert len(issued) == 24
+        assert [lane for _, lane in issued[:6]] == [0, 1, 2, 3, 0, 1]
 
 
-def test_two_lanes_on_one_bank():
-    drops, issued = offer([(0, 0), (1, 0)], 10)
-    assert drops == [4, 0, 0, 0]
+def test_two_lanes_on_one_bank(num_banks):
+    drops, issued = offer([(0, 0), (1, 0)], 10, num_banks)
+    assert drops == [4] + [0] * (num_banks - 1)
     assert len(issued) == 16
+
+
+def test_one_event_per_bank_every_cycle(num_banks):
+    # lanes rotate over the banks; every bank takes one event in each cycle
+    queues = BankQueues(num_banks)
+    issued = 0
+    for cycle in range(400):
+        arrivals = [((bank + cycle) % 4, bank, cycle) for bank in range(num_banks)]
+        out, dropped = queues.step(arrivals)
+        assert dropped == [0] * num_banks
+        issued += len(out)
+    assert issued == 400 * num_banks - num_banks
 
 
 def test_first_issue_after_append():
@@ -50,40 +63,40 @@ def test_round_robin_starts_after_lane_3():
     assert order == [1, 2, 3]
 
 
-def test_one_event_per_cycle_never_drops():
+def test_one_event_per_cycle_never_drops(num_banks):
     pattern_lanes = [0, 3, 3, 1, 2, 0, 0, 1]
-    queues = BankQueues()
+    queues = BankQueues(num_banks)
     total = 0
     for cycle in range(400):
         lane = pattern_lanes[cycle % len(pattern_lanes)]
-        _, dropped = queues.step([(lane, 2, cycle)])
+        _, dropped = queues.step([(lane, num_banks - 1, cycle)])
         total += sum(dropped)
     assert total == 0
 
 
-def run_rows(rows, extra=()):
+def run_rows(rows, extra=(), num_banks=4):
     stimulus = Stimulus.from_rows(rows)
     for cycle, pins in extra:
         stimulus.merge(cycle, pins)
     timeline = RegisterTimeline([(0, 0x08, 671089), (0, 0x0C, 671089)])
-    return accumulate(stimulus, timeline)
+    return accumulate(stimulus, timeline, num_banks)
 
 
-def test_drops_counted_per_bank_in_a_row():
+def test_drops_counted_per_bank_in_a_row(num_banks):
     # lanes 0 to 3 on columns 1, 5, 9, 13 (all bank 1) for 10 cycles
     events = [(offset, lane, 1 + 4 * lane, 0, 0) for offset in range(10) for lane in range(4)]
-    result = run_rows([RowSpec(0, 5, 100, events)])
-    assert result.drops() == [0, 16, 0, 0]
+    result = run_rows([RowSpec(0, 5, 100, events)], num_banks=num_banks)
+    assert result.drops() == [0, 16] + [0] * (num_banks - 2)
     assert result.rows[0].events == 24
 
 
-def test_events_outside_rows_ignored():
+def test_events_outside_rows_ignored(num_banks):
     from dfp_model import Pins
     outside = [(2, Pins(valid=1, column=3)), (200, Pins(valid=1, column=3))]
-    result = run_rows([RowSpec(0, 10, 100, [(0, 0, 3, 0, 0), (99, 1, 3, 0, 0)])], outside)
+    result = run_rows([RowSpec(0, 10, 100, [(0, 0, 3, 0, 0), (99, 1, 3, 0, 0)])], outside, num_banks)
     assert result.ignored == 2
     assert result.rows[0].events == 2
-    assert result.drops() == [0, 0, 0, 0]
+    assert result.drops() == [0] * num_banks
 
 
 def test_start_while_open_and_start_with_end_ignored():

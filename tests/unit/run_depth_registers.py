@@ -14,9 +14,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 UNIT = ROOT / "tests" / "unit"
 RTL = ROOT / "rtl"
 
-DEPTH_SOURCES = ["dfp_pkg.sv", "dfp_depth.sv"]
-REGISTER_SOURCES = ["dfp_pkg.sv", "dfp_sync.sv", "dfp_reset_sync.sv",
-                    "dfp_apb_bridge.sv", "dfp_regs.sv"]
+DEPTH_SOURCES = ["dfp_depth.sv"]
+REGISTER_SOURCES = ["dfp_sync.sv", "dfp_reset_sync.sv", "dfp_apb_bridge.sv", "dfp_regs.sv"]
 
 # Clock periods in ns: base, ECO, and one that drifts against pclk
 CLK_PERIODS = ["13.0", "12.5", "12.777"]
@@ -28,7 +27,9 @@ def build(name, sources, work, banks):
                "-Wno-fatal", "-Wno-lint", "-Wno-style",
                f"+define+DFP_NUM_BANKS={banks}", "--top-module", name,
                "--Mdir", str(work), "-o", "sim"]
-    command += [str(RTL / source) for source in sources]
+    # Four banks use the dfp4 package, other counts the base package's define
+    package = "dfp4/dfp_pkg.sv" if banks == 4 else "dfp_pkg.sv"
+    command += [str(RTL / source) for source in [package] + sources]
     command.append(str(UNIT / f"{name}.sv"))
     with open(work / "build.log", "w", encoding="utf-8") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)

@@ -14,7 +14,6 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 SCENARIOS = ["frame", "lost", "ready", "starve", "skip", "reset", "extreme"]
 RTL = [
-    "dfp_pkg.sv",
     "dfp_sram_256x32.sv",
     "dfp_clock_gate.sv",
     "dfp_csa_tree.sv",
@@ -23,6 +22,11 @@ RTL = [
     "dfp_fusion.sv",
     "dfp_depth_out.sv",
 ]
+
+
+def package_for(banks):
+    """Four banks use the dfp4 package, other counts the base package's define."""
+    return ROOT / "rtl" / ("dfp4/dfp_pkg.sv" if banks == 4 else "dfp_pkg.sv")
 
 
 def main():
@@ -41,7 +45,7 @@ def main():
     cells = pathlib.Path(pdk) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
     sram = pathlib.Path(pdk) / ("sky130A/libs.ref/sky130_sram_macros/verilog/"
                                 "sky130_sram_1kbyte_1rw1r_32x256_8.v")
-    sources = [ROOT / "rtl" / name for name in RTL]
+    sources = [package_for(args.banks)] + [ROOT / "rtl" / name for name in RTL]
     sources += [pathlib.Path(args.depth_source), ROOT / "tests/unit/tb_pixel_path.sv"]
     sources += [sram, cells / "primitives.v", cells / "sky130_fd_sc_hd.v"]
     missing = [str(path) for path in sources if not path.is_file()]

@@ -27,8 +27,7 @@ if [ ! -f "$sram_model" ]; then
   exit 2
 fi
 
-rtl="$root/rtl/dfp_pkg.sv
-     $root/rtl/dfp_sram_256x32.sv
+rtl="$root/rtl/dfp_sram_256x32.sv
      $root/rtl/dfp_sine_table.sv
      $root/rtl/dfp_event_lane.sv
      $root/rtl/dfp_bank_queue.sv
@@ -55,10 +54,16 @@ for test in "${tests[@]}"; do
   work=$build_dir/${name}_nb$banks
   mkdir -p "$work"
 
+  # Four banks use the dfp4 package, other counts the base package's define
+  package=$root/rtl/dfp_pkg.sv
+  if [ "$banks" = 4 ]; then
+    package=$root/rtl/dfp4/dfp_pkg.sv
+  fi
+
   # Build
   if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
          +define+DFP_NUM_BANKS=$banks --top-module "$name" --Mdir "$work" -o sim \
-         $rtl -v "$sram_model" "$root/tests/unit/$name.sv" > "$work/build.log" 2>&1; then
+         "$package" $rtl -v "$sram_model" "$root/tests/unit/$name.sv" > "$work/build.log" 2>&1; then
     echo "FAIL $test (build, see $work/build.log)"
     failed=$((failed + 1))
     failed_names+=("$test")

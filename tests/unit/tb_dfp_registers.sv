@@ -12,6 +12,9 @@ module tb_dfp_registers;
   localparam realtime RESET_MINIMUM = 4 * PCLK_PERIOD;
   localparam int      ACCESS_LIMIT  = 16;
 
+  // Typed-in ID: dfp4 at four banks, dfp at any other count
+  localparam logic [31:0] PRODUCT_ID = (NUM_BANKS == 4) ? 32'h0DF4_0002 : 32'h0DF0_0002;
+
   // --------------------------------------------------------------------------
   // Clocks and resets
   // --------------------------------------------------------------------------
@@ -191,7 +194,7 @@ module tb_dfp_registers;
   logic [31:0] model [logic [11:0]];
 
   function automatic void build_map();
-    map.push_back('{ADDR_ID,          32'h0000_0000, ID_VALUE,     0});
+    map.push_back('{ADDR_ID,          32'h0000_0000, PRODUCT_ID,   0});
     map.push_back('{ADDR_RECIP0,      32'h000F_FFFF, 32'h0,        0});
     map.push_back('{ADDR_RECIP1,      32'h000F_FFFF, 32'h0,        0});
     map.push_back('{ADDR_RATIO,       32'h0003_FFFF, 32'h0,        0});
