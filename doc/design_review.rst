@@ -130,3 +130,36 @@ that section 8.1 does not say which read data an access cut by ``rst_n``
 after its acknowledge returns (the bridge returns ``pslverr`` with the held
 read data); this predates revision 1.1 and is left open in the
 specification.
+
+6. Review of the four-bank derivative
+=====================================
+
+The plan of ``dfp4`` (``doc/dfp4.rst``) was reviewed by a reader who had
+only the requirements, the specification, the interface specification, the
+changed plan and the locked limits. The reader worked back-to-back events on
+one pixel with four banks issuing every cycle, a drain that needs read slots
+while all four lanes hit one bank, insertion and skew at the far corner and
+in the farthest bank's loop, the TDC input budget from the south pins to the
+farthest queue, the depth output budget at the north edge, and the static
+drop with ten SRAMs at 8 mW each. Forwarding, the drain, both port budgets
+and the drop (about 0.7% on a met5 strap over an SRAM row, 0.9% with the
+resistance at 100 C) held. The findings are listed below.
+
+.. table:: Review of the four-bank derivative
+
+   ==== ========================================================= ======== =================================================== ===============================
+   No.  Failing case                                              Severity Fix                                                 Covered by
+   ==== ========================================================= ======== =================================================== ===============================
+   D1   the trial's loop skew of 0.14 to 0.25 ns per bank, about  medium   none in the tree: the 0.1 ns of the specification,  ``make dfp4-clock-final`` (loop
+        0.37 ns with sign-off's derates, breaks the 0.1 ns that            section 7, was a two-bank estimate. Each loop stays skew per bank), sign-off setup
+        the specification, section 7, gives for a bank's SRAM              on one hub, its skew is reported per bank, and the  and hold at both corners
+        clock pins against its loop registers                              loop's paths are timed with it at both corners
+   D2   the trial's latest sink, an SRAM read clock, ends 65 ps   minor    none: the overshoot comes from legalization after   ``make dfp4-clock-final``
+        after the natural latest arrival through delay cells, at           the balance; the routed tree measures 3.094 ns of
+        3.303 ns against the 3.3 ns aim                                    insertion, under the aim
+   D3   the 71 spare flops are plain ``dfxtp_2`` on live clock    minor    none: as in the two-bank release, spare flops serve listed open in the README
+        leaves, outside the eight scan chains                              metal-only revisions and stay off the chains
+   D4   the fixed outline is not in the locked limits, so the     minor    the outline is given in the README for the locked   ``make dfp4-floorplan``, goal
+        floorplan check compares against a figure that nobody has          limits; until then ``signoff/dfp4.toml`` holds it   ``die_area_um2`` of
+        locked                                                             as a goal and the floorplan stops on another die    ``signoff/dfp4.toml``
+   ==== ========================================================= ======== =================================================== ===============================
