@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Settings
+LEVEL       ?= dfp
 NUM_BANKS   ?= 2
 NUM_CORES   ?= 8
 CLK_PERIOD  ?= 13.0
@@ -30,11 +31,12 @@ NETLIST     := $(BUILD)/synth/dfp.v
 SLOW_LIBS    = SLOW_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))"
 
 export DFP_BUILD := $(BUILD)
+export DFP_LEVEL := $(LEVEL)
 export NUM_CORES CLK_PERIOD NUM_BANKS
 
 ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VARIANT=base
 
-.PHONY: all ci signoff handoff rev-synth rev11-db rev11 rev11-equiv rev11-equiv-old-rtl rev11-shift-hold rev11-masks-fail-check clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
+.PHONY: all ci signoff signoff-level handoff handoff-views rev-synth rev11-db rev11 rev11-equiv rev11-equiv-old-rtl rev11-shift-hold rev11-masks-fail-check clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
         check-flow-fail equiv equiv-fail-check sim-netlist scan-sim scan-sim-fail-check \
         xprop-sim xprop-sim-fail-check eco eco-db eco-equiv synth-equiv shift-hold eco-shift-hold \
         shift-hold-fail-check final-equiv final-equiv-fail-check handoff-readback-fail-check spares spares-fail-check clean FORCE
@@ -90,9 +92,15 @@ $(NETLIST): $(call hashed,$(SYNTH_INPUTS) $(VIEWS)) $(BUILD)/settings/synth.txt
 synth: $(NETLIST)
 
 # Floorplan
+# The derivative's outline was fixed at its first synthesis, and the floorplan
+# stops if the netlist would give another.
+OUTLINE_dfp4 = 0 0 2971.14 1857.76
+
 $(BUILD)/floorplan.mk: $(call hashed,$(NETLIST) flow/floorplan.py $(VIEWS))
 	python3 flow/floorplan.py --netlist $(NETLIST) --macro $(SRAM_NAME) \
 	    --lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef --lef $(word 2,$(VIEWS)) --out $@
+	$(if $(OUTLINE_$(LEVEL)),grep -q "^export DIE_AREA  = $(OUTLINE_$(LEVEL))$$" $@ || \
+	    (echo "floorplan: the die is not the fixed outline $(OUTLINE_$(LEVEL))"; rm $@; false))
 
 FLOORPLAN_INPUTS = $(BUILD)/floorplan.mk $(NETLIST) $(VIEWS) flow/config.mk $(wildcard constraints/*.sdc) \
     flow/routing_layers.tcl flow/pins.tcl flow/scan_replace.tcl flow/macro_placement.tcl flow/tapcell.tcl flow/pdn.tcl
@@ -108,7 +116,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement
 $(RESULTS)/3_3_place_gp.odb: $(call hashed,$(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/scan_stitch.tcl \
-    flow/reset_trees.tcl flow/spare_cells.tcl)
+    flow/reset_trees.tcl flow/spare_cells.tcl flow/port_buffers.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call save_def,$@)
 
@@ -154,10 +162,10 @@ $(RESULTS)/6_final.odb: $(call hashed,$(RESULTS)/5_route.odb)
 	test -s $(RESULTS)/6_final.def
 
 # Supply feed points, held to the committed copy that sign-off reads
-SUPPLIES = signoff/dfp.supplies.toml
+SUPPLIES = signoff/$(LEVEL).supplies.toml
 
 $(BUILD)/supplies.txt: $(call hashed,$(RESULTS)/6_final.odb scripts/power_sources.py $(SUPPLIES))
-	python3 scripts/power_sources.py --def $(RESULTS)/6_final.def --out $(BUILD)/supplies.toml > $@
+	python3 scripts/power_sources.py --def $(RESULTS)/6_final.def --out $(BUILD)/supplies.toml --name $(notdir $(SUPPLIES)) > $@
 	cmp -s $(BUILD)/supplies.toml $(SUPPLIES) || \
 	    (echo "$(SUPPLIES) differs from the layout's straps: copy $(BUILD)/supplies.toml over it"; rm $@; false)
 
@@ -566,7 +574,7 @@ clock-final: $(RESULTS)/6_final.odb
 	    $(CURDIR)/scripts/clock_report.tcl > $(BUILD)/clock_final.txt 2>&1; status=$$?; \
 	    grep -A4 "^clock" $(BUILD)/clock_final.txt; exit $$status
 
-signoff: final
+signoff-level: final
 	$(MAKE) clock-final
 	$(MAKE) scan-sim GATE_STAGE=6_final
 	$(MAKE) xprop-sim GATE_STAGE=6_final
@@ -575,13 +583,15 @@ signoff: final
 	$(MAKE) final-equiv-fail-check
 	$(MAKE) shift-hold
 	$(MAKE) shift-hold-fail-check
-	signoff run signoff/dfp.toml
+	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
 	$(MAKE) eco
 	$(MAKE) eco-equiv
 	$(MAKE) eco-shift-hold
-	signoff run signoff/dfp_eco.toml --out build/signoff/dfp_eco
+	signoff run signoff/$(LEVEL)_eco.toml --out build/signoff/$(LEVEL)_eco
 	$(MAKE) spares
 	$(MAKE) spares-fail-check
+
+signoff: signoff-level
 	$(MAKE) rev-synth
 	$(MAKE) rev11
 	$(MAKE) rev11-masks-fail-check
@@ -646,6 +656,11 @@ handoff: final eco rev11
 	$(call handoff_views,$(ECO_RESULTS)/6_final.odb,$(HANDOFF)/eco,12.5)
 	$(call handoff_views,$(REV_RESULTS)/6_final.odb,$(HANDOFF)/rev11,12.5)
 	$(MAKE) handoff-readback-fail-check
+	$(MAKE) handoff-dfp4
+
+# Views of one database: HANDOFF_DB, HANDOFF_OUT, HANDOFF_CLOCK
+handoff-views:
+	$(call handoff_views,$(HANDOFF_DB),$(HANDOFF_OUT),$(HANDOFF_CLOCK))
 
 # The read-back must fail on a copy of the base abstract without one pin
 handoff-readback-fail-check:
@@ -694,3 +709,28 @@ revision-bench-check:
 	$(call revision_run,designs/dfp_rev11.json,regs,$(REVISION_CHECK)/revision_1_1_regs.log); status=$$?; \
 	    $(call revision_passed,$(REVISION_CHECK)/revision_1_1_regs.log)
 	@echo "revision-bench-check: release 1.0 fails on the depth and the ID, revision 1.1 passes"
+
+# ----------------------------------------------------------------------------
+# Four-bank derivative dfp4
+# ----------------------------------------------------------------------------
+
+# The revision 1.1 RTL with the four-bank package, built into build/dfp4 by
+# the same stages and scripts. make dfp4-TARGET runs TARGET for dfp4.
+DFP4_SOURCES := rtl/dfp4/dfp_pkg.sv $(filter-out rtl/dfp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+DFP4_MAKE     = $(MAKE) LEVEL=dfp4 NUM_BANKS=4 BUILD_DIR=build/dfp4 ECO_BUILD=build/dfp4/eco \
+                RTL_SOURCES="$(DFP4_SOURCES)" REV_SOURCES="$(DFP4_SOURCES)"
+
+.PHONY: signoff-dfp4 handoff-dfp4
+
+dfp4-%:
+	$(DFP4_MAKE) $*
+
+signoff-dfp4:
+	$(DFP4_MAKE) signoff-level
+
+handoff-dfp4:
+	$(DFP4_MAKE) final eco
+	$(DFP4_MAKE) handoff-views HANDOFF_DB=$(CURDIR)/build/dfp4/flow/results/sky130hd/dfp/base/6_final.odb \
+	    HANDOFF_OUT=$(CURDIR)/build/dfp4/handoff/base HANDOFF_CLOCK=13.0
+	$(DFP4_MAKE) handoff-views HANDOFF_DB=$(CURDIR)/build/dfp4/eco/flow/results/sky130hd/dfp/eco/6_final.odb \
+	    HANDOFF_OUT=$(CURDIR)/build/dfp4/handoff/eco HANDOFF_CLOCK=12.5

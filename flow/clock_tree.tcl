@@ -6,16 +6,25 @@ source [file join [file dirname [info script]] tie_padding.tcl]
 
 namespace eval clock_tree {
 
+# A setting from the environment, or its default
+proc setting {name default} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+
 # Cells and channel map
 variable buffer_cell   sky130_fd_sc_hd__clkbuf_16
 variable grid_pitch    20.0
 
 # Gate copies and leaves (registers; reach in um)
-variable gate_fanout   10
+variable gate_fanout   [setting CLOCK_GATE_FANOUT 10]
 variable gate_reach    60.0
 variable leaf_fanout   20
 variable leaf_limit    28
 variable leaf_reach    100.0
+
+# Leaf groups wider than this (um) are split; 0 leaves them as grouped
+variable leaf_span     [setting CLOCK_LEAF_SPAN 0]
 
 # Taps, hubs and trunk (weights in register loads, reach in um)
 variable tap_weight    160
@@ -24,6 +33,17 @@ variable macro_weight  4
 variable tap_reach     300.0
 variable taps_per_hub  8
 variable trunk_reach   1100.0
+
+# Branches: 1 puts each bank's accumulator registers and SRAM clock pins
+# under a hub of their own; 1 hangs each spare flop on the nearest register
+# leaf, or on a leaf of its own where none is near
+variable bank_branches [setting CLOCK_BANK_BRANCHES 0]
+variable spare_on_leaf [setting CLOCK_SPARE_ON_LEAF 0]
+
+# Tap groups below this share of tap_weight join a neighbour however far;
+# 1 gives every SRAM clock pin a leaf of its own beside the pin
+variable tap_tiny      [setting CLOCK_TAP_TINY 0.25]
+variable macro_leaves  [setting CLOCK_MACRO_LEAVES 0]
 
 # Slew limits at the slow corner (ns)
 # Registers get 0.18 ns, which is about 0.11 ns at the typical corner and
@@ -295,6 +315,26 @@ proc group_by_weight {points target maximum reach {tiny 0.0}} {
     return $groups
 }
 
+# Groups wider than span (half perimeter, um) halved across their longer
+# side until none is
+proc split_wide {groups span} {
+    set result {}
+    foreach group $groups {
+        set xs [lmap point $group { lindex $point 0 }]
+        set ys [lmap point $group { lindex $point 1 }]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $group] < 2 || $width + $height <= $span} {
+            lappend result $group
+            continue
+        }
+        set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $group]
+        set half [expr {[llength $sorted] / 2}]
+        set result [concat $result [split_wide [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] $span]]
+    }
+    return $result
+}
+
 proc centroid {points} {
     set sx 0.0; set sy 0.0; set sw 0.0
     foreach point $points {
@@ -454,6 +494,7 @@ proc build {} {
     variable copy_weight
     variable leaf_limit
     variable leaf_reach
+    variable leaf_span
     variable gate_reach
     variable tap_reach
     variable leaf_slew
@@ -462,6 +503,10 @@ proc build {} {
     variable taps_per_hub
     variable macro_weight
     variable trunk_reach
+    variable bank_branches
+    variable spare_on_leaf
+    variable tap_tiny
+    variable macro_leaves
     variable free
 
     # The flow bars its cells only after this hook, and the stand-ins below
@@ -537,7 +582,18 @@ proc build {} {
             if {$iterm eq $output} continue
             lappend points [concat [iterm_xy $iterm] 1 $iterm]
         }
-        set groups [group_by_weight $points $gate_fanout $gate_fanout $gate_reach]
+        set groups {}
+        set registers {}
+        foreach point $points {
+            if {$macro_leaves && [[[[lindex $point 3] getInst] getMaster] isBlock]} {
+                lappend groups [list $point]
+            } else {
+                lappend registers $point
+            }
+        }
+        if {[llength $registers]} {
+            set groups [concat $groups [group_by_weight $registers $gate_fanout $gate_fanout $gate_reach]]
+        }
         set index 0
         foreach group $groups {
             lassign [centroid $group] x y
@@ -568,26 +624,38 @@ proc build {} {
         }
         puts [format "  gate %s: %d registers in %d copies" [$gate getName] [llength $points] [llength $groups]]
     }
-    set register_leaves {}
+    # Register leaves by branch: each bank's loop, or the common one
+    set branch_leaves [dict create common {}]
+    set spare_sinks {}
     foreach iterm $sinks {
+        set name [[$iterm getInst] getName]
+        if {$spare_on_leaf && [string match spare_* $name]} {
+            lappend spare_sinks $iterm
+            continue
+        }
         set weight [expr {[[[$iterm getInst] getMaster] isBlock] ? $macro_weight : 1}]
-        lappend register_leaves [concat [iterm_xy $iterm] $weight $iterm]
+        set branch common
+        if {$bank_branches && [regexp {^u_bank\W*(\d+)\W*[./]u_accum[./]} $name -> bank]} { set branch "bank $bank" }
+        dict lappend branch_leaves $branch [concat [iterm_xy $iterm] $weight $iterm]
     }
 
     # Taps: compact groups of about tap_weight register loads. A tap drives
     # either leaf buffers or gate copies, so that gated and free registers
     # sit the same number of stages behind it.
     set taps {}
-    foreach {leaves kind} [list $register_leaves registers $gate_leaves gates] {
+    set leaf_sets {}
+    dict for {branch leaves} $branch_leaves { lappend leaf_sets $leaves registers $branch }
+    lappend leaf_sets $gate_leaves gates common
+    foreach {leaves kind branch} $leaf_sets {
         if {[llength $leaves] == 0} continue
-        foreach group [group_by_weight $leaves $tap_weight [expr {1.25 * $tap_weight}] $tap_reach 0.25] {
+        foreach group [group_by_weight $leaves $tap_weight [expr {1.25 * $tap_weight}] $tap_reach $tap_tiny] {
             lassign [centroid $group] x y weight
             set spread 0.0
             foreach leaf $group {
                 set spread [expr {$spread + [lindex $leaf 2] * (abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y))}]
             }
             lappend taps [dict create cell [free_cell $x $y] spread [expr {$spread / $weight / $grid_pitch}] \
-                group $group weight $weight kind $kind]
+                group $group weight $weight kind $kind branch $branch]
         }
     }
 
@@ -615,15 +683,26 @@ proc build {} {
 
     # Hubs: taps in groups of taps_per_hub, each hub where its bar from the
     # root and its longest tap net are about equally long
+    # A bank's loop takes one hub whatever its number of taps.
     set tap_points {}
+    set member_sets {}
     set index 0
     foreach tap $taps {
-        lappend tap_points [concat [cell_xy [dict get $tap cell]] 1 $index]
+        if {[dict get $tap branch] eq "common"} {
+            lappend tap_points [concat [cell_xy [dict get $tap cell]] 1 $index]
+        } else {
+            dict lappend branch_taps [dict get $tap branch] $index
+        }
         incr index
     }
-    set hubs {}
     foreach group [group_by_weight $tap_points $taps_per_hub [expr {$taps_per_hub + 1}] $tap_reach] {
-        set members [lmap point $group { lindex $point 3 }]
+        lappend member_sets [lmap point $group { lindex $point 3 }]
+    }
+    if {[info exists branch_taps]} {
+        dict for {branch members} $branch_taps { lappend member_sets $members }
+    }
+    set hubs {}
+    foreach members $member_sets {
         set hub_cell -1
         set best 1e30
         for {set cell 0} {$cell < [llength $free]} {incr cell} {
@@ -673,6 +752,8 @@ proc build {} {
     set gate_level {}
     set leaf_count 0
     set hub_index 0
+    set macro_clusters {}
+    set register_leaf_insts {}
     lassign [cell_xy $root_cell] root_x root_y
     foreach hub $hubs {
         set bar [add_buffer "${tree_clock}_bar_$hub_index" $buffer_cell $root_x $root_y]
@@ -702,8 +783,24 @@ proc build {} {
                 continue
             }
 
-            # Leaf buffers, each at the centre of its registers
-            foreach cluster [group_by_weight [dict get $tap group] $leaf_fanout $leaf_limit $leaf_reach] {
+            # Leaf buffers, each at the centre of its registers, or beside
+            # its SRAM clock pin
+            set clusters {}
+            set registers {}
+            foreach point [dict get $tap group] {
+                if {$macro_leaves && [[[[lindex $point 3] getInst] getMaster] isBlock]} {
+                    lappend clusters [list $point]
+                    lappend macro_clusters [list $point]
+                } else {
+                    lappend registers $point
+                }
+            }
+            if {[llength $registers]} {
+                set register_clusters [group_by_weight $registers $leaf_fanout $leaf_limit $leaf_reach]
+                if {$leaf_span > 0} { set register_clusters [split_wide $register_clusters $leaf_span] }
+                set clusters [concat $clusters $register_clusters]
+            }
+            foreach cluster $clusters {
                 lassign [free_point {*}[lrange [centroid $cluster] 0 1]] x y
                 set leaf [add_buffer "${tree_clock}_leaf_$leaf_count" $buffer_cell $x $y]
                 set leaf_net [add_net "${tree_clock}_leaf_$leaf_count"]
@@ -711,6 +808,7 @@ proc build {} {
                 join_pin $leaf $output_pin $leaf_net
                 foreach point $cluster { move_iterm [lindex $point 3] $leaf_net }
                 lappend leaf_level $leaf [$leaf findITerm $input_pin] [sink_pins [lmap point $cluster { lindex $point 3 }]]
+                if {$cluster ni $macro_clusters} { lappend register_leaf_insts $leaf }
                 lappend leaf_insts $leaf
                 lappend leaf_nets $leaf_net
                 incr leaf_count
@@ -719,6 +817,40 @@ proc build {} {
         }
         incr hub_index
     }
+    # Spare flops join the nearest register leaf within leaf_reach. One
+    # farther away gets a leaf of its own beside it, fed from the tap of the
+    # nearest leaf, so that no register leaf is stretched to reach it.
+    set own_leaves 0
+    foreach iterm $spare_sinks {
+        lassign [iterm_xy $iterm] x y
+        set near 1e30
+        foreach leaf $register_leaf_insts {
+            lassign [iterm_xy [$leaf findITerm $output_pin]] lx ly
+            set d [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$d < $near} { set near $d; set nearest $leaf }
+        }
+        if {$near <= $leaf_reach} {
+            move_iterm $iterm [[$nearest findITerm $output_pin] getNet]
+            set index [expr {[lsearch -exact $leaf_level $nearest] + 2}]
+            lset leaf_level $index [concat [lindex $leaf_level $index] [sink_pins [list $iterm]]]
+            continue
+        }
+        lassign [free_point $x $y] x y
+        set leaf [add_buffer "${tree_clock}_leaf_$leaf_count" $buffer_cell $x $y]
+        set leaf_net [add_net "${tree_clock}_leaf_$leaf_count"]
+        join_pin $leaf $input_pin [[$nearest findITerm $input_pin] getNet]
+        join_pin $leaf $output_pin $leaf_net
+        move_iterm $iterm $leaf_net
+        lappend leaf_level $leaf [$leaf findITerm $input_pin] [sink_pins [list $iterm]]
+        lappend leaf_insts $leaf
+        lappend leaf_nets $leaf_net
+        incr leaf_count
+        incr own_leaves
+    }
+    if {[llength $spare_sinks]} {
+        puts [format "  spare flops: %d, %d of them on leaves of their own" [llength $spare_sinks] $own_leaves]
+    }
+
     if {[llength [$root_net getITerms]] != 1} {
         utl::error FLW 912 "[llength [$root_net getITerms]] loads left on [$root_net getName]"
     }
@@ -737,7 +869,9 @@ proc build {} {
                 [expr {[dict get $tap kind] eq "gates" ? "gate tap" : "tap"}] $member $length \
                 [llength [dict get $tap group]] [dict get $tap weight]]
         }
-        puts [format "  bar %d: hub at (%.0f, %.0f), %.0f um; %s" $hub_index $hub_x $hub_y $bar_length [join $lines "; "]]
+        set branch [dict get [lindex $taps [lindex [dict get $hub members] 0]] branch]
+        set label [expr {$branch eq "common" ? "" : " ($branch loop)"}]
+        puts [format "  bar %d%s: hub at (%.0f, %.0f), %.0f um; %s" $hub_index $label $hub_x $hub_y $bar_length [join $lines "; "]]
         incr hub_index
     }
 
@@ -774,7 +908,32 @@ proc build {} {
     estimate_parasitics -placement
     set leaf_groups [concat $leaf_level $gate_level]
     set target 0.0
-    foreach {inst input pins} $leaf_groups { set target [expr {max($target, [mean_arrival $pins])}] }
+    set arrivals {}
+    foreach {inst input pins} $leaf_groups {
+        set arrival [mean_arrival $pins]
+        set target [expr {max($target, $arrival)}]
+        lappend arrivals [list $arrival $inst]
+    }
+
+    # Latest leaves before balancing, with the buffers that feed them
+    foreach entry [lrange [lsort -real -decreasing -index 0 $arrivals] 0 5] {
+        lassign $entry arrival inst
+        set feeds {}
+        set feed $inst
+        for {set level 0} {$level < 4} {incr level} {
+            set net {}
+            foreach iterm [$feed getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                if {![string match "${tree_clock}_*" [[$iterm getNet] getName]]} continue
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver ne "NULL"} { set net [$driver getInst] }
+            }
+            if {$net eq ""} break
+            set feed $net
+            lappend feeds [format "%s (%.0f, %.0f)" [$feed getName] {*}[iterm_xy [lindex [$feed getITerms] 0]]]
+        }
+        puts [format "  late leaf %s at %.3f ns: %s" [$inst getName] $arrival [join $feeds " < "]]
+    }
     for {set round 1} {$round <= 2} {incr round} {
         set taps_changed [balance_level $tap_level latest_arrival $target $tap_slew $leaf_slew]
         set leaves_changed [balance_level $leaf_groups mean_arrival $target $leaf_slew $leaf_slew]

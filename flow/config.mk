@@ -92,3 +92,25 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_finish.tcl
 # Empty sites get filler cells only. Metal fill is left out, since the stock
 # stream maps its shapes to the wrong layers and no density rule is checked.
 export USE_FILL              = 0
+
+# ----------------------------------------------------------------------------
+# Four-bank derivative
+# ----------------------------------------------------------------------------
+
+# The dfp4 outline is 1.24 times as wide and tall as the two-bank one. Its
+# clock tree gives each bank's loop a hub, each SRAM clock pin a leaf, and
+# the spare flops no branch of their own. Its spare flops stay near
+# registers, its reset trees group far tops over a wider reach, and every
+# scan output and presetn get a buffer of their own.
+ifeq ($(DFP_LEVEL),dfp4)
+export CLOCK_BANK_BRANCHES = 1
+export CLOCK_MACRO_LEAVES  = 1
+export CLOCK_SPARE_ON_LEAF = 1
+export CLOCK_TAP_TINY      = 0
+export CLOCK_GATE_FANOUT   = 8
+export CLOCK_LEAF_SPAN     = 200
+export SPARE_FLOP_REACH    = 150
+export RESET_TREE_WIDE_TOP = 1
+export SCAN_OUT_BUFFERS    = 1
+export PORT_BUFFERS        = presetn
+endif

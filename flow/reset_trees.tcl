@@ -25,6 +25,11 @@ set ::upper_master [$db findMaster sky130_fd_sc_hd__buf_12]
 set ::root_master [$db findMaster sky130_fd_sc_hd__buf_16]
 set mux_master   [$db findMaster sky130_fd_sc_hd__mux2_8]
 
+# With RESET_TREE_WIDE_TOP=1, top loads that lie too far apart to group
+# within upper_span are grouped within up to four times that, so that no
+# single net has to span them all.
+set ::wide_top [expr {[info exists ::env(RESET_TREE_WIDE_TOP)] && $::env(RESET_TREE_WIDE_TOP) eq "1"}]
+
 proc is_buffer {inst} {
     return [regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]
 }
@@ -166,8 +171,14 @@ proc rebuild {block net prefix} {
         incr level
     }
     while {[llength $items] > $::upper_fanout || [span $items] > $::upper_span} {
-        if {[llength [cluster $items $::upper_fanout $::upper_span]] == [llength $items]} break
-        set items [add_level $block $net $items $::upper_fanout $::upper_span $::upper_master ${prefix}_upper$level]
+        set reach $::upper_span
+        if {$::wide_top} {
+            while {[llength [cluster $items $::upper_fanout $reach]] == [llength $items] && $reach < 4 * $::upper_span} {
+                set reach [expr {2 * $reach}]
+            }
+        }
+        if {[llength [cluster $items $::upper_fanout $reach]] == [llength $items]} break
+        set items [add_level $block $net $items $::upper_fanout $reach $::upper_master ${prefix}_upper$level]
         incr level
     }
     set trunk [add_trunk $block $net $items $prefix]

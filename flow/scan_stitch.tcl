@@ -244,7 +244,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach iterm [$tied getITerms] {
         if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $source }
     }
-    foreach bterm [$tied getBTerms] { $bterm disconnect; $bterm connect $source }
+
+    # With SCAN_OUT_BUFFERS=1 a port that the tie drove directly gets its own
+    # buffer, so that the last flop never drives the pin and its logic at once
+    set port_net $source
+    if {[llength [$tied getBTerms]] && [info exists ::env(SCAN_OUT_BUFFERS)] && $::env(SCAN_OUT_BUFFERS) eq "1"} {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        $buffer setLocation [$core xMin] [[$scan_out getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $source
+        set port_net [odb::dbNet_create $block "scan_out_${chain}_buffered"]
+        [$buffer findITerm X] connect $port_net
+        $buffer setDoNotTouch 1
+    }
+    foreach bterm [$tied getBTerms] { $bterm disconnect; $bterm connect $port_net }
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tied
 

@@ -104,10 +104,29 @@ if {[lindex $farthest 0] <= $reach} break
 lappend places [list {*}[lrange $farthest 1 2] 0]
 }
 
+# Flop reach
+# With SPARE_FLOP_REACH set, a cluster gets its flop only where some register
+# lies within that many um. A flop in an empty corner would hang on a long
+# clock branch of its own and set the skew, and no logic there needs it.
+set flop_reach [expr {[info exists ::env(SPARE_FLOP_REACH)] ? $::env(SPARE_FLOP_REACH) * $dbu : 0}]
+set registers {}
+if {$flop_reach > 0} {
+    foreach inst [$block getInsts] {
+        if {[regexp {^sky130_fd_sc_hd__s?df} [[$inst getMaster] getName]]} { lappend registers [$inst getLocation] }
+    }
+}
+proc near_register {registers x y reach} {
+    foreach location $registers {
+        if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) <= $reach} { return 1 }
+    }
+    return 0
+}
+
 # Clusters
 # Inputs go to the cluster's tie-low cell, outputs and diodes stay open, and
 # flops take clk from the tree, so the clock tree builder sees them as sinks.
 set clock_net [[$block findBTerm clk] getNet]
+set flopless {}
 set spares {}
 set flops {}
 set low_nets {}
@@ -118,6 +137,10 @@ foreach place $places {
     lappend centres [list $index $x $y]
     set kit $light_kit
     if {$dense} { lappend kit {*}$dense_extra }
+    if {$flop_reach > 0 && ![near_register $registers $x $y $flop_reach]} {
+        set kit [lsearch -all -inline -not -glob $kit dfxtp*]
+        lappend flopless $index
+    }
 
     set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] "spare_${index}_tie"]
     set low [odb::dbNet_create $block "spare_${index}_low"]
@@ -158,6 +181,9 @@ foreach place $places {
 set_dont_touch [lmap inst $spares { $inst getName }]
 set_dont_touch $low_nets
 puts "spare cells: [llength $centres] clusters, [llength $spares] gates and ties, [llength $flops] flops, median logic $median"
+if {[llength $flopless]} {
+    puts "spare clusters without a flop, no register within [expr {$flop_reach / $dbu}] um: [join $flopless { }]"
+}
 foreach centre $centres {
     lassign $centre index x y
     puts [format "spare cluster %2d at %8.2f %8.2f um" $index [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]

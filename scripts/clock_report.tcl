@@ -117,6 +117,35 @@ foreach clock [all_clocks] {
     if {$late > $insertion_limit} { puts "  FAIL insertion delay"; incr failures }
     if {$skew > $skew_limit} { puts "  FAIL skew"; incr failures }
 
+    # The same without the spare flops, which serve only a later fix
+    set used [lmap entry $latest {
+        if {[string match spare_* [get_full_name [get_cells -of_objects [lindex $entry 0]]]]} continue
+        set entry
+    }]
+    if {[llength $used] < [llength $latest]} {
+        set arrivals [lmap entry $used { lindex $entry 1 }]
+        puts [format "  without the %d spare flops: insertion %.3f ns, earliest %.3f ns, mean %.3f ns, skew %.3f ns" \
+            [expr {[llength $latest] - [llength $used]}] [lindex $arrivals end] [lindex $arrivals 0] \
+            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    }
+
+    # Accumulator loops: each bank's read-modify-write registers against its
+    # SRAM clock pins
+    set loops [dict create]
+    foreach entry $latest {
+        lassign $entry pin arrival
+        if {[regexp {^u_bank\[(\d+)\]\.u_accum\.} [get_full_name [get_cells -of_objects $pin]] -> bank]} {
+            dict lappend loops $bank $arrival
+        }
+    }
+    foreach bank [lsort -integer [dict keys $loops]] {
+        set arrivals [dict get $loops $bank]
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        puts [format "  loop of bank %d: %d sinks, %.3f to %.3f ns, skew %.3f ns" $bank [llength $arrivals] $low $high \
+            [expr {$high - $low}]]
+    }
+
     # Arrivals by unit, the first level of the instance names, with the
     # unit's SRAM clock pins against its registers
     set units [dict create]
