@@ -50,6 +50,11 @@ step signoff_early   signoff run signoff/dfp.toml --early "$placed" --out build/
 step scan_sim        make scan-sim NUM_CORES="$threads"
 step xprop_sim       make xprop-sim NUM_CORES="$threads"
 
+# The four-bank dfp4 through placement, its checks and its proof
+step dfp4_flow       make dfp4-ci-flow NUM_CORES="$threads"
+step dfp4_equiv      make dfp4-equiv NUM_CORES="$threads"
+step dfp4_early      signoff run signoff/dfp4.toml --early build/dfp4/flow/results/sky130hd/dfp/base/3_place.def --out build/signoff/ci-dfp4-early
+
 # The project's own checks, each seen to fail on a bad input
 step floorplan_fail  make check-floorplan-fail NUM_CORES="$threads"
 step flow_check_fail make check-flow-fail NUM_CORES="$threads"
