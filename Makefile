@@ -139,7 +139,8 @@ cts-trial: $(RESULTS)/4_cts.odb
 	    > $(BUILD)/clock_report.txt 2>&1; status=$$?; grep -A4 "^clock" $(BUILD)/clock_report.txt; exit $$status
 
 # Global route
-$(RESULTS)/5_1_grt.odb: $(call hashed,$(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/global_route_repair.tcl)
+$(RESULTS)/5_1_grt.odb: $(call hashed,$(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/global_route_repair.tcl \
+    flow/clock_trim.tcl flow/clock_tree.tcl)
 	$(ORFS) do-5_1_grt
 	$(call save_def,$@)
 

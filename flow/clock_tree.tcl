@@ -967,4 +967,7 @@ proc build {} {
 
 }
 
-clock_tree::build
+# The trim after global route sources this file for its procedures alone
+if {![info exists ::clock_tree_procedures_only]} {
+    clock_tree::build
+}

@@ -98,10 +98,11 @@ export USE_FILL              = 0
 # ----------------------------------------------------------------------------
 
 # The dfp4 outline is 1.24 times as wide and tall as the two-bank one. Its
-# clock tree gives each bank's loop a hub, each SRAM clock pin a leaf, and
-# the spare flops no branch of their own. Its spare flops stay near
-# registers, its reset trees group far tops over a wider reach, and every
-# scan output and presetn get a buffer of their own.
+# clock tree gives each bank's loop a hub, each SRAM clock pin a leaf and the
+# spare flops no branch of their own, and its leaves are trimmed again at
+# global route. Its spare flops stay near registers, its reset trees group
+# far tops over a wider reach, and every scan output and presetn get a
+# buffer of their own.
 ifeq ($(DFP_LEVEL),dfp4)
 export CLOCK_BANK_BRANCHES = 1
 export CLOCK_MACRO_LEAVES  = 1
@@ -109,6 +110,7 @@ export CLOCK_SPARE_ON_LEAF = 1
 export CLOCK_TAP_TINY      = 0
 export CLOCK_GATE_FANOUT   = 8
 export CLOCK_LEAF_SPAN     = 200
+export CLOCK_TRIM          = 0.06
 export SPARE_FLOP_REACH    = 150
 export RESET_TREE_WIDE_TOP = 1
 export SCAN_OUT_BUFFERS    = 1

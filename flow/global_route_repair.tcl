@@ -13,6 +13,11 @@ estimate_parasitics -global_routing
 report_checks -from [get_ports {rst_n presetn}] -format end -group_path_count 5
 
 global_route -start_incremental
+if {[info exists ::env(CLOCK_TRIM)]} {
+    set_case_analysis 0 [get_ports scan_mode]
+    source [file join [file dirname [info script]] clock_trim.tcl]
+    set_case_analysis 1 [get_ports scan_mode]
+}
 repair_timing -setup -setup_margin 0.3 -skip_size_down -verbose
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
