@@ -98,22 +98,32 @@ near 1%, against the 3% limit, with the ten SRAMs at 8 mW each.
 The farthest sinks lie about 4.7 mm (Manhattan) from the ``clk`` pin, 0.8 mm
 more than on the two-bank outline. A first trial with the two-bank tree
 settings gave 3.600 ns of insertion delay at placement and failed the
-3.5 ns limit (section 6.3). The tree keeps the two-bank stages of the
-specification, section 7, with four changes that the trial showed to be
-needed:
+3.5 ns limit (section 6.3). Its latest leaves hung on one tap whose net
+spanned 1,982 um, because remote spare flops, each a group of its own, had
+joined it. The tree keeps the two-bank stages of the specification,
+section 7, with these changes (``flow/config.mk``, dfp4 settings):
 
 1. Each bank's accumulator registers and its four SRAM clock pins form taps
    of their own under one hub, so the read-modify-write loop shares the
-   trunk, its bar and its hub, and sees only the skew below the hub.
-2. Each SRAM clock pin gets a leaf buffer of its own beside the pin. Row B's
-   read clocks sit at the SRAMs' top right corners, 400 um from the bank
-   channel, and a leaf shared with channel registers drew a 1,054 um net
-   with a 0.63 ns edge.
+   trunk, its bar and its hub.
+2. Each SRAM clock pin gets a leaf or a clock gate copy of its own beside
+   the pin. Row B's read clocks sit at the SRAMs' top right corners, 400 um
+   from the bank channel, and a leaf shared with channel registers drew a
+   1,054 um net with a 0.63 ns edge.
 3. A small group of registers far from the rest forms its own tap instead
-   of joining a distant tap; the trial's slowest tap spanned 1,982 um.
-4. Spare flops are not sinks of their own. Each hangs on the nearest
-   register leaf, and a spare cluster gets a flop only where a register lies
-   within 150 um of it (section 7).
+   of joining a distant tap.
+4. Leaf groups wider than 200 um are split, and a clock gate copy drives at
+   most 8 registers, so that every clock pin sees an edge under 0.20 ns at
+   the slow corner (the limit is 150 ps at the typical corner).
+5. Spare flops form no tap or leaf group. Each hangs on the nearest register
+   leaf within 100 um, or on a leaf of its own beside it, balanced like the
+   others. A spare cluster gets a flop only where a register lies within
+   150 um of it (section 7).
+6. After global route, every leaf driver whose registers' mean arrival lies
+   more than 0.06 ns off the mean of all sinks is resized, with the delay
+   cell in front of it, towards that mean (``flow/clock_trim.tcl``). The
+   balance at placement reads every clock wire at met3's capacitance, and
+   the routed leaves spread by about 0.1 ns more than it expects.
 
 The table gives the stages from the pin to a register.
 
@@ -122,17 +132,17 @@ The table gives the stages from the pin to a register.
    ============ ============================= =============================================
    Stage        Cells                         Placement and wires
    ============ ============================= =============================================
-   Trunk        two ``clkbuf_16``             at the pin and about 900 um east, along the
+   Trunk        two ``clkbuf_16``             at the pin and about 930 um east, along the
                                               south edge; the second drives the bars
-   Bars         one ``clkbuf_16`` per hub     at the root (1,360, 521), in the channel
+   Bars         one ``clkbuf_16`` per hub     at the root (1,360, 541), in the channel
                                               between bank columns 1 and 2; each bar runs
                                               in channels to its hub
    Taps         one ``clkbuf_16`` per tap     at its hub, up to 8 taps a hub; one hub per
                                               bank loop
    Delay        clock buffer or delay buffer  only in front of an early leaf
-   Leaf         ``clkbuf_16`` or a copy of    at the centre of 20 to 28 registers, beside
-                the clock gate                an SRAM clock pin, or a gate copy driving at
-                                              most 10
+   Leaf         ``clkbuf_16`` or a copy of    at the centre of 20 to 28 registers within
+                the clock gate                200 um, beside an SRAM clock pin, or a gate
+                                              copy driving at most 8
    ============ ============================= =============================================
 
 The trunk, bars and taps carry a double-width, double-spacing rule on met3
@@ -143,55 +153,71 @@ channel cells.
 6.2 Insertion budget
 --------------------
 
-The budget is taken stage by stage from the trial tree on the first placed
-netlist (slow corner, 5% derates, placement parasitics), along the path to
-the latest sink, the read clock of bank 3's period 1 SRAM.
+The budget is taken stage by stage from the trial tree on the first
+placement (slow corner, 5% derates, placement parasitics), along the path to
+the latest sink, a register of the gated pixel pipeline in the north band.
 
 .. table:: Insertion budget at the slow corner
 
    ============ ============= ==================== ==============
    Stage        Span (um)     Loads                Arrival (ns)
    ============ ============= ==================== ==============
-   Port, trunk  911           1                    0.448
-   Trunk        937           18 bars              1.092
-   Bar          956           8 taps               1.835
-   Tap          1,177         2 leaves             2.521
-   Delay, leaf  53            1 SRAM clock pin     3.303
+   Port, trunk  928           1                    0.451
+   Trunk        942           21 bars              1.117
+   Bar          1,031         9 taps               1.906
+   Tap          928           11 gate copies       2.559
+   Delay        7             1 gate copy          3.112
+   Gate copy    44            8 registers          3.514
    ============ ============= ==================== ==============
 
-The natural arrivals (before the delay cells) end at 3.238 ns, and every
-earlier leaf is brought towards that by weaker cells and delay cells.
+The slowest branches are those of the gated pixel pipeline. Its registers
+lie 1.3 to 1.5 mm north of the root, reached by a bar and a tap of about
+1 mm each, and each such stage costs about 0.65 ns at the slow corner. Every
+earlier leaf is brought towards the latest by weaker cells and delay cells.
+The placement estimate reads the clock wires at met3's capacitance and is
+pessimistic: the routed tree, extracted, measures 0.17 ns less (section
+6.3).
 
-6.3 Trial tree
---------------
+6.3 Trial and routed tree
+-------------------------
 
 ``make dfp4-cts-trial`` builds the tree on the first placement and reports
 it with ``scripts/clock_report.tcl``, which gives insertion delay, skew, the
-same without spare flops, and the skew of each bank's loop. The table gives
-the first trial with the two-bank settings and the trial with the four
-changes.
+same without spare flops, and the skew of each bank's loop.
+``make dfp4-clock-final`` reports the routed tree with its extracted
+parasitics. The table gives the first trial with the two-bank settings and
+the tree as built.
 
-.. table:: Trial trees at placement, slow corner with derates
+.. table:: Clock trees, slow corner with derates
 
-   ============================== ============== ==============
-   Figure                         two-bank tree  dfp4 tree
-   ============================== ============== ==============
-   Insertion delay (ns)           3.600          3.303
-   Mean arrival (ns)              3.440          3.182
-   Skew (ns)                      0.450          0.280
-   Skew without spare flops (ns)                 0.280
-   Loop skew, banks 0 to 3 (ns)                  0.192, 0.166, 0.138, 0.254
-   Delay cells                    853            756
-   ============================== ============== ==============
+   ============================== ============== ============== ============== ==============
+   Figure                         two-bank tree  dfp4 tree,     dfp4 tree,     dfp4 tree,
+                                  at placement   at placement   routed,        routed,
+                                                                untrimmed      trimmed
+   ============================== ============== ============== ============== ==============
+   Insertion delay (ns)           3.600          3.514          3.349          3.398
+   Mean arrival (ns)              3.440          3.399          3.166          3.168
+   Skew (ns)                      0.450          0.415          0.442          0.374
+   Skew without spare flops (ns)                 0.415          0.442          0.374
+   Loop skew, banks 0 to 3 (ns)                  0.186, 0.222,  0.264, 0.217,  0.169, 0.146,
+                                                 0.159, 0.184   0.218, 0.205   0.126, 0.132
+   Sign-off skew (ns)                                           0.539
+   ============================== ============== ============== ============== ==============
 
-The targets for the layout are 3.3 ns of insertion and 0.5 ns of sign-off
-skew, which leaves the timing ECO room under the limits of 3.5 and 0.6 ns.
-Sign-off measures skew with the derates of both edges, which added about
-0.17 ns to the two-bank block's own figure (run R013). Each bank's loop
-shares its hub but not its taps and leaves, so the loop skew of the trial,
-0.14 to 0.25 ns, is that of the common tree below a hub. It is reported for
-each bank, and the loop's paths are timed with it at both corners; the
-0.1 ns of the two-bank specification is not held (review finding D1).
+The targets for the layout were 3.3 ns of insertion and 0.5 ns of sign-off
+skew, to leave the timing ECO room under the limits of 3.5 and 0.6 ns.
+Sign-off measures skew with the derates of both edges, about 0.1 ns more
+than this report on the same layout, and its latency is the mean arrival.
+The untrimmed tree read 0.539 ns of sign-off skew, over the aim, which the
+trim at global route brought down. The latest sink stays over the 3.3 ns
+aim, for the reason given in section 6.2, and the trim moved it 0.05 ns
+later: a leaf that global route read as early came out late once
+extracted. The figures of the delivered layout are in the release record. Each
+bank's loop shares its hub but not its taps and leaves, so its skew is that
+of the tree below a hub; it is reported for each bank, and the loop's paths
+are timed with it at both corners. The 0.1 ns of the two-bank specification
+is not held (review finding D1); the two-bank release measures 0.32 and
+0.35 ns for its two loops in the same report.
 
 7. Spare cells
 ==============

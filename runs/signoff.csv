@@ -16,6 +16,41 @@ dfp,setup_slack_ns,0.973524
 dfp,synth_cells,39146
 dfp,timed_endpoints,37365
 dfp,wire_length_um,2.57703e+06
+dfp4,bench_accept_pct,100
+dfp4,bench_accept_pct_single,100
+dfp4,bench_accept_pct_steal,100
+dfp4,bench_row_cycles,255
+dfp4,cell_area_um2,631678
+dfp4,core_area_um2,5.41785e+06
+dfp4,die_area_um2,5.51967e+06
+dfp4,excepted_endpoints,5521
+dfp4,exceptions,14
+dfp4,hold_slack_ns,0.121545
+dfp4,max_delays_ns,12.5
+dfp4,period_ns,13
+dfp4,power_mw,157.912
+dfp4,setup_slack_ns,1.16526
+dfp4,synth_cells,45179
+dfp4,timed_endpoints,46727
+dfp4,wire_length_um,3.42131e+06
+dfp4_eco,bench_accept_pct,100
+dfp4_eco,bench_accept_pct_single,100
+dfp4_eco,bench_accept_pct_steal,100
+dfp4_eco,bench_row_cycles,255
+dfp4_eco,cell_area_um2,631678
+dfp4_eco,core_area_um2,5.41785e+06
+dfp4_eco,die_area_um2,5.51967e+06
+dfp4_eco,eco_cells_spent,0
+dfp4_eco,excepted_endpoints,5521
+dfp4_eco,exceptions,14
+dfp4_eco,hold_slack_ns,0.121545
+dfp4_eco,max_delays_ns,12.5
+dfp4_eco,period_ns,12.5
+dfp4_eco,power_mw,159.637
+dfp4_eco,setup_slack_ns,0.665259
+dfp4_eco,synth_cells,45179
+dfp4_eco,timed_endpoints,46727
+dfp4_eco,wire_length_um,3.42131e+06
 dfp_eco,bench_accept_pct,100
 dfp_eco,bench_accept_pct_single,100
 dfp_eco,bench_accept_pct_steal,100
