@@ -35,6 +35,8 @@ as the flow reports it.
    R016   c83bf58   release 1.1      13.0   +0.974   0.00     +0.121       --            0     515,707 (48.2%)
    R016   c83bf58   release 1.1 ECO  12.5   +0.474   0.00     +0.121       --            0     unchanged
    R016   c83bf58   release 1.1 rev  12.5   +0.474   0.00     +0.121       --            0     unchanged
+   R017   992d6e2   dfp4 sign-off    13.0   +1.165   0.00     +0.122       --            0     631,678 (47.9%)
+   R017   992d6e2   dfp4 ECO         12.5   +0.665   0.00     +0.122       --            0     unchanged
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
@@ -59,3 +61,4 @@ Records
 * ``r014_revision_1_1_sources.rst``: revision 1.1, confidence-0 pixels sent with depth 0: sign-off of the sources of both configurations and the revision bench check.
 * ``r015_revision_1_1_metal.rst``: revision 1.1 in metal on 21 spares of the timing ECO database: the patch, the changed masks, the proofs and the sign-off.
 * ``r016_release_1_1.rst``: release 1.1 from a clean checkout: ``make signoff`` of the three databases, ``make handoff`` and the release bars on all three configurations.
+* ``r017_dfp4_layout.rst``: the four-bank derivative ``dfp4``: trial trees, the faults of its first layouts and their fixes, the trim of the clock leaves, and the sign-off of its base and timing ECO.
