@@ -243,3 +243,20 @@ spacing under 60 um between facing pin edges, a pin on the wrong edge, a
 wrong macro orientation, signal routing above met4, or unbalanced scan
 chains. Each check has a bad input in ``tests/cases/`` and a make target
 that shows it fails there.
+
+10. Four-bank derivative
+========================
+
+``make dfp4-TARGET`` runs any target above for ``dfp4``: the same stages and
+scripts build the revision 1.1 RTL with ``rtl/dfp4/dfp_pkg.sv`` into
+``build/dfp4``, with its timing ECO in ``build/dfp4/eco``. The floorplan
+stops if the die is not the outline fixed at the first synthesis
+(2,971.14 x 1,857.76 um). The settings that only ``dfp4`` takes are set in
+the last section of ``flow/config.mk`` and read by the hooks, so that the
+two-bank layouts stay as released: the clock tree's bank-loop hubs, SRAM
+leaves, spare-flop leaves, leaf split, gate copies of 8 and trim at global
+route, spare flops only near registers, wider reset-tree tops, and own
+buffers for the scan outputs and ``presetn``. ``doc/dfp4.rst`` gives the
+reasons and figures. ``make signoff-dfp4`` runs the base and ECO sign-off
+with every check of the two-bank base, and ``make handoff`` builds the views
+of both ``dfp4`` databases too.

@@ -237,3 +237,79 @@ pass through the ``pclk`` flops between two lockup latches, six in all. The
 shift-mode hold slack through each latch is in the release record. The 51
 spare flops are on no chain, so a later fix that uses one adds a register
 that scan does not reach.
+
+6. Four-bank derivative dfp4
+============================
+
+``dfp4`` is the same hard macro, top module ``dfp``, with four accumulator
+banks and ten SRAMs on an outline of its own. Its logic is revision 1.1, and
+``ID`` reads ``0x0DF40002``. Ports, their timing budgets, clocks, resets,
+programming and test are those of sections 2 to 5, except for the figures
+given here. It is delivered in two databases from one placement: the base
+closed at 13.0 ns and the timing ECO closed at 12.5 ns. ``make handoff``
+builds the views of both, as listed in section 1, into
+``build/dfp4/handoff/base`` and ``build/dfp4/handoff/eco``, and reads them
+back. Timing ECO round 1 found nothing to repair at 12.5 ns and changed no
+cell, so the two databases differ only in the period of their constraints
+and Liberty views.
+
+6.1 Outline, pins and supplies
+------------------------------
+
+The die is 2,971.14 x 1,857.76 um (5,519,665 um2), fixed at the first
+synthesis. The pins keep the edges and orders of section 2, at the places
+below.
+
+.. table:: Pin places of dfp4
+
+   ======================= ====== ======== ================================
+   Pins                    Edge   Layer    Place (um)
+   ======================= ====== ======== ================================
+   ``clk``                 south  met4     x = 24
+   ``rst_n``               west   met3     y = 24
+   TDC events, lane order  south  met2     x = 495.2 to 2,476.0
+   depth stream            north  met2     x = 1,811.2 to 2,051.2
+   APB3                    west   met3     y = 1,263.3 to 1,783.4
+   scan                    west   met3     y = 185.8 to 1,151.8
+   ======================= ====== ======== ================================
+
+The supply pins are 67 ``VDD`` and 68 ``VSS`` straps on met5, 1.60 um wide,
+that cross the die from x = 0 to x = 2,971.14 um at the pitch of section 2:
+the first ``VSS`` strap runs from y = 23.68 to 25.28 um and the first
+``VDD`` strap from y = 37.28 to 38.88 um. ``signoff/dfp4.supplies.toml``
+lists their ends.
+
+6.2 Clock
+---------
+
+The figures below were measured as in section 3.2, on the final base layout
+at nominal delays, over every ``clk`` sink: 10,011 in all, among them the
+twenty SRAM clock pins and the 71 spare flops.
+
+.. table:: dfp4 clock insertion delay and skew at nominal delays, run R017
+
+   ======== ============ ====== ============= =========== ========= =========
+   Clock    Corner       Sinks  Earliest (ns) Latest (ns) Mean (ns) Skew (ns)
+   ======== ============ ====== ============= =========== ========= =========
+   ``clk``  ss_100C_1v60 10,011 3.022         3.382       3.177     0.361
+   ``clk``  ff_n40C_1v95 10,011 1.109         1.272       1.169     0.163
+   ``pclk`` ss_100C_1v60 90     0.858         0.919       0.915     0.062
+   ``pclk`` ff_n40C_1v95 90     0.322         0.350       0.348     0.028
+   ======== ============ ====== ============= =========== ========= =========
+
+The spare flops set neither end. Each bank's accumulator registers and SRAM
+clock pins arrive within 0.122 to 0.174 ns of each other at the slow corner
+and 0.054 to 0.091 ns at the fast one. The chip balances the TDC array's
+tree to the ``clk`` figures of this table when it integrates ``dfp4``.
+
+6.3 Spare clusters
+------------------
+
+The base holds 95 spare clusters of 15 or 20 cells, 1,516 cells in all, and
+none is used. Every free point of the core lies within 195 um of one. The
+clusters hold 95 each of ``a21oi_2``, ``buf_2``, ``buf_8``, ``o21ai_2``,
+``or2_2``, ``xnor2_2`` and ``xor2_2``, 118 each of ``and2_2``, ``inv_2``,
+``mux2_2``, ``nand2_2`` and ``nor2_2``, 190 diodes and 71 flops. The 24
+clusters that lie more than 150 um from any register, in the empty corners
+of the north band and east of bank 3, have no flop. ``make dfp4-spares``
+lists every cluster with its place.
