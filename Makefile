@@ -36,7 +36,7 @@ export NUM_CORES CLK_PERIOD NUM_BANKS
 
 ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VARIANT=base
 
-.PHONY: all ci signoff signoff-level handoff handoff-views rev-synth rev11-db rev11 rev11-equiv rev11-equiv-old-rtl rev11-shift-hold rev11-masks-fail-check clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
+.PHONY: all ci signoff signoff-level handoff handoff-views layout-figures eco-layout-figures layout-figures-fail-check eco-clock-final rev-synth rev11-db rev11 rev11-equiv rev11-equiv-old-rtl rev11-shift-hold rev11-masks-fail-check clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
         check-flow-fail equiv equiv-fail-check sim-netlist scan-sim scan-sim-fail-check \
         xprop-sim xprop-sim-fail-check eco eco-db eco-equiv synth-equiv shift-hold eco-shift-hold \
         shift-hold-fail-check final-equiv final-equiv-fail-check handoff-readback-fail-check spares spares-fail-check clean FORCE
@@ -575,8 +575,50 @@ clock-final: $(RESULTS)/6_final.odb
 	    $(CURDIR)/scripts/clock_report.tcl > $(BUILD)/clock_final.txt 2>&1; status=$$?; \
 	    grep -A4 "^clock" $(BUILD)/clock_final.txt; exit $$status
 
+# Utilization and static IR drop of a final database against the limits
+# $(1) database, $(2) its slow-corner SPEF, $(3) period, $(4) supply feed
+# points, $(5) report folder
+define layout_figures
+	mkdir -p $(5); \
+	FIGURE_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))" FIGURE_DB=$(1) FIGURE_SPEF=$(2) \
+	    CLK_PERIOD=$(3) FIGURE_SUPPLIES=$(4) FIGURE_DIR=$(5) SDC_FILE=$(CURDIR)/constraints/dfp_func.sdc PLATFORM_DIR=$(PLATFORM) \
+	    FLOORPLAN_LINE="$$(sed -n 2p $(BUILD)/floorplan.mk)" $(PNR_CMD) -threads $(NUM_CORES) $(CURDIR)/scripts/layout_figures.tcl \
+	    > $(5)/figures.txt 2>&1; status=$$?; grep -E "^(utilization|IR drop|FAIL|layout figures)" $(5)/figures.txt || tail -5 $(5)/figures.txt; \
+	    exit $$status
+endef
+
+layout-figures: $(RESULTS)/6_final.odb
+	$(call layout_figures,$<,$(RESULTS)/6_final.spef,$(CLK_PERIOD),$(SUPPLIES),$(BUILD)/figures)
+
+# The ECO database's SPEF, extracted in a session of its own by the rules
+# that the flow's final report uses for the base's 6_final.spef, so that
+# both databases are measured alike
+$(ECO)/figures/dfp_slow.spef: $(call eco_hashed,$(ECO_RESULTS)/6_final.odb scripts/handoff_views.tcl)
+	mkdir -p $(@D)
+	HANDOFF_PART=slow HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_DIR=$(@D) HANDOFF_PERIOD=$(ECO_PERIOD) \
+	    CORNER_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))" \
+	    CORNER_RC_RULES=$(PLATFORM)/rcx_patterns.rules \
+	    $(HANDOFF_RUN) > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
+
+eco-layout-figures: $(ECO)/figures/dfp_slow.spef
+	$(call layout_figures,$(ECO_RESULTS)/6_final.odb,$<,$(ECO_PERIOD),$(SUPPLIES),$(ECO)/figures)
+
+# The IR figure must fail with one feed point for each rail
+layout-figures-fail-check: $(RESULTS)/6_final.odb
+	! ( $(call layout_figures,$<,$(RESULTS)/6_final.spef,$(CLK_PERIOD),tests/cases/supplies_one_point.toml,$(BUILD)/figures_one_point) )
+	grep -q "^FAIL IR drop VDD" $(BUILD)/figures_one_point/figures.txt
+	@echo "layout-figures-fail-check: the IR drop with one feed point is over the limit"
+
+# Clock figures of the timing ECO database
+eco-clock-final: $(ECO)/figures/dfp_slow.spef
+	$(CLOCK_REPORT) CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$< CLK_PERIOD=$(ECO_PERIOD) $(PNR_CMD) -threads $(NUM_CORES) \
+	    $(CURDIR)/scripts/clock_report.tcl > $(ECO)/clock_final.txt 2>&1; status=$$?; \
+	    grep -A4 "^clock" $(ECO)/clock_final.txt; exit $$status
+
 signoff-level: final
 	$(MAKE) clock-final
+	$(MAKE) layout-figures
+	$(MAKE) layout-figures-fail-check
 	$(MAKE) scan-sim GATE_STAGE=6_final
 	$(MAKE) xprop-sim GATE_STAGE=6_final
 	$(MAKE) synth-equiv
@@ -586,6 +628,8 @@ signoff-level: final
 	$(MAKE) shift-hold-fail-check
 	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
 	$(MAKE) eco
+	$(MAKE) eco-clock-final
+	$(MAKE) eco-layout-figures
 	$(MAKE) eco-equiv
 	$(MAKE) eco-shift-hold
 	signoff run signoff/$(LEVEL)_eco.toml --out build/signoff/$(LEVEL)_eco
