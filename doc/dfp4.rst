@@ -206,8 +206,8 @@ the tree as built.
 
 The targets for the layout were 3.3 ns of insertion and 0.5 ns of sign-off
 skew, to leave the timing ECO room under the limits of 3.5 and 0.6 ns.
-Sign-off measures skew with the derates of both edges, about 0.1 ns more
-than this report on the same layout, and its latency is the mean arrival.
+Sign-off measures skew with the derates of both edges, 0.10 to 0.18 ns more
+than this report on the same layouts, and its latency is the mean arrival.
 The untrimmed tree read 0.539 ns of sign-off skew, over the aim, which the
 trim at global route brought down. The latest sink stays over the 3.3 ns
 aim, for the reason given in section 6.2, and the trim moved it 0.05 ns
