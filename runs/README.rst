@@ -6,7 +6,7 @@ Each run that decided something is listed below, with its record. Slacks
 are in ns at the slow corner (ss_100C_1v60) unless marked, from the flow's
 own estimates at the stage named: placement-based parasitics up to detailed
 placement, global-route parasitics after it, and the sign-off's extracted
-parasitics for R009 to R016. Area is standard cells and macros
+parasitics for R009 to R018. Area is standard cells and macros
 as the flow reports it.
 
 .. table:: Runs
@@ -37,6 +37,11 @@ as the flow reports it.
    R016   c83bf58   release 1.1 rev  12.5   +0.474   0.00     +0.121       --            0     unchanged
    R017   992d6e2   dfp4 sign-off    13.0   +1.165   0.00     +0.122       --            0     631,678 (47.9%)
    R017   992d6e2   dfp4 ECO         12.5   +0.665   0.00     +0.122       --            0     unchanged
+   R018   159f4d7   release 1.2      13.0   +0.974   0.00     +0.121       --            0     515,707 (48.2%)
+   R018   159f4d7   release 1.2 ECO  12.5   +0.474   0.00     +0.121       --            0     unchanged
+   R018   159f4d7   release 1.2 rev  12.5   +0.474   0.00     +0.121       --            0     unchanged
+   R018   159f4d7   1.2 dfp4         13.0   +1.165   0.00     +0.122       --            0     631,678 (47.9%)
+   R018   159f4d7   1.2 dfp4 ECO     12.5   +0.665   0.00     +0.122       --            0     unchanged
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
@@ -62,3 +67,4 @@ Records
 * ``r015_revision_1_1_metal.rst``: revision 1.1 in metal on 21 spares of the timing ECO database: the patch, the changed masks, the proofs and the sign-off.
 * ``r016_release_1_1.rst``: release 1.1 from a clean checkout: ``make signoff`` of the three databases, ``make handoff`` and the release bars on all three configurations.
 * ``r017_dfp4_layout.rst``: the four-bank derivative ``dfp4``: trial trees, the faults of its first layouts and their fixes, the trim of the clock leaves, and the sign-off of its base and timing ECO.
+* ``r018_release_1_2.rst``: release 1.2 from a clean checkout: ``make signoff`` of the three ``dfp`` databases, ``make signoff-dfp4`` of the two ``dfp4`` databases, ``make handoff`` and the release bars on all five configurations.
