@@ -32,8 +32,8 @@ documents.
 | `dfp` | base | `signoff/dfp.toml` | 13.0 ns | release 1.0 | SIGNOFF PASS, 30 passed |
 | `dfp` | timing ECO | `signoff/dfp_eco.toml` | 12.5 ns | release 1.0 | SIGNOFF PASS, 31 passed |
 | `dfp` | revision 1.1 | `signoff/dfp_rev11.toml` | 12.5 ns | revision 1.1 | SIGNOFF PASS, 31 passed |
-| `dfp4` | base | `signoff/dfp4.toml` | 13.0 ns | revision 1.1, 4 banks | SIGNOFF PASS, 29 passed |
-| `dfp4` | timing ECO | `signoff/dfp4_eco.toml` | 12.5 ns | revision 1.1, 4 banks | SIGNOFF PASS, 30 passed |
+| `dfp4` | base | `signoff/dfp4.toml` | 13.0 ns | revision 1.1, 4 banks | SIGNOFF PASS, 30 passed |
+| `dfp4` | timing ECO | `signoff/dfp4_eco.toml` | 12.5 ns | revision 1.1, 4 banks | SIGNOFF PASS, 31 passed |
 
 The `dfp4` outline was fixed at its first synthesis (45,189 cells, against
 R001's 45,103 for four banks): the die is 2,971.14 x 1,857.76 um, 5,519,665
@@ -52,7 +52,7 @@ the locked limits. `dfp4`'s plan is `doc/dfp4.rst`, its review
 | Shift-mode bound from `rst_n` to the reset pins | 12.5 ns | +6.593 ns slack | +5.638 ns slack |
 | Recovery, func, 12.5 ns | >= 0 | +8.227 ns | +8.088 ns |
 | Clock insertion delay (`clk`), nominal delays, slow corner | <= 3.5 ns | 3.190 ns latest, 3.036 ns mean | 3.382 ns latest, 3.177 ns mean |
-| Clock insertion delay, sign-off (mean, with OCV) | <= 3.5 ns | 2.988 ns | 3.153 ns |
+| Clock insertion delay, sign-off's mean latency | <= 3.5 ns | 2.988 ns | 3.153 ns |
 | Clock skew (`clk`) at sign-off | <= 0.6 ns | 0.572 ns | 0.550 ns |
 | Clock skew at nominal delays, slow and fast | <= 0.6 ns | 0.392 and 0.129 ns | 0.361 and 0.163 ns |
 | Die area | fixed at RTL freeze | 3,603,876 um2 (locked 3,603,600 to 3,604,200) | 5,519,665 um2 (goal 5,519,400 to 5,519,900) |
