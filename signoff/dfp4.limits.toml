@@ -81,3 +81,9 @@ max    = 256
 [[goal]]
 figure = "bench_accept_pct"         # every bank offered one event every cycle
 min    = 100
+
+# Outline fixed at its first synthesis: 2,971.14 x 1,857.76 um, 45% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 5519400
+max    = 5519900

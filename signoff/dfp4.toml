@@ -12,12 +12,6 @@ synth = "build/dfp4/synth/dfp.v"
 def   = "build/dfp4/flow/results/sky130hd/dfp/base/6_final.def"
 gds   = "build/dfp4/flow/results/sky130hd/dfp/base/6_final.gds"
 
-# Outline fixed at the first synthesis: 2,971.14 x 1,857.76 um, 45% utilization
-[[goal]]
-figure = "die_area_um2"
-min    = 5519400
-max    = 5519900
-
 # Modes
 [[mode]]
 name = "func"
