@@ -33,6 +33,9 @@ SLOW_LIBS    = SLOW_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wo
 export DFP_BUILD := $(BUILD)
 export DFP_LEVEL := $(LEVEL)
 export NUM_CORES CLK_PERIOD NUM_BANKS
+ifdef CROSSING_LIMIT
+export CROSSING_LIMIT
+endif
 
 ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VARIANT=base
 
@@ -93,11 +96,14 @@ synth: $(NETLIST)
 
 # Floorplan
 # The derivative's outline was fixed at its first synthesis, and the floorplan
-# stops if the netlist would give another.
-OUTLINE_dfp4 = 0 0 2971.14 1857.76
+# stops if the netlist would give another. The speed grade takes the two-bank
+# core as it stands, so that it drops into the same place.
+OUTLINE_dfp4   = 0 0 2971.14 1857.76
+OUTLINE_dfp100 = 0 0 2400.28 1501.44
+CORE_dfp100    = --sites 5174 --rows 544
 
 $(BUILD)/floorplan.mk: $(call hashed,$(NETLIST) flow/floorplan.py $(VIEWS))
-	python3 flow/floorplan.py --netlist $(NETLIST) --macro $(SRAM_NAME) \
+	python3 flow/floorplan.py --netlist $(NETLIST) --macro $(SRAM_NAME) $(CORE_$(LEVEL)) \
 	    --lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef --lef $(word 2,$(VIEWS)) --out $@
 	$(if $(OUTLINE_$(LEVEL)),grep -q "^export DIE_AREA  = $(OUTLINE_$(LEVEL))$$" $@ || \
 	    (echo "floorplan: the die is not the fixed outline $(OUTLINE_$(LEVEL))"; rm $@; false))
@@ -779,3 +785,31 @@ handoff-dfp4:
 	    HANDOFF_OUT=$(CURDIR)/build/dfp4/handoff/base HANDOFF_CLOCK=13.0
 	$(DFP4_MAKE) handoff-views HANDOFF_DB=$(CURDIR)/build/dfp4/eco/flow/results/sky130hd/dfp/eco/6_final.odb \
 	    HANDOFF_OUT=$(CURDIR)/build/dfp4/handoff/eco HANDOFF_CLOCK=12.5
+
+# ----------------------------------------------------------------------------
+# 100 MHz speed grade dfp100
+# ----------------------------------------------------------------------------
+
+# The revision 1.1 RTL with the speed grade's own units from rtl/dfp100,
+# each in place of the file of the same name, at 10.0 ns, built into
+# build/dfp100 on the two-bank core. make dfp100-TARGET runs TARGET for it.
+DFP100_OWN     := $(sort $(wildcard rtl/dfp100/*.sv))
+DFP100_SOURCES := $(foreach file,$(REV_SOURCES),$(firstword $(wildcard rtl/dfp100/$(notdir $(file))) $(file))) \
+                  $(filter-out $(addprefix rtl/dfp100/,$(notdir $(REV_SOURCES))),$(DFP100_OWN))
+DFP100_MAKE     = $(MAKE) LEVEL=dfp100 CLK_PERIOD=10.0 CROSSING_LIMIT=10.0 BUILD_DIR=build/dfp100 \
+                  RTL_SOURCES="$(DFP100_SOURCES)" REV_SOURCES="$(DFP100_SOURCES)"
+
+.PHONY: signoff-dfp100 handoff-dfp100
+
+dfp100-%:
+	$(DFP100_MAKE) $*
+
+# Worst setup slack of each path class at the slow corner, of a placed stage
+# (estimated wires, ideal clocks) or, with CLASS_SPEF, of a routed one
+CLASS_STAGE ?= 3_place
+
+path-classes: $(RESULTS)/$(CLASS_STAGE).odb
+	CLASS_DB=$< CLASS_SPEF=$(CLASS_SPEF) SDC_FILE=$(CURDIR)/constraints/dfp_flow.sdc $(SLOW_LIBS) PLATFORM_DIR=$(PLATFORM) \
+	    $(PNR_CMD) -threads $(NUM_CORES) $(CURDIR)/scripts/path_classes.tcl > $(BUILD)/path_classes_$(CLASS_STAGE).txt 2>&1; \
+	    status=$$?; sed -n '/^class /,$$p' $(BUILD)/path_classes_$(CLASS_STAGE).txt; \
+	    grep "^FAIL\|Error" $(BUILD)/path_classes_$(CLASS_STAGE).txt; exit $$status

@@ -49,7 +49,12 @@ set_output_delay {*}$clk_outside -min 0.0          $scan_outputs
 set_max_transition 1.0 [current_design]
 
 # Crossings and asynchronous inputs
-set crossing_limit 12.5
+# The bound belongs to the level and holds in both modes: 12.5 ns for the
+# released levels and 10.0 ns for dfp100 (CROSSING_LIMIT). It is not the
+# mode's period, which is 40 ns in shift.
+if {![info exists crossing_limit]} {
+    set crossing_limit [expr {[info exists ::env(CROSSING_LIMIT)] ? $::env(CROSSING_LIMIT) : 12.5}]
+}
 
 if {$clocks_asynchronous} {
     # clk and pclk are asynchronous, and every crossing ends in a two-flop

@@ -94,7 +94,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_finish.tcl
 export USE_FILL              = 0
 
 # ----------------------------------------------------------------------------
-# Four-bank derivative
+# Four-bank derivative and 100 MHz speed grade
 # ----------------------------------------------------------------------------
 
 # The dfp4 outline is 1.24 times as wide and tall as the two-bank one. Its
@@ -102,8 +102,9 @@ export USE_FILL              = 0
 # spare flops no branch of their own, and its leaves are trimmed again at
 # global route. Its spare flops stay near registers, its reset trees group
 # far tops over a wider reach, and every scan output and presetn get a
-# buffer of their own.
-ifeq ($(DFP_LEVEL),dfp4)
+# buffer of their own. The speed grade dfp100 takes the same rules on the
+# two-bank outline.
+ifneq ($(filter dfp4 dfp100,$(DFP_LEVEL)),)
 export CLOCK_BANK_BRANCHES = 1
 export CLOCK_MACRO_LEAVES  = 1
 export CLOCK_SPARE_ON_LEAF = 1

@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--macro", required=True, help="master name of the SRAM")
     parser.add_argument("--utilization", type=float, default=0.45)
     parser.add_argument("--aspect", type=float, default=1.6)
+    parser.add_argument("--sites", type=int, help="core width in sites, in place of a size from utilization")
+    parser.add_argument("--rows", type=int, help="core height in rows, with --sites")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -91,6 +93,13 @@ def main():
     die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
     sites = round((a * die_height - 2 * margin_x) / SITE_WIDTH)
     rows = round((die_height - 2 * margin_y) / ROW_HEIGHT)
+
+    # A level that takes another's place keeps its core, whatever the netlist
+    if args.sites or args.rows:
+        if not (args.sites and args.rows):
+            raise SystemExit("floorplan: --sites and --rows go together")
+        sites = args.sites
+        rows = args.rows
     core_width = sites * SITE_WIDTH
     core_height = rows * ROW_HEIGHT
     die_width = core_width + 2 * margin_x
