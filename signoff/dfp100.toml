@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# dfp100.toml : sign-off configuration of the 100 MHz speed grade
+# ----------------------------------------------------------------------------
+
+# Supply feed points at the met5 strap ends, checked against the layout by
+# make dfp100-final
+include = ["signoff/dfp100.limits.toml", "signoff/dfp100.supplies.toml"]
+design  = "designs/dfp100.json"
+
+[files]
+synth = "build/dfp100/synth/dfp.v"
+def   = "build/dfp100/flow/results/sky130hd/dfp/base/6_final.def"
+gds   = "build/dfp100/flow/results/sky130hd/dfp/base/6_final.gds"
+
+# Modes
+# Crossings and asynchronous inputs are bound at 10.0 ns in both modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/dfp_func.sdc"]
+vars = { CLK_PERIOD = "10.0", CROSSING_LIMIT = "10.0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dfp_shift.sdc"]
+vars = { CROSSING_LIMIT = "10.0" }
+
+# Same place on the chip as the two-bank base: its ports, pins and outline
+[frozen]
+start = "build/dfp/flow/results/sky130hd/dfp/base/6_final.def"
+keep  = ["ports", "pins", "outline"]
+
+# Memories
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/dfp100/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0[*]", "*.u_macro/addr1[*]", "*.u_macro/din0[*]", "*.u_macro/wmask0[*]", "*.u_macro/csb0", "*.u_macro/csb1", "*.u_macro/web0"]
+reason = "the SRAM view limits input slew to 0.04 ns, which no cell meets; these pins are held to the SDC's 1.0 ns instead"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Structure
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other; transparent only in shift"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word aligned, so address bits 1:0 are ignored; a transfer starts on apb_psel, and apb_penable adds nothing the bridge needs"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.reg_req", "u_regs.reg_ack"]
+reason = "return-to-zero request and acknowledge levels of the register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_bridge.u_preset_sync.first_stage", "u_apb_bridge.u_preset_sync.second_stage"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_apb_bridge.u_main_alive.first_stage", "u_apb_bridge.u_main_alive.sync_out", "u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+reason = "main reset pin: its clk synchronizer, and the pclk synchronizer that tells the bridge the clk domain is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.reg_rdata", "u_regs.reg_error"]
+to     = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
+reason = "read data and error held in clk registers until the request falls; pclk samples them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.reg_addr", "u_apb_bridge.reg_wdata", "u_apb_bridge.reg_write"]
+reason = "address, write data and write flag held in pclk registers for the whole transfer; clk uses them only after the synchronized request"
+
+# Equivalence with the RTL
+[[retimed]]
+registers = ["u_depth.*"]
+reason    = "synthesis merges and renames registers of the CORDIC and candidate pipeline that are equal from reset on; the equivalence proof of the placed netlist against the RTL (make equiv) covers them"
