@@ -39,7 +39,7 @@ endif
 
 ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VARIANT=base
 
-.PHONY: all ci signoff signoff-level handoff handoff-views layout-figures eco-layout-figures layout-figures-fail-check eco-clock-final rev-synth rev11-db rev11 rev11-equiv rev11-equiv-old-rtl rev11-shift-hold rev11-masks-fail-check clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
+.PHONY: all ci signoff signoff-base signoff-level handoff handoff-views layout-figures eco-layout-figures layout-figures-fail-check eco-clock-final rev-synth rev11-db rev11 rev11-equiv rev11-equiv-old-rtl rev11-shift-hold rev11-masks-fail-check clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
         check-flow-fail equiv equiv-fail-check sim-netlist scan-sim scan-sim-fail-check \
         xprop-sim xprop-sim-fail-check eco eco-db eco-equiv synth-equiv shift-hold eco-shift-hold \
         shift-hold-fail-check final-equiv final-equiv-fail-check handoff-readback-fail-check spares spares-fail-check clean FORCE
@@ -507,7 +507,11 @@ ci:
 
 # CI: synthesis through placement, held to the constraints and the plan
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk \
-    --lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef --lef $(word 2,$(VIEWS))
+    --lef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef --lef $(word 2,$(VIEWS)) $(FLOORPLAN_REFERENCE_$(LEVEL))
+
+# The speed grade keeps the die, SRAM places and pins of the dfp floorplan
+REFERENCE_DEF             := $(CURDIR)/build/dfp/flow/results/sky130hd/dfp/base/2_floorplan.def
+FLOORPLAN_REFERENCE_dfp100 = --reference-def $(REFERENCE_DEF)
 
 ci-flow: $(RESULTS)/3_place.odb
 	GRID_CHECK=placed CHECK_DB=$< SDC_FILE=$(CURDIR)/constraints/dfp_flow.sdc $(SLOW_LIBS) \
@@ -621,7 +625,7 @@ eco-clock-final: $(ECO)/figures/dfp_slow.spef
 	    $(CURDIR)/scripts/clock_report.tcl > $(ECO)/clock_final.txt 2>&1; status=$$?; \
 	    grep -A4 "^clock" $(ECO)/clock_final.txt; exit $$status
 
-signoff-level: final
+signoff-base: final
 	$(MAKE) clock-final
 	$(MAKE) layout-figures
 	$(MAKE) layout-figures-fail-check
@@ -633,6 +637,8 @@ signoff-level: final
 	$(MAKE) shift-hold
 	$(MAKE) shift-hold-fail-check
 	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
+
+signoff-level: signoff-base
 	$(MAKE) eco
 	$(MAKE) eco-clock-final
 	$(MAKE) eco-layout-figures
@@ -708,6 +714,7 @@ handoff: final eco rev11
 	$(call handoff_views,$(REV_RESULTS)/6_final.odb,$(HANDOFF)/rev11,12.5)
 	$(MAKE) handoff-readback-fail-check
 	$(MAKE) handoff-dfp4
+	$(MAKE) handoff-dfp100
 
 # Views of one database: HANDOFF_DB, HANDOFF_OUT, HANDOFF_CLOCK
 handoff-views:
@@ -813,3 +820,40 @@ path-classes: $(RESULTS)/$(CLASS_STAGE).odb
 	    $(PNR_CMD) -threads $(NUM_CORES) $(CURDIR)/scripts/path_classes.tcl > $(BUILD)/path_classes_$(CLASS_STAGE).txt 2>&1; \
 	    status=$$?; sed -n '/^class /,$$p' $(BUILD)/path_classes_$(CLASS_STAGE).txt; \
 	    grep "^FAIL\|Error" $(BUILD)/path_classes_$(CLASS_STAGE).txt; exit $$status
+
+# The floorplan check must fail on a reference with one SRAM moved
+dfp100-reference-fail:
+	test -f $(REFERENCE_DEF) || (echo "build the dfp floorplan first (make floorplan)"; false)
+	mkdir -p build/dfp100
+	awk '!done && /sky130_sram_1kbyte_1rw1r_32x256_8 \+ (PLACED|FIXED)/ { $$8 = $$8 + 2720; done = 1 } { print }' \
+	    $(REFERENCE_DEF) > build/dfp100/moved_sram.def
+	$(DFP100_MAKE) check-floorplan FLOORPLAN_REFERENCE_dfp100="--reference-def $(CURDIR)/build/dfp100/moved_sram.def" \
+	    > build/dfp100/moved_sram.txt 2>&1; test $$? -ne 0
+	grep "^MISS SRAM .*, reference " build/dfp100/moved_sram.txt
+	@echo "dfp100-reference-fail: the moved SRAM was found"
+
+# Sign-off of the speed grade: the dfp base first, whose final DEF its frozen
+# check starts from, then its own layout, checks and sign-off
+signoff-dfp100:
+	$(MAKE) final
+	$(DFP100_MAKE) signoff-base
+	$(DFP100_MAKE) spares
+	$(DFP100_MAKE) spares-fail-check
+	$(MAKE) dfp100-reference-fail
+
+# Views of the speed grade, and its abstract held to the outline and pin
+# shapes of the dfp base abstract, with a moved pin as the failing case
+DFP100_HANDOFF := $(CURDIR)/build/dfp100/handoff/base
+
+handoff-dfp100:
+	test -f $(HANDOFF)/base/dfp.lef || (echo "run make handoff first, for the dfp base abstract"; false)
+	$(DFP100_MAKE) final
+	$(DFP100_MAKE) handoff-views HANDOFF_DB=$(CURDIR)/build/dfp100/flow/results/sky130hd/dfp/base/6_final.odb \
+	    HANDOFF_OUT=$(DFP100_HANDOFF) HANDOFF_CLOCK=10.0
+	python3 scripts/compare_lef.py --lef $(DFP100_HANDOFF)/dfp.lef --reference $(HANDOFF)/base/dfp.lef
+	awk '/^  PIN depth_ready$$/ {pin = 1} pin && /^ *RECT/ && !done {$$3 = $$3 + 0.46; $$5 = $$5 + 0.46; done = 1} {print}' \
+	    $(DFP100_HANDOFF)/dfp.lef > $(DFP100_HANDOFF)/moved_pin.lef
+	! python3 scripts/compare_lef.py --lef $(DFP100_HANDOFF)/moved_pin.lef --reference $(HANDOFF)/base/dfp.lef \
+	    > $(DFP100_HANDOFF)/moved_pin.txt
+	grep -q "^FAIL pin depth_ready shapes" $(DFP100_HANDOFF)/moved_pin.txt
+	@echo "handoff-dfp100: the abstract matches dfp's, and the moved depth_ready pin was found"

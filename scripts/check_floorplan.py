@@ -434,6 +434,34 @@ def check_scan(layout, masters, miss):
     return lengths
 
 
+def check_reference(layout, reference, miss):
+    """Die, SRAM origins and orientations, and pin places as in another layout."""
+    if layout["die"] != reference["die"]:
+        miss(f"die {layout['die']} differs from the reference {reference['die']}")
+
+    def srams(design):
+        return {name: (c["x"], c["y"], c["orient"]) for name, c in design["components"].items()
+                if c["master"].startswith("sky130_sram_")}
+
+    ours = srams(layout)
+    theirs = srams(reference)
+    if not theirs:
+        miss("the reference layout holds no SRAM")
+    for name in sorted(set(ours) | set(theirs)):
+        if name not in ours or name not in theirs:
+            miss(f"SRAM {name} is in only one of the layout and the reference")
+        elif ours[name] != theirs[name]:
+            miss(f"SRAM {name} at {ours[name]}, reference {theirs[name]}")
+    for name in sorted(set(layout["pins"]) | set(reference["pins"])):
+        mine = layout["pins"].get(name)
+        other = reference["pins"].get(name)
+        if mine is None or other is None:
+            miss(f"pin {name} is in only one of the layout and the reference")
+        elif (mine["x"], mine["y"], mine["layers"]) != (other["x"], other["y"], other["layers"]):
+            miss(f"pin {name} at ({mine['x']}, {mine['y']}), reference ({other['x']}, {other['y']})")
+    return len(ours)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True, help="placed DEF")
@@ -441,12 +469,14 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings (config.mk)")
     parser.add_argument("--lef", required=True, action="append")
     parser.add_argument("--no-scan", action="store_true", help="chains are not stitched yet")
+    parser.add_argument("--reference-def", help="layout whose die, SRAMs and pins this one keeps")
     args = parser.parse_args()
 
     try:
         masters = read_lef(args.lef)
         layout = read_def(args.layout)
         floorplan = read_def(args.floorplan_def) if args.floorplan_def else layout
+        reference = read_def(args.reference_def) if args.reference_def else None
         settings = read_config(args.config)
         unknown = {c["master"] for c in layout["components"].values()} - set(masters)
         if unknown:
@@ -467,6 +497,9 @@ def main():
     check_pins(layout, miss)
     check_layers(layout, settings, miss)
     lengths = [] if args.no_scan else check_scan(layout, masters, miss)
+    if reference is not None:
+        count = check_reference(layout, reference, miss)
+        print(f"reference: die, {count} SRAMs and {len(reference['pins'])} pins compared with {args.reference_def}")
     if args.no_scan:
         print("scan: not judged (--no-scan)")
 

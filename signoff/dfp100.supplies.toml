@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# dfp.supplies.toml : supply feed points, written by scripts/power_sources.py
+# dfp100.supplies.toml : supply feed points, written by scripts/power_sources.py
 # ----------------------------------------------------------------------------
 
 [power]
