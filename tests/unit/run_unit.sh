@@ -5,12 +5,15 @@
 #
 # Usage: tests/unit/run_unit.sh [test ...], with a test written as NAME or
 # NAME:BANKS (for example tb_accum_bank:2). BUILD_DIR sets the build folder.
+# LEVEL (for example dfp100) takes the package and each RTL file from
+# rtl/LEVEL where it has one, at the level's bank count.
 
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build_dir=${BUILD_DIR:-$root/build/unit}
 threads=${THREADS:-4}
+level=${LEVEL:-}
 
 if [ -z "${PDK_ROOT:-}" ]; then
   echo "run_unit.sh: PDK_ROOT is not set" >&2
@@ -27,15 +30,38 @@ if [ ! -f "$sram_model" ]; then
   exit 2
 fi
 
-rtl="$root/rtl/dfp_sram_256x32.sv
-     $root/rtl/dfp_sine_table.sv
-     $root/rtl/dfp_event_lane.sv
-     $root/rtl/dfp_bank_queue.sv
-     $root/rtl/dfp_accum_bank.sv
-     $root/rtl/dfp_row_ctrl.sv"
+# Level package and bank count
+level_banks=
+prefix=
+if [ -n "$level" ]; then
+  level_package=$root/rtl/$level/dfp_pkg.sv
+  if [ ! -f "$level_package" ]; then
+    echo "run_unit.sh: level $level has no package $level_package" >&2
+    exit 2
+  fi
+  level_banks=$(sed -nE -e 's/^`define DFP_NUM_BANKS ([0-9]+).*/\1/p' \
+                        -e 's/.*localparam int NUM_BANKS *= *([0-9]+);.*/\1/p' "$level_package" | head -n 1)
+  if [ -z "$level_banks" ]; then
+    echo "run_unit.sh: no bank count in $level_package" >&2
+    exit 2
+  fi
+  prefix=${level}_
+fi
+
+rtl=
+for file in dfp_sram_256x32.sv dfp_sine_table.sv dfp_event_lane.sv \
+            dfp_bank_queue.sv dfp_accum_bank.sv dfp_row_ctrl.sv; do
+  if [ -n "$level" ] && [ -f "$root/rtl/$level/$file" ]; then
+    rtl="$rtl $root/rtl/$level/$file"
+  else
+    rtl="$rtl $root/rtl/$file"
+  fi
+done
 
 tests=("$@")
-if [ ${#tests[@]} -eq 0 ]; then
+if [ ${#tests[@]} -eq 0 ] && [ -n "$level" ]; then
+  tests=(tb_event_lane:$level_banks tb_accum_bank:$level_banks tb_event_side:$level_banks)
+elif [ ${#tests[@]} -eq 0 ]; then
   tests=(tb_event_lane
          tb_accum_bank:4 tb_accum_bank:3 tb_accum_bank:2
          tb_event_side:4 tb_event_side:3 tb_event_side:2)
@@ -47,16 +73,24 @@ failed_names=()
 
 for test in "${tests[@]}"; do
   name=${test%%:*}
-  banks=4
+  banks=${level_banks:-4}
   if [ "$name" != "$test" ]; then
     banks=${test##*:}
   fi
-  work=$build_dir/${name}_nb$banks
+  if [ -n "$level" ] && [ "$banks" != "$level_banks" ]; then
+    echo "FAIL $test (level $level has $level_banks banks)"
+    failed=$((failed + 1))
+    failed_names+=("$test")
+    continue
+  fi
+  work=$build_dir/$prefix${name}_nb$banks
   mkdir -p "$work"
 
   # Four banks use the dfp4 package, other counts the base package's define
   package=$root/rtl/dfp_pkg.sv
-  if [ "$banks" = 4 ]; then
+  if [ -n "$level" ]; then
+    package=$level_package
+  elif [ "$banks" = 4 ]; then
     package=$root/rtl/dfp4/dfp_pkg.sv
   fi
 

@@ -118,6 +118,9 @@ module tb_dfp_depth;
   endtask
 
   initial begin
+    if (dut.LATENCY != LATENCY) begin
+      $fatal(1, "depth unit latency %0d, package DEPTH_LATENCY %0d", dut.LATENCY, LATENCY);
+    end
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "depth_vectors.txt";
     end

@@ -503,6 +503,40 @@ module tb_pixel_path;
     end
   end
 
+  // Pixels between the window and the depth output
+  int flush_margin = -1;
+  int in_flight    = 0;
+  bit held_empty   = 1'b0;
+
+  // Once the flush has run out, the pipeline clock stops. A pixel still
+  // inside would then wait for the next pass and take its depth constants.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight  = 0;
+      held_empty = 1'b0;
+    end else begin
+      if (pipe_empty && in_flight != 0 && !held_empty) begin
+        $error("pipeline empty with %0d pixels in flight", in_flight);
+        errors++;
+      end
+      held_empty = pipe_empty && in_flight != 0;
+
+      // Flush cycles left after the last pixel of a pass leaves
+      if (pipe_enable && px_valid && in_flight == 1 && !front_active) begin
+        if (flush_margin < 0 || int'(u_depth_out.flush_count) - 1 < flush_margin) begin
+          flush_margin = int'(u_depth_out.flush_count) - 1;
+        end
+      end
+
+      if (pipe_enable && win_mark) begin
+        in_flight++;
+      end
+      if (pipe_enable && px_valid) begin
+        in_flight--;
+      end
+    end
+  end
+
   // Depth stream: order, hold and row timing
   logic        last_valid = 1'b0;
   logic        last_ready = 1'b0;
@@ -785,6 +819,7 @@ module tb_pixel_path;
     $display("FIGURE row_cycles %0d", row_cycles_max);
     $display("FIGURE first_pixel_latency %0d", first_latency_max);
     $display("FIGURE fused_peak %0d", fused_peak);
+    $display("FIGURE flush_margin %0d", flush_margin);
     $display("scenario %s banks %0d depth latency %0d: %0d fused, %0d output pixels checked, %0d errors",
              scenario, NUM_BANKS, DEPTH_LATENCY, fused_checked, pins_checked, errors);
     if (errors != 0 || pins_checked == 0) begin
