@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module dfp_depth_out #(
-  parameter int DEPTH_LATENCY = 13
+  parameter int DEPTH_LATENCY = 14
 ) (
   input  logic        clk,
   input  logic        rst_n,
