@@ -502,8 +502,9 @@ xprop-sim-fail-check: sim-netlist
 	@echo "xprop-sim-fail-check: the register without reset left depth_valid unknown"
 
 # Continuous integration: benches, sign-off of the sources, flow to placement
+# Four lanes of four threads side by side
 ci:
-	scripts/ci.sh
+	NUM_CORES=4 scripts/ci.sh
 
 # CI: synthesis through placement, held to the constraints and the plan
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk \
@@ -857,3 +858,37 @@ handoff-dfp100:
 	    > $(DFP100_HANDOFF)/moved_pin.txt
 	grep -q "^FAIL pin depth_ready shapes" $(DFP100_HANDOFF)/moved_pin.txt
 	@echo "handoff-dfp100: the abstract matches dfp's, and the moved depth_ready pin was found"
+
+# Least cycles from a row end to the next depth transfer in the frame run of
+# the testbench, for each product, and the speed grade held to exactly two
+# more than the two-bank revision 1.1 RTL
+LATENCY_DIR := $(CURDIR)/build/latency
+
+# $(1) design file, $(2) name
+define stream_latency
+	$(call sim_rtl,dfp_tb,$(GATE_MODELS) $(call design_sources,$(1)) +test=frame +period_ns=10.0 +pclk_ns=40.37 \
+	    -vcd $(LATENCY_DIR)/$(2).vcd) > $(LATENCY_DIR)/$(2).log 2>&1 || (tail -5 $(LATENCY_DIR)/$(2).log; false)
+	grep -q "^BENCH PASS" $(LATENCY_DIR)/$(2).log
+	python3 scripts/stream_latency.py --vcd $(LATENCY_DIR)/$(2).vcd > $(LATENCY_DIR)/$(2).txt
+	rm -f $(LATENCY_DIR)/$(2).vcd
+	echo "$(2): $$(cat $(LATENCY_DIR)/$(2).txt)"
+endef
+
+# $(1) name of the base, $(2) name of the speed grade
+latency_step = test $$(( $$(sed -n 's/^latency: least \([0-9]*\) .*/\1/p' $(LATENCY_DIR)/$(2).txt) - \
+	$$(sed -n 's/^latency: least \([0-9]*\) .*/\1/p' $(LATENCY_DIR)/$(1).txt) )) -eq 2
+
+.PHONY: latency-figures latency-figures-fail-check
+
+latency-figures:
+	mkdir -p $(LATENCY_DIR)
+	$(call stream_latency,designs/dfp_rev11.json,dfp)
+	$(call stream_latency,designs/dfp4.json,dfp4)
+	$(call stream_latency,designs/dfp100.json,dfp100)
+	$(call latency_step,dfp,dfp100) || (echo "latency: dfp100 is not two cycles behind dfp"; false)
+	@echo "latency-figures: dfp100 is two cycles behind dfp"
+
+# The comparison must fail with the two-bank RTL in the speed grade's place
+latency-figures-fail-check: latency-figures
+	! $(call latency_step,dfp,dfp)
+	@echo "latency-figures-fail-check: equal latencies are refused"

@@ -103,10 +103,10 @@ phase product and sine lookup (+0.33 ns) are left for the same reason.
 
 The depth stream leaves two cycles later than that of ``dfp``: one in the
 fusion and one in the depth unit (``LATENCY`` 14). The flush that keeps the
-pixel pipeline running after the last front-end cycle of a pass grows to 25
-cycles to match. Throughput is unchanged: one pixel every two cycles, a row
-in 255 cycles with ``depth_ready`` high. The specification gives the
-latency of each product.
+pixel pipeline running after the last front-end cycle of a pass grows from
+24 to 26 cycles to match. Throughput is unchanged: one pixel every two
+cycles, a row in 255 cycles with ``depth_ready`` high. The interface
+specification, section 4.1, gives the latency of each product.
 
 5. Clock tree
 =============

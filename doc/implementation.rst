@@ -44,8 +44,9 @@ The table lists the stages in order.
 counting each flop at the area of its scan twin because the swap happens in
 the floorplan stage, and the SRAM area from their LEF. It sizes the core so
 that cells and macros fill 45% of it, at 1.6 to 1 with the long side south,
-on the site and row grid. With 2 banks the die is 2,399.82 x 1,498.72 um and
-the core 2,379.58 x 1,476.96 um.
+on the site and row grid. With 2 banks the die is 2,400.28 x 1,501.44 um and
+the core 2,380.04 x 1,479.68 um (5,174 sites by 544 rows). The speed grade
+``dfp100`` takes this core as it stands (``--sites`` and ``--rows``).
 
 3. Floorplan
 ============

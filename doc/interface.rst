@@ -23,10 +23,12 @@ This is revision 1.1 of the specification. Release 1.0 of the block, from
 which the base and timing-ECO layouts are built, implements revision 1.0.
 Section 9 lists the differences.
 
-The block is built as two products that differ only in the number of
-accumulator banks: ``dfp`` with two banks and ``dfp4`` with four. ``dfp4``
-implements revision 1.1, and the ID register names the product (section
-7.2).
+The block is built as three products. ``dfp`` has two banks and ``dfp4``
+four, and the ID register tells them apart (section 7.2). ``dfp100`` is the
+two-bank block as a speed grade for ``clk`` at 10.0 ns. It reads the ID of
+``dfp`` and differs from it only in the latency of the depth stream (section
+4.1). ``dfp4`` and ``dfp100`` implement revision 1.1. Every bound in this
+document is in cycles of the clock named, whatever its period.
 
 2. Ports
 ========
@@ -39,7 +41,7 @@ rising edge of their clock, and all outputs change only after it.
    ======================= ====== ======= ===========================================
    Port                    Dir.   Clock   Function
    ======================= ====== ======= ===========================================
-   ``clk``                 in     --      main clock, 13.0 ns (base) or 12.5 ns
+   ``clk``                 in     --      main clock, 13.0 ns (base) or 12.5 ns; 10.0 ns for ``dfp100``
    ``rst_n``               in     async   main reset, low active
    ``tdc_valid[3:0]``      in     clk     event present on lane l (bit l)
    ``tdc_column[27:0]``    in     clk     column of lane l in bits 7l+6:7l
@@ -189,6 +191,26 @@ leave at one every two cycles, so a row takes 255 cycles from its first pixel
 to its last. With ``depth_ready`` high, the first pixel of a pass leaves at most 128
 cycles after the later of the row end that starts it and the last pixel of
 the pass before it.
+
+The products differ only in the latency of the pixel pipeline. From the
+same inputs, with ``depth_ready`` high, each pixel of ``dfp100`` leaves
+exactly two cycles later than the same pixel of ``dfp`` for a pass that
+starts with the pipeline empty. A pass starts its pipeline only once the
+pipeline of the pass before it is empty, which takes two cycles longer in
+``dfp100``, so a pass that waits behind another leaves up to four cycles
+later. The bound above holds for every product. The table gives the least
+delay from a row end to the next transfer in the frame run of the testbench (``make latency-figures``).
+
+.. table:: Latency of the depth stream
+
+   ========== ============================== ===================
+   Product    Least delay from a row end to  Against ``dfp``
+              a transfer (frame run)
+   ========== ============================== ===================
+   ``dfp``    36 cycles                      --
+   ``dfp4``   36 cycles                      same
+   ``dfp100`` 38 cycles                      two cycles later
+   ========== ============================== ===================
 
 4.2 Overrun
 -----------
@@ -384,19 +406,21 @@ counter holds k afterwards, so no count is lost. DROPn of a bank that does
 not exist reads 0. In ``dfp4`` all four drop counters count, and in ``dfp``
 DROP2 and DROP3 read 0.
 
-The ID register names the product in bits 31:16 and the revision of this
+The ID register gives the bank count in bits 31:16 and the revision of this
 specification in bits 15:0, so one read tells the two-bank block from the
-four-bank block. Its values are given below.
+four-bank block. The speed grade ``dfp100`` reads the ID of ``dfp``, since
+software sees no other difference. Its values are given below.
 
 .. table:: ID values
 
-   ========= ====== ========= ============
-   Product   Banks  Revision  ID
-   ========= ====== ========= ============
-   ``dfp``   2      1.0       0x0DF00001
-   ``dfp``   2      1.1       0x0DF00002
-   ``dfp4``  4      1.1       0x0DF40002
-   ========= ====== ========= ============
+   ========== ====== ========= ============
+   Product    Banks  Revision  ID
+   ========== ====== ========= ============
+   ``dfp``    2      1.0       0x0DF00001
+   ``dfp``    2      1.1       0x0DF00002
+   ``dfp4``   4      1.1       0x0DF40002
+   ``dfp100`` 2      1.1       0x0DF00002
+   ========== ====== ========= ============
 
 7.3 When writes take effect
 ---------------------------

@@ -204,9 +204,9 @@ without that limit and the pins are listed as macro pins.
 Utilization is the area of standard cells and macros over the core area, as
 the floorplan step computes it. The outline is set at 45% from the synthesized
 netlist and fixed at RTL freeze. With 0.44 mm2 of cells (flops counted as
-scan flops) and 1.14 mm2 in six SRAMs, the core is 2,379.58 x 1,476.96 um
-(3.51 mm2) and the die 2,399.82 x 1,498.72 um, a 1.6 to 1 rectangle with its
-long side south. The bands follow the data flow from south to north.
+scan flops) and 1.14 mm2 in six SRAMs, the core is 2,380.04 x 1,479.68 um
+(5,174 sites by 544 rows, 3.52 mm2) and the die 2,400.28 x 1,501.44 um, a 1.6
+to 1 rectangle with its long side south. The bands follow the data flow from south to north.
 
 .. table:: Floorplan bands
 
@@ -300,3 +300,22 @@ total. Each round is a script in ``eco/``, proved equivalent to the frozen RTL
 and signed off at 12.5 ns. The pipeline is cut for 12.5 ns from the first
 synthesis, so the ECO only has to recover the margin that the base flow
 spent.
+
+11. Speed grade ``dfp100``
+==========================
+
+The speed grade runs ``clk`` at 10.0 ns (100 MHz) for a sensor with a shorter
+row dwell. It is the block of interface revision 1.1 with two banks and the
+same ports, registers, ID and function, on the outline of section 6 with the
+same pins, SRAM places and bands, so that it takes the place of ``dfp`` on the
+chip. Port delays stay in nanoseconds: 5.0 ns at the TDC inputs and 6.0 ns at
+the depth outputs. Crossings and asynchronous inputs are bound at 10.0 ns in
+both modes.
+
+Its RTL is that of revision 1.1 with two stages added to the fusion path: the
+weighted sum is reduced to six rows, then to two, and then added, and the
+CORDIC's half-plane fold has a stage of its own. Each carried 8.9 to 9.4 ns of
+the 10.0 ns cycle at the slow corner. The depth stream therefore leaves two
+cycles later than that of ``dfp``, at the same rate. The accumulator loop
+stays one cycle with forwarding (section 4.1). The plan of the speed grade,
+with its stage table and SRAM read margin, is in ``doc/dfp100.rst``.
