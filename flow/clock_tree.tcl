@@ -40,6 +40,10 @@ variable trunk_reach   1100.0
 variable bank_branches [setting CLOCK_BANK_BRANCHES 0]
 variable spare_on_leaf [setting CLOCK_SPARE_ON_LEAF 0]
 
+# 1 keeps hubs out of soft-blocked channels narrower than 100 um, such as
+# the gap between a bank row and the line buffers
+variable hub_clear     [setting CLOCK_HUB_CLEAR 0]
+
 # Tap groups below this share of tap_weight join a neighbour however far;
 # 1 gives every SRAM clock pin a leaf of its own beside the pin
 variable tap_tiny      [setting CLOCK_TAP_TINY 0.25]
@@ -97,15 +101,27 @@ proc build_map {} {
     }
     set free [lrepeat [expr {$map_nx * $map_ny}] 1]
     foreach box $boxes {
-        lassign [lmap value $box { microns $value }] left bottom right top
-        set i0 [expr {max(0, int(ceil(($left - $map_x0) / $grid_pitch - 0.5)))}]
-        set i1 [expr {min($map_nx - 1, int(floor(($right - $map_x0) / $grid_pitch - 0.5)))}]
-        set j0 [expr {max(0, int(ceil(($bottom - $map_y0) / $grid_pitch - 0.5)))}]
-        set j1 [expr {min($map_ny - 1, int(floor(($top - $map_y0) / $grid_pitch - 0.5)))}]
-        for {set j $j0} {$j <= $j1} {incr j} {
-            for {set i $i0} {$i <= $i1} {incr i} { lset free [expr {$j * $map_nx + $i}] 0 }
-        }
+        foreach cell [cells_in {*}$box] { lset free $cell 0 }
     }
+}
+
+# Map cells whose centres lie in a box given in database units
+proc cells_in {left bottom right top} {
+    variable grid_pitch
+    variable map_x0
+    variable map_y0
+    variable map_nx
+    variable map_ny
+    lassign [lmap value [list $left $bottom $right $top] { microns $value }] left bottom right top
+    set i0 [expr {max(0, int(ceil(($left - $map_x0) / $grid_pitch - 0.5)))}]
+    set i1 [expr {min($map_nx - 1, int(floor(($right - $map_x0) / $grid_pitch - 0.5)))}]
+    set j0 [expr {max(0, int(ceil(($bottom - $map_y0) / $grid_pitch - 0.5)))}]
+    set j1 [expr {min($map_ny - 1, int(floor(($top - $map_y0) / $grid_pitch - 0.5)))}]
+    set cells {}
+    for {set j $j0} {$j <= $j1} {incr j} {
+        for {set i $i0} {$i <= $i1} {incr i} { lappend cells [expr {$j * $map_nx + $i}] }
+    }
+    return $cells
 }
 
 proc cell_of {x y} {
@@ -507,6 +523,7 @@ proc build {} {
     variable spare_on_leaf
     variable tap_tiny
     variable macro_leaves
+    variable hub_clear
     variable free
 
     # The flow bars its cells only after this hook, and the stand-ins below
@@ -701,13 +718,23 @@ proc build {} {
     if {[info exists branch_taps]} {
         dict for {branch members} $branch_taps { lappend member_sets $members }
     }
+    # Cells open to hubs
+    set hub_free $free
+    if {$hub_clear} {
+        set narrow [expr {100.0 * [$block getDbUnitsPerMicron]}]
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {![$blockage isSoft] || min([$box dx], [$box dy]) >= $narrow} continue
+            foreach cell [cells_in [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { lset hub_free $cell 0 }
+        }
+    }
     set hubs {}
     foreach members $member_sets {
         set hub_cell -1
         set best 1e30
         for {set cell 0} {$cell < [llength $free]} {incr cell} {
             set bar [lindex $root_map $cell]
-            if {$bar < 0} continue
+            if {$bar < 0 || ![lindex $hub_free $cell]} continue
             set worst $bar
             foreach member $members {
                 set steps [expr {[lindex $maps $member $cell] + [dict get [lindex $taps $member] spread]}]

@@ -117,3 +117,13 @@ export RESET_TREE_WIDE_TOP = 1
 export SCAN_OUT_BUFFERS    = 1
 export PORT_BUFFERS        = presetn
 endif
+
+# The speed grade's pixel pipeline packed at 0.50 into a block east of the
+# north SRAMs, whose clock taps then detoured at global routing round the
+# crowded channel between the line buffer and bank row B (insertion 4.6 ns).
+# A lower density spreads it into the empty strip at the east edge, and the
+# hubs of its taps are kept out of that channel.
+ifeq ($(DFP_LEVEL),dfp100)
+export PLACE_DENSITY   = 0.42
+export CLOCK_HUB_CLEAR = 1
+endif
