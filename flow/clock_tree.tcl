@@ -44,6 +44,11 @@ variable spare_on_leaf [setting CLOCK_SPARE_ON_LEAF 0]
 # the gap between a bank row and the line buffers
 variable hub_clear     [setting CLOCK_HUB_CLEAR 0]
 
+# Longest tap net from a hub (um); 0 leaves the hub where bar and tap nets
+# balance. A hub that no place within reach of all its taps serves keeps
+# the balanced place.
+variable hub_tap_reach [setting CLOCK_HUB_TAP_REACH 0]
+
 # Tap groups below this share of tap_weight join a neighbour however far;
 # 1 gives every SRAM clock pin a leaf of its own beside the pin
 variable tap_tiny      [setting CLOCK_TAP_TINY 0.25]
@@ -524,6 +529,7 @@ proc build {} {
     variable tap_tiny
     variable macro_leaves
     variable hub_clear
+    variable hub_tap_reach
     variable free
 
     # The flow bars its cells only after this hook, and the stand-ins below
@@ -732,16 +738,26 @@ proc build {} {
     foreach members $member_sets {
         set hub_cell -1
         set best 1e30
+        set near_cell -1
+        set near_best 1e30
         for {set cell 0} {$cell < [llength $free]} {incr cell} {
             set bar [lindex $root_map $cell]
             if {$bar < 0 || ![lindex $hub_free $cell]} continue
             set worst $bar
+            set farthest 0
             foreach member $members {
-                set steps [expr {[lindex $maps $member $cell] + [dict get [lindex $taps $member] spread]}]
-                set worst [expr {max($worst, $steps)}]
+                set steps [lindex $maps $member $cell]
+                if {$steps < 0} { set farthest 1e30 }
+                set farthest [expr {max($farthest, $steps)}]
+                set worst [expr {max($worst, $steps + [dict get [lindex $taps $member] spread])}]
             }
             if {$worst < $best} { set best $worst; set hub_cell $cell }
+            if {$hub_tap_reach > 0 && $farthest * $grid_pitch <= $hub_tap_reach && $worst < $near_best} {
+                set near_best $worst
+                set near_cell $cell
+            }
         }
+        if {$near_cell >= 0} { set hub_cell $near_cell }
         lappend hubs [dict create cell $hub_cell members $members]
     }
 

@@ -126,4 +126,5 @@ endif
 ifeq ($(DFP_LEVEL),dfp100)
 export PLACE_DENSITY   = 0.42
 export CLOCK_HUB_CLEAR = 1
+export CLOCK_HUB_TAP_REACH = 300
 endif
