@@ -163,3 +163,68 @@ resistance at 100 C) held. The findings are listed below.
         floorplan check compares against a figure that nobody has          limits; until then ``signoff/dfp4.toml`` holds it   ``die_area_um2`` of
         locked                                                             as a goal and the floorplan stops on another die    ``signoff/dfp4.toml``
    ==== ========================================================= ======== =================================================== ===============================
+
+7. Review of the speed grade
+============================
+
+Section 13 of the architecture plan and the locked limits of ``dfp100`` were
+reviewed before the job by a reader who worked the budgets at 10.0 ns: the
+port budgets (4.6 ns in from the TDC pins, 3.6 ns out at the north edge), the
+one-cycle accumulator loop (about 5.6 ns of 8.5 ns with a log-depth adder),
+the crossing and reset bounds, IR drop (about 0.6% at 10.4 mW per SRAM), the
+outline with about 10% more cells, and the locked testbench (about 80 cycles
+of latency headroom) held. Its findings and cautions are L1 to L7 below.
+
+The plan of the speed grade (``doc/dfp100.rst``) was then reviewed by a
+fresh reader with only the requirements, the specification, the interface
+specification, the changed plan, the locked limits and the shared
+constraints. The reader worked back-to-back events on one pixel with the
+loop's worst skew and OCV, the depth output and ``depth_ready`` at the north
+edge, the TDC input, the drain and the overrun rule with the longer pipeline,
+each reset's minimum length, IR drop at 10.4 mW per SRAM, and the SRAM read
+in half a cycle. The loop (about 5.6 ns with OCV), both port budgets, the
+TDC input, the drain (first pixel at about 55 to 60 cycles, under the bound
+of 128), the resets (160 ns is 16 cycles, and the clear is asynchronous) and
+the drop (about 2%) held. Its findings are E1 to E3.
+
+.. table:: Review of the speed grade
+
+   ==== ========================================================= ======== =================================================== ===============================
+   No.  Failing case                                              Severity Fix                                                 Covered by
+   ==== ========================================================= ======== =================================================== ===============================
+   L1   an outline of 5,212 sites by 540 rows meets the die-area  major    ``[frozen]`` keeps ports, pins and outline against  sign-off ``frozen``;
+        goal but is 17.5 um wider and 10.9 um lower than ``dfp``,          the final DEF of ``dfp``; the floorplan takes the   ``make dfp100-reference-fail``;
+        so the block no longer fits its place                              core of ``dfp`` (5,174 sites by 544 rows); the      ``make handoff-dfp100`` (LEF
+                                                                           floorplan check compares SRAM origins,              outline and pins, with a moved
+                                                                           orientations and pins with ``dfp``'s                pin as its failing case)
+   L2   the specification gave a die of 2,399.82 x 1,498.72 um,   minor    the specification, section 6, and the               goal ``die_area_um2`` of
+        under the goal's minimum; the built die is 2,400.28 x              implementation notes give the built die             ``dfp100``
+        1,501.44 um
+   L3   a cells ceiling of 86,000 would have let synthesis reach  minor    ``cells`` = 76,000, as for ``dfp``                  sign-off ``size``
+        129,000 cells against ``dfp``'s 114,000
+   L4   the IR comment gave 8 mW beside 10.4 mW, and a crossing   major    comments corrected in the limits; the constraints   sign-off ``sdc`` and
+        bound taken from the mode's period would be 40 ns in               take the bound per level (``CROSSING_LIMIT``,       ``constrained`` in ``func`` and
+        shift                                                              10.0 ns for ``dfp100``, 12.5 ns for the released    ``shift``
+                                                                           levels) in both modes
+   L5   the metal-only ``depth_ready`` path of revision 1.1       caution  ``dfp100`` is synthesized from the revision 1.1     sign-off ``slack``, class
+        through spare cells would miss 3.6 ns at the slow corner           RTL, not built from that patch                      ``depth port`` of
+                                                                                                                               ``make dfp100-path-classes``
+   L6   the SRAM read has half a cycle, 5.0 ns; the typical-only  caution  the plan states the margin under each form of the   ``doc/dfp100.rst`` section 6;
+        view reads about 0.5 ns, the kit's Verilog model 3 ns              macro, as estimates (see E1)                        class ``SRAM read data``
+   L7   at 10.0 and 40.0 ns the clocks lock at a ratio of 4, so   caution  every bench run of ``designs/dfp100.json`` takes    sign-off ``bench`` and
+        the crossings would be simulated at one phase only                 ``pclk`` at 40.37 or 39.71 ns                       ``gatesim`` on ``dfp100``
+   E1   the plan's 1.3 ns read margin under the Verilog model     major    the margin is measured on the routed layout: the    class ``SRAM read data`` of
+        leaves out the 10% SRAM derate, the skew between the               slack of the read-data paths under the Liberty      ``make dfp100-path-classes``
+        read clock pin and the read-data register and any duty             view, less the difference between the model's and   on the final database; the
+        cycle error; at the 0.6 ns skew limit a read slower than           the view's derated read delays (``doc/dfp100.rst``  SPICE read at the slow corner
+        3.36 ns at the slow corner fails, and sign-off times only          section 6); the slow-corner read from the SPICE     is not run and stays open in
+        the typical view                                                   netlist is not characterized and stays open         the README
+   E2   placed slack of +0.33 ns (event lanes) and +0.35 ns       major    the plan states the stage budget at 10.0 ns, about  sign-off ``slack`` at both
+        (CORDIC), with ideal clocks, is less than the 0.45 ns              7.5 ns of logic and wire; the classes are read      corners; classes of ``make
+        skew aim                                                           again on the routed database with propagated        dfp100-path-classes`` on the
+                                                                           clocks                                              final database
+   E3   the interface specification named only ``dfp`` and        medium   the interface specification names ``dfp100``, its   ``make latency-figures`` (fails
+        ``dfp4``, gave no latency, and said that the ID names the          10.0 ns clock and latency (two cycles behind        unless ``dfp100`` is exactly two
+        product, while ``dfp100`` reads ``dfp``'s ID                       ``dfp``), and that the ID gives the bank count      cycles behind ``dfp``); sign-off
+                                                                           and revision                                        ``bench`` on ``dfp100``
+   ==== ========================================================= ======== =================================================== ===============================

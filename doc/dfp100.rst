@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Depth fusion processor: 100 MHz speed grade ``dfp100``
-=====================================================
+======================================================
 
 1. Design
 =========

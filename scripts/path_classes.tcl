@@ -23,6 +23,7 @@ set classes {
     {"depth port"          {[string match depth_* $to] || $from eq "depth_ready"}}
     {"APB ports"           {[string match apb_* $from] || [string match apb_* $to]}}
     {"scan ports"          {[string match scan_* $from] || [string match scan_* $to]}}
+    {"SRAM read data"      {[regexp {u_macro/dout} $from]}}
     {"SRAM address and control" {[regexp {u_macro/(addr|csb|web|wmask)} $to]}}
     {"accumulator loop"    {[regexp {u_macro/din0} $to] || [regexp {u_accum\.forward1_data} $to]}}
     {"fusion magnitude and distance" {[regexp {u_fusion\.(distance|re_magnitude|im_magnitude|re_negative|im_negative|weight|length)} $to]}}
