@@ -127,4 +127,5 @@ ifeq ($(DFP_LEVEL),dfp100)
 export PLACE_DENSITY   = 0.42
 export CLOCK_HUB_CLEAR = 1
 export CLOCK_HUB_TAP_REACH = 300
+export SRAM_NETS_OFF_MET4  = 1
 endif

@@ -21,5 +21,23 @@ foreach net [[ord::get_db_block] getNets] {
     set box [$net getTermBBox]
     if {[$box dx] + [$box dy] < $short_span} { lappend short_nets [$net getName] }
 }
+
+# Nets into SRAM inputs too, where SRAM_NETS_OFF_MET4 is set. An SRAM input
+# has a gate area of only 0.06 um2, and sign-off found 96 um of met4 on a
+# write-data net of dfp100 at 2,736 times it, against 400.
+if {[info exists ::env(SRAM_NETS_OFF_MET4)] && $::env(SRAM_NETS_OFF_MET4)} {
+    set sram_nets 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+            if {[$net getName] in $short_nets} continue
+            lappend short_nets [$net getName]
+            incr sram_nets
+        }
+    }
+    puts "Nets into SRAM inputs held to met1-met3 as well: $sram_nets"
+}
 set_net_routing -layers met1-met3 $short_nets
 puts "Short nets held to met1-met3: [llength $short_nets]"
