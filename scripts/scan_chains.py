@@ -14,8 +14,8 @@ import sys
 
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf\w+_\d+$")
 LOCKUP = re.compile(r"sky130_fd_sc_hd__dlx\w+_\d+$")
-PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
-INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|bufinv)_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "SUM", "COUT", "HI", "LO"}
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
