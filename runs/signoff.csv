@@ -16,6 +16,23 @@ dfp,setup_slack_ns,0.973524
 dfp,synth_cells,39146
 dfp,timed_endpoints,37365
 dfp,wire_length_um,2.57703e+06
+dfp100,bench_accept_pct,100
+dfp100,bench_accept_pct_single,100
+dfp100,bench_accept_pct_steal,100
+dfp100,bench_row_cycles,255
+dfp100,cell_area_um2,545239
+dfp100,core_area_um2,3.5217e+06
+dfp100,die_area_um2,3.60388e+06
+dfp100,excepted_endpoints,5047
+dfp100,exceptions,14
+dfp100,hold_slack_ns,0.107355
+dfp100,max_delays_ns,10
+dfp100,period_ns,10
+dfp100,power_mw,128.278
+dfp100,setup_slack_ns,0.50294
+dfp100,synth_cells,42000
+dfp100,timed_endpoints,38725
+dfp100,wire_length_um,2.78923e+06
 dfp4,bench_accept_pct,100
 dfp4,bench_accept_pct_single,100
 dfp4,bench_accept_pct_steal,100
