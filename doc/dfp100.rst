@@ -55,7 +55,9 @@ check compares the SRAM origins and orientations with those of ``dfp``.
 Each stage is planned at the slow corner with the scan mux, OCV and 0.4 ns
 of uncertainty in, and room for the clock tree. A full adder or a 26-bit
 carry network takes 1.1 to 1.2 ns and about 2.5 ns there, and a flop's
-clock to output and setup with a scan mux about 1.2 ns together.
+clock to output and setup with a scan mux about 1.2 ns together. With 0.45
+ns of skew against a stage, that leaves about 7.5 ns of logic and wire
+before the 5% derate, against 9 ns at 13.0 ns.
 
 Revision 1.1 was synthesized and placed at 10.0 ns with scan flops, clock
 gates, OCV and uncertainty (``make dfp100-path-classes`` on the placed
@@ -97,6 +99,8 @@ The CORDIC stages keep two dependent 26-bit additions each (about 8.5 ns
 with their wires). Splitting them further would take six more stages and
 470 flops for the whole unit, so they stay as they are. The event lane's
 phase product and sine lookup (+0.33 ns) are left for the same reason.
+Both classes were read again on the routed database with propagated clocks
+(section 7), where every class kept at least +0.5 ns.
 
 4. Latency
 ==========
@@ -119,27 +123,48 @@ trimmed again at global route. Spare clusters stay within 150 um of a
 register. The aims are at most 0.45 ns of sign-off skew and 3.3 ns of
 insertion delay, within the limits of 0.6 ns and 3.5 ns.
 
+Two rules were added for the two-bank outline, where the gated pixel
+pipeline sits east of the north SRAMs and the narrow channel between bank
+row B and the line buffers is crowded. Hubs stay out of soft-blocked
+channels under 100 um wide, and each hub stands within 300 um of every tap
+that it feeds, so that the long wire from the root is the bar, driven by a
+``clkbuf_16`` with one load, and not a tap net through the crowded channel.
+Placement runs at a density of 0.42 rather than 0.50, which spreads the
+pipeline into the empty strip at the east edge. Section 7 gives the layouts
+that led to these rules.
+
 6. SRAM read
 ============
 
 The SRAM registers its address at the rising edge and returns read data
 after the falling edge, and the read data is registered at the next rising
 edge, so the read keeps half a cycle, 5.0 ns. The margin depends on the
-description of the macro, and each figure is an estimate.
+description of the macro. It was measured on the final layout as the slack
+of the read-data paths (class ``SRAM read data`` of ``make
+dfp100-path-classes``, slow corner, the flow's extraction, propagated
+clocks), which holds the clock skew between the SRAM's read clock pin and
+its read-data register, the wire and its buffers, setup, OCV and 0.4 ns of
+uncertainty. Under another description the margin moves by the difference
+of the derated read delays. Every figure below is an estimate, since the
+kit gives no slow-corner view of the macro.
 
-.. table:: Read margin in half a cycle at 10.0 ns (estimates)
+.. table:: Read margin in half a cycle at 10.0 ns, final layout (estimates)
 
-   ============================== ============== ==============
-   Description in the kit         Read delay     Margin
-   ============================== ============== ==============
-   Liberty, typical only          0.34 - 0.48 ns about 3.8 ns
-   Verilog model (``DELAY``)      3.0 ns         about 1.3 ns
-   ============================== ============== ==============
+   ============================== ================== ===============
+   Description in the kit         Read delay, +10%   Margin
+   ============================== ================== ===============
+   Liberty, typical only          0.42 ns            +1.60 ns
+   Verilog model (``DELAY``)      3.30 ns            about -1.3 ns
+   ============================== ================== ===============
 
-Each margin takes 5.0 ns less the read delay (10% derate on the Liberty
-figure), 0.4 ns of uncertainty and about 0.3 ns of setup and wire at the
-read register. The SPICE netlist of the macro was not simulated. Sign-off
-times only the Liberty view.
+Under the Verilog model's figure the read would miss by about 1.3 ns. The
+worst path, from line buffer SRAM 0 to its read-data register, spends 2.2 ns
+in the wire and eight buffers between them, because the register is placed
+near the window that reads it. Registers placed beside their SRAM pins would
+recover most of that, and a read registered a full cycle later would remove
+the risk at the price of a third forward register in the accumulator loop.
+The SPICE netlist of the macro was not simulated, and sign-off times only
+the Liberty view, so the figure stays open.
 
 7. Checks
 =========

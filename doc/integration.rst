@@ -313,3 +313,76 @@ clusters hold 95 each of ``a21oi_2``, ``buf_2``, ``buf_8``, ``o21ai_2``,
 clusters that lie more than 150 um from any register, in the empty corners
 of the north band and east of bank 3, have no flop. ``make dfp4-spares``
 lists every cluster with its place.
+
+7. Speed grade dfp100
+=====================
+
+``dfp100`` is the two-bank hard macro, top module ``dfp``, closed with
+``clk`` at 10.0 ns (100 MHz). It has the function, registers and ID
+(``0x0DF00002``) of ``dfp`` revision 1.1, and the die, pins and supply
+straps of ``dfp``, so it takes the place of ``dfp`` on the chip without a
+change to the top: ``make handoff`` holds its abstract to the outline and
+pin shapes of ``dfp``'s (``scripts/compare_lef.py``) and fails on a copy
+with one pin moved. Its views, as listed in section 1, are built into
+``build/dfp100/handoff/base`` with the constraints at 10.0 ns.
+
+7.1 Latency and budgets
+-----------------------
+
+The depth stream leaves two cycles later than that of ``dfp`` for the same
+inputs, at the same rate (interface specification, section 4.1). The port
+budgets of section 3.1 stand in nanoseconds: 5.0 ns outside at the TDC
+inputs, 6.0 ns at ``depth_ready`` and the depth outputs, and 18 ns at the
+APB ports, whose clock is unchanged. The crossings of section 3.3 are
+bounded at 10.0 ns in both modes.
+
+7.2 Timing, clock and power
+---------------------------
+
+The figures below come from the sign-off of run R019, on the extracted
+layout with 5% OCV.
+
+.. table:: dfp100 timing at sign-off, run R019
+
+   ======================================== ==========================
+   Figure                                   Value
+   ======================================== ==========================
+   setup, func, ss_100C_1v60, 10.0 ns       +0.503 ns
+   setup, shift, ss_100C_1v60, 40 ns        +3.717 ns
+   hold, ff_n40C_1v95 and ss_100C_1v60      +0.107 and +0.469 ns
+   clock latency (mean) and skew            3.070 and 0.430 ns
+   clock-pin slew, typical corner           121.8 ps
+   skew at the port registers               0.176 ns
+   ======================================== ==========================
+
+The clock figures at nominal delays, measured as in section 3.2 on the
+final layout, are given below. The chip balances the TDC array's tree to
+them when it integrates ``dfp100``.
+
+.. table:: dfp100 clock insertion delay and skew at nominal delays, run R019
+
+   ======== ============ ====== ============= =========== ========= =========
+   Clock    Corner       Sinks  Earliest (ns) Latest (ns) Mean (ns) Skew (ns)
+   ======== ============ ====== ============= =========== ========= =========
+   ``clk``  ss_100C_1v60 8,165  2.921         3.287       3.115     0.366
+   ``clk``  ff_n40C_1v95 8,165  1.051         1.244       1.136     0.193
+   ``pclk`` ss_100C_1v60 90     0.707         0.815       0.790     0.108
+   ``pclk`` ff_n40C_1v95 90     0.270         0.320       0.308     0.050
+   ======== ============ ====== ============= =========== ========= =========
+
+The power of the workload run at 100 MHz is 128.3 mW at the slow corner
+(97.7 mW for ``dfp`` at 76.9 MHz), of which 78.8 mW are the six SRAMs at
+the 10.4 mW that the limits give each, scaled from 8 mW, and 19.8 mW the
+clock tree. The figure rests on the bench's activity and on the SRAMs'
+stated power, and is an estimate. The static IR drop at the slow corner is
+0.53% of 1.60 V by sign-off with that activity, and 1.06% by the project's
+own script with default activity, against the 3% limit.
+
+7.3 SRAM read
+-------------
+
+The SRAM read keeps half a cycle, 5.0 ns. On the final layout it has
++1.60 ns of slack under the kit's typical-only Liberty view, and about
+-1.3 ns if the read took the 3.0 ns of the kit's Verilog model (both
+estimates; ``doc/dfp100.rst`` section 6). The chip team should weigh this
+before using the speed grade at 100 MHz.

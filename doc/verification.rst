@@ -27,6 +27,14 @@ four-bank ``dfp4``, which is the revision 1.1 RTL with the package of
 ``+rev=1.0``, since ``dfp4`` has no release 1.0. The full loads then put an
 event on every lane in every cycle, one for each bank.
 
+``designs/dfp100.json`` runs the same twelve runs on the speed grade
+``dfp100`` at ``clk`` = 10.0 ns. At that period ``pclk`` would lock to
+``clk`` at a ratio of four and the crossings would be simulated at one phase
+only, so every run takes ``pclk`` at 40.37 or 39.71 ns, with the phases of
+the base's runs where they set one. The bench is unchanged and checks
+pixels by order, not by cycle, so the two cycles of added latency need no
+change in it.
+
 .. table:: Bench runs
 
    ======================================== ===============================================================
@@ -127,6 +135,18 @@ both clocks asynchronous. The event side and the registers run for 2, 3 and
 At four banks the benches build the package of ``dfp4``, and the register
 bench expects its ID.
 
+With ``--level dfp100`` the runners take each RTL file from ``rtl/dfp100``
+where one of that name exists, at two banks and the depth latency of that
+package, which they check against the depth unit. The pixel path passes all
+seven scenarios (the frame run checks 12,672 fused sums and 12,672 output
+pixels, with a first-pixel latency of 30 cycles against 28 for ``dfp``), and
+the depth bench passes its three seeds. The pixel path also fails if the
+pipeline reports itself empty while a pixel is still inside, which a flush
+two cycles short (``PIXEL_LATENCY`` 7) was seen to trip. A flush one or two
+cycles short passes every run and only lowers the printed ``flush_margin``
+from 2, so that figure, not a check, shows the flush length. The dfp100 runs
+fail with the base's depth unit in place (latency 13 against 14).
+
 3. Coverage and mutants
 =======================
 
@@ -212,6 +232,14 @@ for the four-state simulation. That revision 1.1 changed metal alone is
 shown twice: by the sign-off's ``frozen`` check, and by
 ``scripts/route_diff.py`` in ``make rev11``, which fails on a copy with one
 met4 wire moved (``make rev11-masks-fail-check``).
+
+The speed grade's final netlist passes the same checks: the proofs of the
+synthesized and routed netlists against the dfp100 RTL (``make
+dfp100-synth-equiv``, ``make dfp100-final-equiv``), the scan shift simulation
+through all eight chains and the four-state simulation. The shift
+simulation's chain trace counted the resizer's ``bufinv`` cells as plain
+buffers until commit 2fa65cf, which made one chain of the dfp100 layout look
+inverted and failed the flush; it now counts them as inverters.
 
 5. Not covered
 ==============
