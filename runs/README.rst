@@ -42,6 +42,12 @@ as the flow reports it.
    R018   159f4d7   release 1.2 rev  12.5   +0.474   0.00     +0.121       --            0     unchanged
    R018   159f4d7   1.2 dfp4         13.0   +1.165   0.00     +0.122       --            0     631,678 (47.9%)
    R018   159f4d7   1.2 dfp4 ECO     12.5   +0.665   0.00     +0.122       --            0     unchanged
+   R019   149c87b   dfp100 placed    10.0   +0.084   0.00     --           --            --    revision 1.1 (P0)
+   R019   149c87b   dfp100 placed    10.0   +0.333   0.00     --           --            --    two splits (P2)
+   R019   (tree)    dfp100 grt (L1)  10.0   +0.39    0.00     +0.13 (ss)   2,218 adj.    --    --
+   R019   (tree)    dfp100 sign-off  10.0   +0.279   0.00     +0.071       --            0     545,049 (48.0%), L1
+   R019   (tree)    dfp100 sign-off  10.0   +0.540   0.00     +0.105       --            0     532,725 (48.7%), L5
+   R019   2fa65cf   dfp100 sign-off  10.0   +0.503   0.00     +0.107       2,297 adj.    0     545,239 (49.1%), L6
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
@@ -51,6 +57,10 @@ R010 ran on the working tree after commit 7c3709e, with the ECO script and
 its sign-off configuration not yet committed. R011 ran on the working tree
 of commit fe7a6a4 while the testbench was being extended for a mutant that
 its ECO run left alive; run R012 repeats it from a clean checkout.
+R019's layouts L1 to L5, marked (tree), ran on the working tree between
+commits 149c87b and b548f6d; its placed rows time ideal clocks, and "adj."
+counts the tracks that global routing ran over its adjusted capacity at
+its end, all of them with free tracks left.
 
 Records
 =======
@@ -68,3 +78,4 @@ Records
 * ``r016_release_1_1.rst``: release 1.1 from a clean checkout: ``make signoff`` of the three databases, ``make handoff`` and the release bars on all three configurations.
 * ``r017_dfp4_layout.rst``: the four-bank derivative ``dfp4``: trial trees, the faults of its first layouts and their fixes, the trim of the clock leaves, and the sign-off of its base and timing ECO.
 * ``r018_release_1_2.rst``: release 1.2 from a clean checkout: ``make signoff`` of the three ``dfp`` databases, ``make signoff-dfp4`` of the two ``dfp4`` databases, ``make handoff`` and the release bars on all five configurations.
+* ``r019_dfp100_layout.rst``: the 100 MHz speed grade ``dfp100``: path classes before and after the RTL splits, the clock tree on the two-bank outline, an antenna fault on an SRAM net, the scan trace's ``bufinv``, and the sign-off.
