@@ -44,7 +44,7 @@ as the flow reports it.
    R018   159f4d7   1.2 dfp4 ECO     12.5   +0.665   0.00     +0.122       --            0     unchanged
    R019   149c87b   dfp100 placed    10.0   +0.084   0.00     --           --            --    revision 1.1 (P0)
    R019   149c87b   dfp100 placed    10.0   +0.333   0.00     --           --            --    two splits (P2)
-   R019   (tree)    dfp100 grt (L1)  10.0   +0.39    0.00     +0.13 (ss)   2,218 adj.    --    --
+   R019   (tree)    dfp100 grt (L1)  10.0   +0.39    0.00     +0.13        2,218 adj.    --    --
    R019   (tree)    dfp100 sign-off  10.0   +0.279   0.00     +0.071       --            0     545,049 (48.0%), L1
    R019   (tree)    dfp100 sign-off  10.0   +0.540   0.00     +0.105       --            0     532,725 (48.7%), L5
    R019   2fa65cf   dfp100 sign-off  10.0   +0.503   0.00     +0.107       2,297 adj.    0     545,239 (49.1%), L6
