@@ -166,7 +166,24 @@ the risk at the price of a third forward register in the accumulator loop.
 The SPICE netlist of the macro was not simulated, and sign-off times only
 the Liberty view, so the figure stays open.
 
-7. Checks
+7. Layout
+=========
+
+Six layouts were built before the rules of section 5 held (run R019). The
+first, with the rules of ``dfp4`` alone, met setup and hold everywhere but
+reached 4.631 ns of insertion and 1.847 ns of skew, because tap nets from
+hubs in the channel between bank row B and the line buffers detoured round
+the crowded channel. The lower density, hubs out of narrow channels and
+hubs within reach of their taps followed, one at a time, each from the
+paths and the congestion report of the layout before. Nets into SRAM inputs
+were then held to met1 to met3, after sign-off found 96 um of met4 on one
+of them at 2,736 times the SRAM pin's gate area, against 400. The last
+layout passed sign-off with setup +0.503 ns and hold +0.107 ns, 3.070 ns of
+mean latency and 0.430 ns of skew at sign-off, within both aims, and a
+latest sink of 3.287 ns at nominal delays (3.312 ns with the 5% derates,
+12 ps over the aim of 3.3 ns). Its paths by class are given in R019.
+
+8. Checks
 =========
 
 The speed grade is signed off by ``make signoff-dfp100``: the layout, the
