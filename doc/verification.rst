@@ -150,26 +150,27 @@ fail with the base's depth unit in place (latency 13 against 14).
 3. Coverage and mutants
 =======================
 
-The sources are signed off in three configurations: ``signoff/dfp.toml`` with
+The sources are signed off in four configurations: ``signoff/dfp.toml`` with
 the release 1.0 RTL and ``+rev=1.0``, ``signoff/dfp_rev11.toml`` with the
-revision 1.1 RTL, and ``signoff/dfp4.toml`` with the revision 1.1 RTL at four
-banks. The figures below were measured by ``signoff run`` on each
+revision 1.1 RTL, ``signoff/dfp4.toml`` with the revision 1.1 RTL at four
+banks, and ``signoff/dfp100.toml`` with the speed grade's RTL at 10.0 ns. The figures below were measured by ``signoff run`` on each
 configuration with ``--only lock,design,bench,coverage,mutants``.
 
 .. table:: Coverage and mutants of the sources
 
-   ========================= ========================= ========================= =========================
-   Figure                    Release 1.0 (base)        Revision 1.1              ``dfp4``, four banks
-   ========================= ========================= ========================= =========================
-   lines                     100% (1,155 of 1,155)     100% (1,155 of 1,155)     100% (1,155 of 1,155)
-   branches                  99.83% (581 of 582)       99.83% (581 of 582)       99.83% (581 of 582)
-   mutants, general set      30 of 30 caught           30 of 30 caught           30 of 30 caught
-   mutants, control logic    18 of 20 caught           18 of 20 caught           17 of 20 caught
-   ========================= ========================= ========================= =========================
+   ========================= =================== =================== =================== ===================
+   Figure                    Release 1.0 (base)  Revision 1.1        ``dfp4``            ``dfp100``
+   ========================= =================== =================== =================== ===================
+   lines                     100% (1,155)        100% (1,155)        100% (1,155)        100%
+   branches                  99.83% (581 of 582) 99.83% (581 of 582) 99.83% (581 of 582) 99.83%
+   mutants, general set      30 of 30 caught     30 of 30 caught     30 of 30 caught     30 of 30 caught
+   mutants, control logic    18 of 20 caught     18 of 20 caught     17 of 20 caught     18 of 20 caught
+   ========================= =================== =================== =================== ===================
 
 The branch not reached is the scan-mode arm of ``dfp_reset_sync``. The two
-survivors of ``dfp`` are the same in both of its configurations and change
-no output in functional mode:
+survivors of ``dfp`` are the same in both of its configurations, and the
+draw of ``dfp100`` left the same two (in lane 2 and in the register file).
+They change no output in functional mode:
 
 * ``dfp_event_lane``, ``phase_valid`` never reset: its only readers are
   reset by the same unit reset, which holds them for at least four clock
