@@ -2,11 +2,14 @@
 # rtl_level.py : RTL sources and package of a level for the unit benches
 # ----------------------------------------------------------------------------
 
+import os
 import pathlib
 import re
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-RTL = ROOT / "rtl"
+
+# RTL_DIR reads the RTL from another folder laid out as rtl/
+RTL = pathlib.Path(os.environ.get("RTL_DIR") or ROOT / "rtl").resolve()
 
 
 def source(name, level=None):

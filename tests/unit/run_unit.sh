@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# run_unit.sh : builds and runs the event-side unit testbenches
+# run_unit.sh : builds and runs the event-side and reset unit testbenches
 # ----------------------------------------------------------------------------
 #
-# Usage: tests/unit/run_unit.sh [test ...], with a test written as NAME or
-# NAME:BANKS (for example tb_accum_bank:2). BUILD_DIR sets the build folder.
-# LEVEL (for example dfp100) takes the package and each RTL file from
-# rtl/LEVEL where it has one, at the level's bank count.
+# Usage: tests/unit/run_unit.sh [test ...], with a test written as NAME,
+# NAME:BANKS or NAME:BANKS:INDEX (for example tb_accum_bank:4:2, where INDEX
+# sets the bench's BANK). BUILD_DIR sets the build folder. LEVEL (for example
+# dfp100) takes the package and each RTL file from rtl/LEVEL where it has one,
+# at the level's bank count. RTL_DIR reads the RTL from another folder laid
+# out as rtl/.
 
 set -u
 
@@ -14,6 +16,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build_dir=${BUILD_DIR:-$root/build/unit}
 threads=${THREADS:-4}
 level=${LEVEL:-}
+rtl_dir=$(cd "${RTL_DIR:-$root/rtl}" && pwd) || exit 2
 
 if [ -z "${PDK_ROOT:-}" ]; then
   echo "run_unit.sh: PDK_ROOT is not set" >&2
@@ -29,12 +32,13 @@ if [ ! -f "$sram_model" ]; then
   echo "run_unit.sh: SRAM model missing: $sram_model" >&2
   exit 2
 fi
+cell_models=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # Level package and bank count
 level_banks=
 prefix=
 if [ -n "$level" ]; then
-  level_package=$root/rtl/$level/dfp_pkg.sv
+  level_package=$rtl_dir/$level/dfp_pkg.sv
   if [ ! -f "$level_package" ]; then
     echo "run_unit.sh: level $level has no package $level_package" >&2
     exit 2
@@ -48,23 +52,31 @@ if [ -n "$level" ]; then
   prefix=${level}_
 fi
 
-rtl=
-for file in dfp_sram_256x32.sv dfp_sine_table.sv dfp_event_lane.sv \
-            dfp_bank_queue.sv dfp_accum_bank.sv dfp_row_ctrl.sv; do
-  if [ -n "$level" ] && [ -f "$root/rtl/$level/$file" ]; then
-    rtl="$rtl $root/rtl/$level/$file"
-  else
-    rtl="$rtl $root/rtl/$file"
-  fi
-done
+# RTL files, each from the level where it has one
+level_sources() {
+  local file
+  for file in "$@"; do
+    if [ -n "$level" ] && [ -f "$rtl_dir/$level/$file" ]; then
+      echo "$rtl_dir/$level/$file"
+    else
+      echo "$rtl_dir/$file"
+    fi
+  done
+}
+
+event_rtl=$(level_sources dfp_sram_256x32.sv dfp_sine_table.sv dfp_event_lane.sv \
+                          dfp_bank_queue.sv dfp_accum_bank.sv dfp_row_ctrl.sv)
+top_rtl=$(level_sources $(cd "$rtl_dir" && ls *.sv | grep -v '^dfp_pkg\.sv$'))
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ] && [ -n "$level" ]; then
-  tests=(tb_event_lane:$level_banks tb_accum_bank:$level_banks tb_event_side:$level_banks)
+  tests=(tb_event_lane:$level_banks tb_accum_bank:$level_banks tb_event_side:$level_banks
+         tb_dfp_resets:$level_banks)
 elif [ ${#tests[@]} -eq 0 ]; then
   tests=(tb_event_lane
-         tb_accum_bank:4 tb_accum_bank:3 tb_accum_bank:2
-         tb_event_side:4 tb_event_side:3 tb_event_side:2)
+         tb_accum_bank:4 tb_accum_bank:4:2 tb_accum_bank:3 tb_accum_bank:2
+         tb_event_side:4 tb_event_side:3 tb_event_side:2
+         tb_dfp_resets:4 tb_dfp_resets:2)
 fi
 
 passed=0
@@ -72,32 +84,40 @@ failed=0
 failed_names=()
 
 for test in "${tests[@]}"; do
-  name=${test%%:*}
-  banks=${level_banks:-4}
-  if [ "$name" != "$test" ]; then
-    banks=${test##*:}
-  fi
+  IFS=: read -r name banks index <<< "$test"
+  banks=${banks:-${level_banks:-4}}
   if [ -n "$level" ] && [ "$banks" != "$level_banks" ]; then
     echo "FAIL $test (level $level has $level_banks banks)"
     failed=$((failed + 1))
     failed_names+=("$test")
     continue
   fi
-  work=$build_dir/$prefix${name}_nb$banks
+  work=$build_dir/$prefix${name}_nb$banks${index:+_b$index}
   mkdir -p "$work"
 
   # Four banks use the dfp4 package, other counts the base package's define
-  package=$root/rtl/dfp_pkg.sv
+  package=$rtl_dir/dfp_pkg.sv
   if [ -n "$level" ]; then
     package=$level_package
   elif [ "$banks" = 4 ]; then
-    package=$root/rtl/dfp4/dfp_pkg.sv
+    package=$rtl_dir/dfp4/dfp_pkg.sv
+  fi
+
+  # The top-level bench takes every unit and the cell models of the clock gate
+  options=()
+  sources=($event_rtl)
+  if [ "$name" = tb_dfp_resets ]; then
+    options=(+define+FUNCTIONAL +define+UNIT_DELAY=#1)
+    sources=($top_rtl "$cell_models/primitives.v" "$cell_models/sky130_fd_sc_hd.v")
+  fi
+  if [ -n "$index" ]; then
+    options+=(-GBANK=$index)
   fi
 
   # Build
   if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-         +define+DFP_NUM_BANKS=$banks --top-module "$name" --Mdir "$work" -o sim \
-         "$package" $rtl -v "$sram_model" "$root/tests/unit/$name.sv" > "$work/build.log" 2>&1; then
+         +define+DFP_NUM_BANKS=$banks "${options[@]}" --top-module "$name" --Mdir "$work" -o sim \
+         "$package" "${sources[@]}" -v "$sram_model" "$root/tests/unit/$name.sv" > "$work/build.log" 2>&1; then
     echo "FAIL $test (build, see $work/build.log)"
     failed=$((failed + 1))
     failed_names+=("$test")

@@ -5,7 +5,8 @@
 module tb_accum_bank;
   import dfp_pkg::*;
 
-  localparam int BANK  = 0;
+  parameter int BANK = 0;
+
   localparam int WORDS = (COLUMNS - BANK + NUM_BANKS - 1) / NUM_BANKS;
 
   typedef struct packed {
@@ -399,6 +400,14 @@ module tb_accum_bank;
       $display("ERROR: %s consumer waited %0d cycles", name, drain_stalls);
     end
     $display("%s: %0d words, consumer waited %0d cycles, %0d lost", name, drain_received, drain_stalls, drain_lost_count);
+
+    // The last word is taken at the next edge, and the bank holds no other
+    @(negedge clk);
+    checks++;
+    if (drain_valid) begin
+      errors++;
+      $display("ERROR %0t: %s: drain_valid high after the last word of the row", $time, name);
+    end
   endtask
 
   // Events on both periods of one pixel, spaced by the given gap
@@ -419,6 +428,11 @@ module tb_accum_bank;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     step(2);
+    checks++;
+    if (drain_valid) begin
+      errors++;
+      $display("ERROR %0t: drain_valid high after reset", $time);
+    end
 
     // First grant after reset goes to lane 0
     for (int lane = 0; lane < LANES; lane++) put(lane, 20 + lane, lane % 2, 0, lane + 1, -lane);

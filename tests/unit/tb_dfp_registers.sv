@@ -179,6 +179,24 @@ module tb_dfp_registers;
     end
   end
 
+  // Read data and error hold from one access to the next. The bridge reads
+  // them only after the acknowledge, so a change in between would not show
+  // in a transfer whose address is held, and is checked here instead.
+  logic [31:0] held_data;
+  logic        held_error;
+  logic        held_access = 1'b1;
+
+  always @(negedge clk) begin
+    if ($realtime > 100.0 && !held_access
+        && {u_regs.reg_rdata, u_regs.reg_error} !== {held_data, held_error}) begin
+      check(0, $sformatf("read data %h or error %b changed without an access (held %h, %b)",
+                         u_regs.reg_rdata, u_regs.reg_error, held_data, held_error));
+    end
+    held_data   = u_regs.reg_rdata;
+    held_error  = u_regs.reg_error;
+    held_access = u_regs.access;
+  end
+
   // --------------------------------------------------------------------------
   // Register model
   // --------------------------------------------------------------------------
