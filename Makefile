@@ -17,6 +17,7 @@ RTL_SOURCES ?= $(foreach file,$(REV_SOURCES),$(firstword $(wildcard rtl/release_
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/mutant_proofs.mk
 
 BUILD       := $(abspath $(BUILD_DIR))
 FLOW_CONFIG := $(CURDIR)/flow/config.mk

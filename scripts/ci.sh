@@ -62,6 +62,7 @@ lane_dfp4() {
     step unit_pixel_dfp100 python3 tests/unit/run_pixel_path.py --level dfp100 --build "$log_dir/unit_pixel_dfp100"
     step unit_depth_dfp100 python3 tests/unit/run_depth_registers.py --level dfp100 --build "$log_dir/unit_depth_dfp100"
     step unit_event_dfp100 env LEVEL=dfp100 THREADS="$threads" BUILD_DIR="$log_dir/unit_event_dfp100" tests/unit/run_unit.sh
+    step mutant_kills    env THREADS="$threads" tests/unit/run_mutant_kills.sh
     step dfp4_flow       make dfp4-ci-flow NUM_CORES="$threads"
     step dfp4_equiv      make dfp4-equiv NUM_CORES="$threads"
     step dfp4_early      signoff run signoff/dfp4.toml --early build/dfp4/flow/results/sky130hd/dfp/base/3_place.def --out build/signoff/ci-dfp4-early
