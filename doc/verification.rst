@@ -167,41 +167,45 @@ configuration with ``--only lock,design,bench,coverage,mutants``.
    mutants, control logic    18 of 20 caught     18 of 20 caught     17 of 20 caught     18 of 20 caught
    ========================= =================== =================== =================== ===================
 
-The branch not reached is the scan-mode arm of ``dfp_reset_sync``. The two
-survivors of ``dfp`` are the same in both of its configurations, and the
-draw of ``dfp100`` left the same two (in lane 2 and in the register file).
-They change no output in functional mode:
+The branch not reached is the scan-mode arm of ``dfp_reset_sync``. The
+control mutants that survive the locked testbench are listed below. The two
+of ``dfp`` are the same in both of its configurations, the draw of
+``dfp100`` left the same two, and the draw of ``dfp4``, from a design with
+more instances, left three.
 
-* ``dfp_event_lane``, ``phase_valid`` never reset: its only readers are
-  reset by the same unit reset, which holds them for at least four clock
-  edges, so the first edge inside the reset clears the difference. Only the
-  scan-mode bypass of the reset synchronizers could expose it.
-* ``dfp_regs``, ``access`` stuck at 1 in the error term: the bridge samples
-  the error only for the access it is waiting on, whose address is held from
-  the start of that access, so both values agree whenever it is read.
+.. table:: Surviving control mutants and what kills them
 
-The sign-off proof cannot show this, because it removes the synchronizer
-instances, so both stay listed as survivors.
+   ============================================ ============== ======================= ==================================
+   Mutant                                       Survives in    Proof against the RTL   Killed by
+   ============================================ ============== ======================= ==================================
+   ``dfp_event_lane`` of lane 2,                ``dfp``,       undecided in all three  ``tb_dfp_resets``: the flag must
+   ``phase_valid`` never reset                  ``dfp100``,    configurations (about   fall with ``rst_n``
+                                                ``dfp4``       1,230 s each)
+   ``dfp_regs``, ``access`` stuck at 1 in the   ``dfp``,       not equivalent at       ``tb_dfp_registers``: read data
+   error term                                   ``dfp100``     ``apb_pslverr`` (190 s) and error hold from one access
+                                                                                       to the next
+   ``dfp_reset_sync`` of the accumulator of     ``dfp4``       undecided (1,233 s)     ``tb_dfp_resets`` at four banks:
+   bank 2, ``first_stage`` never reset                                                 the units leave reset together
+   ``dfp_accum_bank`` of bank 2,                ``dfp4``       undecided (1,281 s)     ``tb_accum_bank`` on bank 2 of
+   ``drain_valid`` stuck at 1                                                          four: the flag must be low after
+                                                                                       reset and after a drain
+   ============================================ ============== ======================= ==================================
 
-The mutants of ``dfp4`` are drawn from a design with more instances, so its
-draw differs. Its three survivors change no output either. The first is the
-``phase_valid`` survivor above. The other two are both in bank 2:
-
-* ``dfp_reset_sync`` of the accumulator of bank 2, ``first_stage`` never
-  reset: that accumulator leaves reset one cycle before the other units. In
-  that cycle its queue, the row control and the window are still in reset,
-  so all of its inputs are idle and none of its state changes.
-* ``dfp_accum_bank`` of bank 2, ``drain_valid`` stuck at 1: the window takes
-  column k two cycles after column k - 1, so it needs bank 2 four cycles
-  after bank 0 in each pass and every eight cycles after that. A bank reads
-  one part of a word a cycle, at most four, so the first word of bank 2 is
-  never more than three cycles behind that of bank 0, and later words are
-  ready well before they are needed. The window therefore never waits for
-  bank 2, and the valid that the mutant holds high is high anyway whenever
-  the window reads it.
-
-The sign-off proof decided neither of the two, so both stay listed as
-survivors.
+Each mutant is kept as a patch in ``tests/cases`` and applied to a copy of
+the RTL. The proofs (``make mutant-proofs``) compare the patched RTL with a
+netlist of the unpatched RTL that is first proved equal to it, from a reset
+of both resets for four rounds of both clocks, in functional mode, with a
+budget of 1,800 s. Three ended without an answer, because the mutated
+register may differ only while its unit is held in reset and the checker
+found no relation between the two designs. The fourth found a difference,
+but after a ``presetn`` pulse of one step, far shorter than the four
+``pclk`` cycles that the specification requires, so whether it changes an
+output under the specified reset was not decided. The earlier reasoning
+that these mutants change no output is therefore not proved. Each is now
+killed by a unit test instead (``tests/unit/run_mutant_kills.sh``, in CI),
+which counts a kill only on the bench's expected message. The proof's
+failing case (``make mutant-proofs-fail-check``) holds ``phase_valid`` at 1
+and ends not equivalent in 24 s, naming that register.
 
 The sign-off's mutants did not land on the revision 1.1 gate of the depth
 field in ``dfp_depth_out`` in the runs of R014. Changes to that gate were
