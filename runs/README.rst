@@ -48,6 +48,12 @@ as the flow reports it.
    R019   (tree)    dfp100 sign-off  10.0   +0.279   0.00     +0.071       --            0     545,049 (48.0%), L1
    R019   (tree)    dfp100 sign-off  10.0   +0.540   0.00     +0.105       --            0     532,725 (48.7%), L5
    R019   2fa65cf   dfp100 sign-off  10.0   +0.503   0.00     +0.107       2,297 adj.    0     545,239 (49.1%), L6
+   R020   abff942   release 1.3      13.0   +0.974   0.00     +0.121       --            0     515,707 (48.2%)
+   R020   abff942   release 1.3 ECO  12.5   +0.474   0.00     +0.121       --            0     unchanged
+   R020   abff942   release 1.3 rev  12.5   +0.474   0.00     +0.121       --            0     unchanged
+   R020   abff942   1.3 dfp4         13.0   +1.165   0.00     +0.122       --            0     631,678 (47.9%)
+   R020   abff942   1.3 dfp4 ECO     12.5   +0.665   0.00     +0.122       --            0     unchanged
+   R020   abff942   1.3 dfp100       10.0   +0.503   0.00     +0.107       --            0     545,239 (49.1%)
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
@@ -79,3 +85,4 @@ Records
 * ``r017_dfp4_layout.rst``: the four-bank derivative ``dfp4``: trial trees, the faults of its first layouts and their fixes, the trim of the clock leaves, and the sign-off of its base and timing ECO.
 * ``r018_release_1_2.rst``: release 1.2 from a clean checkout: ``make signoff`` of the three ``dfp`` databases, ``make signoff-dfp4`` of the two ``dfp4`` databases, ``make handoff`` and the release bars on all five configurations.
 * ``r019_dfp100_layout.rst``: the 100 MHz speed grade ``dfp100``: path classes before and after the RTL splits, the clock tree on the two-bank outline, an antenna fault on an SRAM net, the scan trace's ``bufinv``, and the sign-off.
+* ``r020_release_1_3.rst``: release 1.3 from a clean checkout: ``make signoff``, ``make signoff-dfp4`` (stopped twice by the out-of-memory killer and completed step by step), ``make signoff-dfp100``, ``make handoff`` and the release bars on all six configurations.
