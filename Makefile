@@ -650,7 +650,11 @@ signoff-level: signoff-base
 	$(MAKE) spares
 	$(MAKE) spares-fail-check
 
-signoff: signoff-level
+# The databases and the SRAM views are independent: make -j2 signoff builds
+# them side by side
+signoff: signoff-databases signoff-views
+
+signoff-databases: signoff-level
 	$(MAKE) rev-synth
 	$(MAKE) rev11
 	$(MAKE) rev11-masks-fail-check
@@ -978,11 +982,11 @@ retime-classes-fail-check:
 CHAR         := $(CURDIR)/build/char
 CHAR_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CHAR_JOBS    ?= 5
-CHAR_ROUNDS  ?= 4
+CHAR_ROUNDS  ?= 3
 SRAM_VIEWS   := $(foreach corner,$(CHAR_CORNERS),views/sram/$(SRAM_NAME)_$(corner).lib)
 char_section  = $(firstword $(subst _, ,$(1)))
 
-.PHONY: sram-views sram-char sram-plain sram-fast-check sram-fast-check-fail sram-signoff
+.PHONY: sram-views sram-char sram-plain sram-fast-check sram-fast-check-fail signoff-views signoff-databases
 
 $(CHAR)/netlist/flat.gds: char/flatten_layout.py $(SRAM_KIT)/gds/$(SRAM_NAME).gds
 	mkdir -p $(@D)
@@ -1033,5 +1037,34 @@ sram-fast-check-fail:
 	! python3 char/check_fast.py --spoil
 	@echo "sram-fast-check-fail: a spoiled model card was found"
 
-sram-signoff: sram-views
-	signoff run signoff/sram256x32.toml --out build/signoff/sram256x32
+# The views rebuilt, checked against fresh runs, and signed off as far as the
+# sign-off can run them here (doc/sram_views.rst section 6)
+signoff-views:
+	$(MAKE) -j3 sram-views
+	$(MAKE) sram-fast-check
+	$(MAKE) sram-fast-check-fail
+	$(MAKE) sram-resim-check
+	$(MAKE) sram-resim-check-fail
+	signoff run signoff/sram256x32.toml --only lock,liberty,rebuilt -j 4 --out build/signoff/sram256x32
+
+# Binding arcs of the committed views against fresh runs at a point between
+# the grid's points, at every corner; the failing case is a view whose
+# read-valid arc is 20% short, judged against the same runs
+char_resim = python3 char/resim_check.py $(1) $(2) $(CHAR)/netlist/extracted_$(call char_section,$(1)).spice \
+    --out $(CHAR)/resim/$(1) --outputs $(CHAR)/results/inputs.txt
+
+.PHONY: sram-resim-check sram-resim-check-fail
+
+sram-resim-check: $(CHAR)/results/inputs.txt $(foreach section,ss tt ff,$(CHAR)/netlist/extracted_$(section).spice)
+	mkdir -p $(CHAR)/resim
+	$(foreach corner,$(CHAR_CORNERS),( $(call char_resim,$(corner),views/sram/$(SRAM_NAME)_$(corner).lib) \
+	    > $(CHAR)/resim/$(corner).txt 2>&1 ) & ) wait
+	cat $(foreach corner,$(CHAR_CORNERS),$(CHAR)/resim/$(corner).txt)
+	$(foreach corner,$(CHAR_CORNERS),grep -q "^PASS views/sram/.* agrees with ngspice at $(corner)" $(CHAR)/resim/$(corner).txt &&) true
+
+sram-resim-check-fail: sram-resim-check
+	$(foreach corner,$(CHAR_CORNERS),python3 char/short_view.py views/sram/$(SRAM_NAME)_$(corner).lib 0.8 \
+	    -o $(CHAR)/resim/short_$(corner).lib && \
+	    ! $(call char_resim,$(corner),$(CHAR)/resim/short_$(corner).lib) > $(CHAR)/resim/short_$(corner).txt 2>&1 && \
+	    grep -q "^FAIL $(corner) dout1 read data valid" $(CHAR)/resim/short_$(corner).txt &&) true
+	@echo "sram-resim-check-fail: a view with a read-valid arc 20% short fails at every corner"

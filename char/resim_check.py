@@ -34,13 +34,10 @@ def simulate(corner, netlist, out, view, threads, inputs_file):
     found = {}
 
     # Read at one point between the grid's
-    text, info = sram_char.read_deck(corner, netlist, "sram_flat", CLOCK_SLEW, loads=[LOAD])
+    text, info = sram_char.short_read_deck(corner, netlist, "sram_flat", CLOCK_SLEW, LOAD)
     folder = out / "read"
-    cost = sram_char.run_deck(folder, text, threads)
-    measured = sram_char.measure_read(folder, info)
-    found["read"] = {port: {"valid": max(e["delay"] for e in measured["valid"] if e["port"] == port),
-                            "lost": min(e["delay"] for e in measured["lost"] if e["port"] == port)} for port in (0, 1)}
-    found["read_run"] = cost
+    found["read_run"] = sram_char.run_deck(folder, text, threads)
+    found["read"] = {"1": sram_char.measure_short(folder, info)}
 
     # Address bits at the view's setup and hold, the other inputs with room
     outputs = {}
@@ -94,10 +91,10 @@ def main():
     found = simulate(args.corner, str(Path(args.netlist).resolve()), out, view, args.threads, args.outputs)
 
     failed = 0
-    for port in (0, 1):
+    for port in (1,):
         for arc, timing_type, table in (("valid", "falling_edge", "cell_rise"), ("lost", "rising_edge", "cell_fall")):
             expected = view.value(f"dout{port}", f"clk{port}", timing_type, table, CLOCK_SLEW, LOAD)
-            simulated = found["read"][str(port)][arc] if str(port) in found["read"] else found["read"][port][arc]
+            simulated = found["read"][str(port)][arc]
             error = (expected - simulated) / simulated
             verdict = "PASS" if abs(error) <= TOLERANCE else "FAIL"
             failed += verdict == "FAIL"

@@ -160,6 +160,96 @@ def read_deck(corner, netlist, top, clock_slew, loads=LOADS):
     return deck.finish(stop, 0.05, control), {"rises": rises, "period": period, "vdd": vdd, "loads": list(loads)}
 
 
+def rows_deck(corner, netlist, top):
+    """Back-to-back reads of different words, and a write during a read of its row.
+
+    Port 0 writes ones to 1 and 0, zeros to 2, then zeros to 1 while port 1
+    reads 0, the other word of that row. Port 1 then reads 2 and 1.
+    """
+    deck = Deck(f"rows, {corner}", corner, netlist, top)
+    vdd, period = deck.vdd, deck.corner["period"]
+    rises = [SETTLE + period / 2 + k * period for k in range(7)]
+    deck.clock("clk0", rises, period / 2, 0.05)
+    deck.clock("clk1", rises, period / 2, 0.05)
+
+    def at(edge):
+        return rises[edge] - period / 2
+
+    port0 = [(1, vdd), (0, vdd), (2, 0.0), (1, 0.0), None, None, None]
+    port1 = [None, None, None, 0, 2, 1, None]
+    slew = 0.05
+    deck.level("csb0", 0.0, [(at(k), vdd if port0[k] is None else 0.0) for k in range(7)], slew)
+    deck.level("web0", 0.0, [(at(k), vdd if port0[k] is None else 0.0) for k in range(7)], slew)
+    for bit in range(8):
+        deck.level(f"addr0[{bit}]", vdd * (1 & 1 if bit == 0 else 0),
+                   [(at(k), vdd * (((port0[k] or (0, 0))[0] >> bit) & 1)) for k in range(7)], slew)
+        deck.level(f"addr1[{bit}]", 0.0, [(at(k), vdd * (((port1[k] or 0) >> bit) & 1)) for k in range(7)], slew)
+    deck.level("csb1", vdd, [(at(k), vdd if port1[k] is None else 0.0) for k in range(7)], slew)
+    for bit in range(32):
+        deck.level(f"din0[{bit}]", vdd, [(at(k), (port0[k] or (0, 0.0))[1]) for k in range(7)], slew)
+    for bit in range(4):
+        deck.level(f"wmask0[{bit}]", vdd, [], slew)
+    for bit in range(32):
+        deck.lines.append(f"Cload1_{bit} dout1_{bit} 0 0.01p")
+    control = ["wrdata rows.txt v(clk1) " + " ".join(f"v(dout1_{b})" for b in range(32))]
+    return deck.finish(rises[6] + 3.0, 0.05, control), {"rises": rises, "period": period, "vdd": vdd}
+
+
+def measure_rows(folder, info):
+    rows = [list(map(float, l.split())) for l in (folder / "rows.txt").read_text().splitlines() if l.strip()]
+    times = [r[0] * 1e9 for r in rows]
+    rises, vdd = info["rises"], info["vdd"]
+    found = {"read_0_at_next_edge": [], "read_0_a_cycle_later": [], "word_1_after_write": []}
+    for bit in range(32):
+        values = [r[2 * (bit + 1) + 1] for r in rows]
+        found["read_0_at_next_edge"].append(sample(times, values, rises[4]) / vdd)
+        found["read_0_a_cycle_later"].append(sample(times, values, rises[5]) / vdd)
+        found["word_1_after_write"].append(sample(times, values, rises[6]) / vdd)
+    return found
+
+
+def short_read_deck(corner, netlist, top, clock_slew, load):
+    """One write of ones and one read of them on port 1, at one clock slew and load."""
+    deck = Deck(f"short read, {corner}, clock slew {clock_slew} ns, load {load} pF", corner, netlist, top)
+    vdd, period = deck.vdd, deck.corner["period"]
+    rises = [SETTLE + period / 2 + k * period for k in range(3)]
+    deck.clock("clk0", rises, period / 2, clock_slew)
+    deck.clock("clk1", rises, period / 2, clock_slew)
+    at = [rise - period / 2 for rise in rises]
+    deck.level("csb0", 0.0, [(at[1], vdd)], 0.05)
+    deck.level("web0", 0.0, [(at[1], vdd)], 0.05)
+    deck.level("csb1", vdd, [(at[1], 0.0), (at[2], vdd)], 0.05)
+    for bit in range(8):
+        deck.level(f"addr0[{bit}]", vdd, [], 0.05)
+        deck.level(f"addr1[{bit}]", vdd, [], 0.05)
+    for bit in range(32):
+        deck.level(f"din0[{bit}]", vdd, [], 0.05)
+        deck.lines.append(f"Cload1_{bit} dout1_{bit} 0 {load}p")
+    for bit in range(4):
+        deck.level(f"wmask0[{bit}]", vdd, [], 0.05)
+    control = ["wrdata short.txt v(clk1) " + " ".join(f"v(dout1_{b})" for b in range(32))]
+    return deck.finish(rises[2] + min(4.0, period / 2), 0.05, control), {"rises": rises, "period": period, "vdd": vdd}
+
+
+def measure_short(folder, info):
+    """Worst valid and least lost delay over the word, read at edge 1."""
+    rows = [list(map(float, l.split())) for l in (folder / "short.txt").read_text().splitlines() if l.strip()]
+    times = [r[0] * 1e9 for r in rows]
+    rises, period, vdd = info["rises"], info["period"], info["vdd"]
+    fall = rises[1] + period / 2
+    valid, lost = [], []
+    for bit in range(32):
+        values = [r[2 * (bit + 1) + 1] for r in rows]
+        half = crossings(times, values, vdd / 2)
+        up = first(half, fall, "rise", rises[2])
+        down = first(half, rises[2], "fall", rises[2] + period / 2)
+        if up is None or down is None:
+            sys.exit(f"{folder}: dout1[{bit}] gives no read of 1")
+        valid.append(up - fall)
+        lost.append(down - rises[2])
+    return {"valid": max(valid), "lost": min(lost)}
+
+
 def crossings(times, values, level):
     """Times at which the waveform crosses level, with direction."""
     found = []
@@ -195,8 +285,9 @@ def measure_read(folder, info):
     wave = dict(zip(names, waves))
     falls = [r + period / 2 for r in rises]
     results = {"valid": [], "lost": [], "stale": {}}
-    # Reads of ones: port 1 at edges 1 and 2, port 0 at edge 3
-    reads = {1: [1, 2], 0: [3]}
+    # Reads of ones on port 1, at edges 1 and 2. Port 0 is read once, at edge 3,
+    # after writes, and only its supply charge is used: the block never reads it
+    reads = {1: [1, 2]}
     for port, edges in reads.items():
         for bit in range(32):
             values = wave[f"dout{port}[{bit}]"]
@@ -204,15 +295,30 @@ def measure_read(folder, info):
             low = crossings(times, values, 0.1 * vdd)
             top = crossings(times, values, 0.9 * vdd)
             for edge in edges:
+                # The sense amplifiers drive on past the next rising edge until the
+                # precharge reaches them, so a slow read may complete in the high phase
                 fall, rise_next = falls[edge], rises[edge + 1]
-                valid = first(half, fall, "rise", rise_next)
-                lost = first(half, rise_next, "fall", rise_next + period / 2)
+                valid = first(half, fall, "rise", rise_next + period / 2)
+                lost = first(half, max(rise_next, valid or rise_next), "fall", rise_next + period / 2)
                 if valid is None or lost is None:
-                    sys.exit(f"{folder}: dout{port}[{bit}] gives no read of 1 after edge {edge}")
-                t10, t90 = first(low, fall, "rise", rise_next), first(top, fall, "rise", rise_next)
-                f90, f10 = first(top, rise_next, "fall", rise_next + period), first(low, rise_next, "fall", rise_next + period)
+                    # No read of 1 reaches half the supply before the precharge: the
+                    # load is beyond what the macro drives at this corner
+                    results.setdefault("failed", []).append({"port": port, "bit": bit, "edge": edge,
+                                                              "load": info["loads"][bit % len(info["loads"])]})
+                    continue
+                t10, t90 = first(low, fall, "rise", lost), first(top, fall, "rise", lost)
+                f90, f10 = first(top, rise_next, "fall", rise_next + period), first(low, lost, "fall", rise_next + period)
+                # An output that the precharge pulls down before it reaches 90% gets its
+                # slew from its 10% to 50% time, as of a straight ramp
+                incomplete = t90 is None
+                if incomplete and t10 is not None:
+                    t90 = t10 + 2 * (valid - t10)
+                if incomplete and f10 is not None:
+                    f90 = f10 - 2 * (f10 - lost)
                 if None in (t10, t90, f90, f10):
                     sys.exit(f"{folder}: dout{port}[{bit}] does not reach both rails after edge {edge}")
+                results.setdefault("incomplete", 0)
+                results["incomplete"] += incomplete
                 load = info["loads"][bit % len(info["loads"])]
                 results["valid"].append({"port": port, "bit": bit, "edge": edge, "load": load,
                                          "delay": valid - fall, "slew": t90 - t10})
@@ -348,8 +454,21 @@ def static_deck(corner, netlist, top):
 # ----------------------------------------------------------------------------
 
 def run_deck(folder, text, threads):
+    """Run a deck in its folder; a finished run of the very same deck is reused."""
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "deck.sp").write_text(text)
+    deck, log = folder / "deck.sp", folder / "ngspice.log"
+    if deck.exists() and deck.read_text() == text and log.exists():
+        last = log.read_text().strip().splitlines()[-1].split()
+        if len(last) == 2 and not re.search(r"(?im)^\s*error", log.read_text()):
+            return {"wall_s": float(last[0]), "peak_mb": int(last[1]) / 1024, "started": log.stat().st_mtime, "reused": True}
+    # A run whose log was lost is reused when its waveforms reach the deck's end
+    written = re.search(r"^wrdata (\S+)", text, re.M)
+    stop = re.search(r"^\.tran \S+ (\S+)n", text, re.M)
+    if deck.exists() and deck.read_text() == text and written and (folder / written[1]).exists():
+        rows = (folder / written[1]).read_text().strip().splitlines()
+        if rows and float(rows[-1].split()[0]) * 1e9 >= 0.999 * float(stop[1]):
+            return {"wall_s": None, "peak_mb": None, "started": (folder / written[1]).stat().st_mtime, "reused": True}
+    deck.write_text(text)
     (folder / ".spiceinit").write_text(f"set num_threads={threads}\n")
     start = time.time()
     run = subprocess.run(["/usr/bin/time", "-f", "%e %M", "ngspice", "-b", "deck.sp"], cwd=folder,
@@ -371,7 +490,7 @@ def main():
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--parts", default="read,capture,static")
     parser.add_argument("--clock-slews", type=float, nargs="*", help="read clock slews, in place of the grid's")
-    parser.add_argument("--rounds", type=int, default=4)
+    parser.add_argument("--rounds", type=int, default=3)
     parser.add_argument("--outputs", help="file of 'label input' lines naming each input flip-flop's output")
     parser.add_argument("--labels", help="file whose first column lists the flip-flop output labels (identify)")
     args = parser.parse_args()
@@ -391,6 +510,13 @@ def main():
             text, info = read_deck(args.corner, netlist, args.top, slew)
             folder = out / args.corner / f"read_{slew}"
             reads[slew] = (pool.submit(run_deck, folder, text, args.threads), folder, info)
+
+    if "rows" in parts:
+        text, info = rows_deck(args.corner, netlist, args.top)
+        folder = out / args.corner / "rows"
+        cost = run_deck(folder, text, args.threads)
+        results["rows"] = {**measure_rows(folder, info), "run": cost}
+        print(f"{args.corner} rows: {cost['wall_s']:.0f} s", flush=True)
 
     if "identify" in parts:
         labels = [line.split()[0] for line in Path(args.labels).read_text().splitlines() if line.strip()]

@@ -52,7 +52,10 @@ def grid_of(entries, key_a, key_b):
 def read_tables(result, port):
     """Valid and lost tables of one port: {name: rows over clock slew by load}."""
     slews = sorted(float(s) for s in result["read"])
-    loads = sorted({e["load"] for s in result["read"].values() for e in s["valid"]})
+    # Loads at which some bit gave no read at this corner are left out of the tables,
+    # and the largest load kept is the outputs' max_capacitance
+    failed = {e["load"] for s in result["read"].values() for e in s.get("failed", [])}
+    loads = sorted({e["load"] for s in result["read"].values() for e in s["valid"]} - failed)
     tables = {key: [] for key in ("valid", "valid_slew", "lost", "lost_slew")}
     for slew in slews:
         measured = result["read"][str(slew)]
@@ -188,11 +191,16 @@ def main():
         w("        }\n")
 
     def output_bus(port):
-        slews, loads, t = read_tables(result, port)
+        slews, loads, t = read_tables(result, 1)
         clock = f"clk{port}"
         w(f"        bus (dout{port}) {{\n            bus_type : data ;\n            direction : output ;\n")
         w(f"            max_capacitance : {loads[-1]:.4f} ;\n")
         w(f"            memory_read () {{\n                address : addr{port} ;\n            }}\n")
+        if port == 0:
+            # Port 0 only writes in every product, and its outputs are left open:
+            # its read arcs are not characterised
+            w("        }\n")
+            return
         w(f"            pin (dout{port}[31:0]) {{\n")
         # Valid data: a read of 0 leaves the output low, so the fall takes the rise's time
         w(f"                timing () {{\n                    related_pin : \"{clock}\" ;\n")
@@ -213,7 +221,7 @@ def main():
 
     def clock_pin(port):
         name = f"clk{port}"
-        valid = max(max(row) for row in read_tables(result, port)[2]["valid"])
+        valid = max(max(row) for row in read_tables(result, 1)[2]["valid"])
         width = valid
         w(f"        pin ({name}) {{\n            clock : true ;\n            direction : input ;\n")
         w(f"            capacitance : {pins[name]:.5f} ;\n")

@@ -27,7 +27,8 @@ step() {
 }
 
 # Model, unit benches and the sign-off of the sources: release 1.0 for the
-# base, revision 1.1, the four-bank dfp4 and the speed grade dfp100
+# base, revision 1.1, the four-bank dfp4 and the speed grade dfp100; the
+# committed SRAM views as Liberty, and the evaluated device models
 lane_sources() {
     step model           python3 -m pytest -q -p no:cacheprovider model
     step unit_event      env BUILD_DIR="$log_dir/unit_event" THREADS="$threads" tests/unit/run_unit.sh
@@ -38,6 +39,9 @@ lane_sources() {
     step signoff_dfp4    signoff run signoff/dfp4.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-dfp4-sources
     step signoff_dfp100  signoff run signoff/dfp100.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-dfp100-sources
     step revision_bench  make revision-bench-check NUM_CORES="$threads"
+    step sram_views      signoff run signoff/sram256x32.toml --only lock,liberty -j "$threads" --out build/signoff/ci-sram-views
+    step sram_fast       make sram-fast-check
+    step sram_fast_fail  make sram-fast-check-fail
 }
 
 # The base through placement, its checks, the proof of its netlist, and the

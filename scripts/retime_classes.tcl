@@ -208,6 +208,16 @@ puts $text "class, which then counts in both rows: $shared(setup) setup and $sha
 close $text
 close $csv
 
+# The worst read path and the worst SRAM input paths in full, for the budget
+# of each lever
+set input_pins [lsearch -all -inline -regexp [lmap pin [get_pins -of_objects $macros] {get_full_name $pin}] $input_pattern]
+sta::redirect_file_begin $::env(RETIME_OUT).paths.txt
+report_checks -from $read_pins -path_delay max -format full_clock_expanded -digits 3 -no_line_splits
+report_checks -from $read_pins -path_delay min -format full_clock_expanded -digits 3 -no_line_splits
+report_checks -to [get_pins $input_pins] -path_delay max -format full_clock_expanded -digits 3 -no_line_splits
+report_checks -to [get_pins $input_pins] -path_delay min -format full_clock_expanded -digits 3 -no_line_splits
+sta::redirect_file_end
+
 set report [open $::env(RETIME_OUT).txt]
 puts [read $report]
 close $report

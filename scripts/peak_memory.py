@@ -1,0 +1,51 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# peak_memory.py : run a command and report its wall time and peak memory
+# ----------------------------------------------------------------------------
+"""Run a command in a process group of its own, sample the resident memory
+of the whole group every two seconds, and print the wall time and the peak
+when it ends. The command's exit status is returned."""
+
+import os
+import signal
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+
+def group_rss(group):
+    total = 0
+    for entry in Path("/proc").iterdir():
+        if not entry.name.isdigit():
+            continue
+        try:
+            fields = (entry / "stat").read_text().rsplit(")", 1)[1].split()
+            if int(fields[2]) != group:
+                continue
+            total += int(fields[21]) * os.sysconf("SC_PAGE_SIZE")
+        except (OSError, IndexError, ValueError):
+            continue
+    return total
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit("usage: peak_memory.py REPORT COMMAND...")
+    report, command = sys.argv[1], sys.argv[2:]
+    start = time.time()
+    child = subprocess.Popen(command, start_new_session=True)
+    peak = 0
+    while child.poll() is None:
+        peak = max(peak, group_rss(child.pid))
+        time.sleep(2)
+    wall = time.time() - start
+    line = f"{' '.join(command)}: exit {child.returncode}, {wall:.0f} s, peak {peak / 2**30:.1f} GB\n"
+    with open(report, "a") as handle:
+        handle.write(line)
+    print(line, end="")
+    sys.exit(child.returncode)
+
+
+if __name__ == "__main__":
+    main()
