@@ -28,7 +28,9 @@ from pathlib import Path
 CORNERS = {
     "ss_100C_1v60": {"section": "ss", "vdd": 1.60, "temp": 100.0, "period": 14.0},
     "tt_025C_1v80": {"section": "tt", "vdd": 1.80, "temp": 25.0, "period": 10.0},
-    "ff_n40C_1v95": {"section": "ff", "vdd": 1.95, "temp": -40.0, "period": 8.0},
+    # The fast corner times hold: its read is run at the least clock slew, which
+    # gives the least lost-data delay, and stands for every slew
+    "ff_n40C_1v95": {"section": "ff", "vdd": 1.95, "temp": -40.0, "period": 8.0, "read_clock_slews": [0.05]},
 }
 
 # Index grids (ns, pF)
@@ -506,7 +508,7 @@ def main():
     # Reads are long: they start first and are collected at the end
     reads = {}
     if "read" in parts:
-        for slew in (args.clock_slews or CLOCK_SLEWS):
+        for slew in (args.clock_slews or CORNERS[args.corner].get("read_clock_slews", CLOCK_SLEWS)):
             text, info = read_deck(args.corner, netlist, args.top, slew)
             folder = out / args.corner / f"read_{slew}"
             reads[slew] = (pool.submit(run_deck, folder, text, args.threads), folder, info)
