@@ -614,7 +614,8 @@ def main():
             measured = measure_read(folder, info)
             measured["run"] = cost
             results["read"][str(slew)] = measured
-            print(f"{args.corner} read, clock slew {slew}: {cost['wall_s']:.0f} s, {cost['peak_mb']:.0f} MB", flush=True)
+            timing = "time not recorded" if cost["wall_s"] is None else f"{cost['wall_s']:.0f} s, {cost['peak_mb']:.0f} MB"
+            print(f"{args.corner} read, clock slew {slew}: {timing}", flush=True)
 
     result_path.write_text(json.dumps(results, indent=1, sort_keys=True))
     print(f"{result_path} written")

@@ -62,8 +62,11 @@ def main():
     for corner, r in results.items():
         reads = [s["run"] for s in r["read"].values()]
         captures = r["capture"]["runs"]
-        rows.append([corner, f"{max(x['wall_s'] for x in reads):.0f} s", f"{max(x['wall_s'] for x in captures):.0f} s",
-                     f"{max(x['peak_mb'] for x in reads + captures):.0f} MB"])
+        def longest(runs, key):
+            known = [x[key] for x in runs if x[key] is not None]
+            return f"{max(known):.0f}" if known else "not recorded"
+        rows.append([corner, f"{longest(reads, 'wall_s')} s", f"{longest(captures, 'wall_s')} s",
+                     f"{longest(reads + captures, 'peak_mb')} MB"])
     print(table(["Corner", "read deck, longest", "capture deck, longest", "peak of one run"], rows))
 
     print("\nPlain against extracted netlist, read at clock slew 0.05 ns\n")
@@ -71,7 +74,7 @@ def main():
     for corner, r in results.items():
         plain_path = Path(args.plain) / f"{corner}.json"
         if not plain_path.exists():
-            rows.append([corner, "--", "--", "not run"])
+            rows.append([corner, "--", "--", "--", "not run"])
             continue
         plain = json.loads(plain_path.read_text())
         for arc, pick in (("valid", max), ("lost", min)):
@@ -99,16 +102,15 @@ def main():
     rows.append(["addr1 pin capacitance (pF)", f"{kit.attribute('addr1', 'capacitance'):.4f}", f"{own.attribute('addr1', 'capacitance'):.4f}"])
     print(table(["Arc (kit's grid point)", "kit", "project"], rows))
 
-    print("\nAccess power of one SRAM, a write and a read every cycle\n")
+    print("\nAccess power of one SRAM, a write and a read every cycle, static current included\n")
     rows = []
     for corner, r in results.items():
         measured = r["read"][min(r["read"], key=float)]
-        charge, vdd, period = measured["charge_pc"], r["vdd"], r["period"]
-        leak_pj = r["static"]["leakage_mw"] * period
-        write = charge[0] * vdd - leak_pj
+        charge, vdd = measured["charge_pc"], r["vdd"]
+        write = charge[0] * vdd
         read1 = (charge[1] - charge[0]) * vdd
         for clock, limit in ((13.0, 8.0), (12.5, 8.0), (10.0, 10.4)):
-            power = (write + read1) / clock + r["static"]["leakage_mw"]
+            power = (write + read1) / clock
             rows.append([corner, f"{write:.2f}", f"{read1:.2f}", f"{clock} ns", f"{power:.2f}", f"{limit}"])
     print(table(["Corner", "write (pJ)", "read (pJ)", "clock", "power (mW)", "locked figure (mW)"], rows))
 

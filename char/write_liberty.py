@@ -98,12 +98,13 @@ def energies(result):
     """Access energies in pJ from the supply charge of each cycle of the read deck."""
     measured = result["read"][min(result["read"], key=float)]
     charge = measured["charge_pc"]
-    vdd, period = result["vdd"], result["period"]
-    leak = result["static"]["leakage_mw"] * period  # pJ a cycle
-    # Cycles: a write; a write with a port 1 read; the same in one row; two reads
-    write = charge[0] * vdd - leak
+    vdd = result["vdd"]
+    # Cycles: a write; a write with a port 1 read; the same in one row; two reads.
+    # The static current of the unwritten cells is not taken off, so each figure
+    # is an upper bound
+    write = charge[0] * vdd
     read1 = (charge[1] - charge[0]) * vdd
-    read0 = charge[3] * vdd - leak - read1
+    read0 = charge[3] * vdd - read1
     return {"write": write, "read0": read0, "read1": read1}
 
 

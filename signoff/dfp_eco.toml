@@ -43,6 +43,12 @@ max    = 1434
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/dfp/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# The project's views of the macro, by corner role
+[macro.lib]
+slow    = "views/sram/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60.lib"
+typical = "views/sram/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib"
+fast    = "views/sram/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95.lib"
+
 [[timing.macro_pin]]
 name   = ["*.u_macro/addr0[*]", "*.u_macro/addr1[*]", "*.u_macro/din0[*]", "*.u_macro/wmask0[*]", "*.u_macro/csb0", "*.u_macro/csb1", "*.u_macro/web0"]
 reason = "the SRAM view limits input slew to 0.04 ns, which no cell meets; these pins are held to the SDC's 1.0 ns instead"
