@@ -15,6 +15,7 @@ the failing case with a short read arc) is judged against the same runs.
 """
 
 import argparse
+import concurrent.futures
 import json
 import sys
 from pathlib import Path
@@ -33,11 +34,11 @@ def simulate(corner, netlist, out, view, threads, inputs_file):
         return json.loads(cache.read_text())
     found = {}
 
-    # Read at one point between the grid's
-    text, info = sram_char.short_read_deck(corner, netlist, "sram_flat", CLOCK_SLEW, LOAD)
+    # Read at one point between the grid's, beside the capture run
+    text, info_read = sram_char.short_read_deck(corner, netlist, "sram_flat", CLOCK_SLEW, LOAD)
     folder = out / "read"
-    found["read_run"] = sram_char.run_deck(folder, text, threads)
-    found["read"] = {"1": sram_char.measure_short(folder, info)}
+    pool = concurrent.futures.ThreadPoolExecutor(2)
+    read_job = pool.submit(sram_char.run_deck, folder, text, threads)
 
     # Address bits at the view's setup and hold, the other inputs with room
     outputs = {}
@@ -60,6 +61,8 @@ def simulate(corner, netlist, out, view, threads, inputs_file):
                                         [outputs[name] for name in sram_char.inputs()])
     folder = out / "capture"
     found["capture_run"] = sram_char.run_deck(folder, text, threads)
+    found["read_run"] = read_job.result()
+    found["read"] = {"1": sram_char.measure_short(out / "read", info_read)}
     rows = [list(map(float, line.split())) for line in (folder / "q.txt").read_text().splitlines() if line.strip()]
     times = [row[0] * 1e9 for row in rows]
     rises, vdd = info["rises"], info["vdd"]
