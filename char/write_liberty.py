@@ -222,8 +222,10 @@ def main():
 
     def clock_pin(port):
         name = f"clk{port}"
-        valid = max(max(row) for row in read_tables(result, 1)[2]["valid"])
-        width = valid
+        # The low phase must hold the slowest read; the high phase is given the
+        # half period that the read deck ran with, as no shorter one was run
+        low = max(max(row) for row in read_tables(result, 1)[2]["valid"])
+        high = result["period"] / 2
         w(f"        pin ({name}) {{\n            clock : true ;\n            direction : input ;\n")
         w(f"            capacitance : {pins[name]:.5f} ;\n")
         if port == 0:
@@ -235,8 +237,8 @@ def main():
             w(scalar("rise_power", value / 2, 16))
             w(scalar("fall_power", value / 2, 16))
             w("            }\n")
-        w(f"            min_pulse_width_high : {width:.4f} ;\n            min_pulse_width_low : {width:.4f} ;\n")
-        w(f"            min_period : {2 * width:.4f} ;\n        }}\n")
+        w(f"            min_pulse_width_high : {high:.4f} ;\n            min_pulse_width_low : {low:.4f} ;\n")
+        w(f"            min_period : {high + low:.4f} ;\n        }}\n")
 
     input_bus("din0", "data", 32, "clk0", True)
     input_bus("addr0", "addr", 8, "clk0", False)
