@@ -2,9 +2,9 @@
 # ----------------------------------------------------------------------------
 # peak_memory.py : run a command and report its wall time and peak memory
 # ----------------------------------------------------------------------------
-"""Run a command in a process group of its own, sample the resident memory
-of the whole group every two seconds, and print the wall time and the peak
-when it ends. The command's exit status is returned."""
+"""Run a command, sample the resident memory of it and all its descendants
+every two seconds, and print the wall time and the peak when it ends. The
+command's exit status is returned."""
 
 import os
 import signal
@@ -14,18 +14,26 @@ import time
 from pathlib import Path
 
 
-def group_rss(group):
-    total = 0
+def tree_rss(root):
+    """Resident memory of a process and all its descendants, in bytes."""
+    parents, rss = {}, {}
     for entry in Path("/proc").iterdir():
         if not entry.name.isdigit():
             continue
         try:
             fields = (entry / "stat").read_text().rsplit(")", 1)[1].split()
-            if int(fields[2]) != group:
-                continue
-            total += int(fields[21]) * os.sysconf("SC_PAGE_SIZE")
+            parents[int(entry.name)] = int(fields[1])
+            rss[int(entry.name)] = int(fields[21]) * os.sysconf("SC_PAGE_SIZE")
         except (OSError, IndexError, ValueError):
             continue
+    children = {}
+    for pid, parent in parents.items():
+        children.setdefault(parent, []).append(pid)
+    total, stack = 0, [root]
+    while stack:
+        pid = stack.pop()
+        total += rss.get(pid, 0)
+        stack += children.get(pid, [])
     return total
 
 
@@ -37,7 +45,7 @@ def main():
     child = subprocess.Popen(command, start_new_session=True)
     peak = 0
     while child.poll() is None:
-        peak = max(peak, group_rss(child.pid))
+        peak = max(peak, tree_rss(child.pid))
         time.sleep(2)
     wall = time.time() - start
     line = f"{' '.join(command)}: exit {child.returncode}, {wall:.0f} s, peak {peak / 2**30:.1f} GB\n"
