@@ -8,11 +8,11 @@ dfp,core_area_um2,3.5217e+06
 dfp,die_area_um2,3.60388e+06
 dfp,excepted_endpoints,5047
 dfp,exceptions,14
-dfp,hold_slack_ns,0.121154
+dfp,hold_slack_ns,0.051551
 dfp,max_delays_ns,12.5
 dfp,period_ns,13
 dfp,power_mw,97.6903
-dfp,setup_slack_ns,0.973524
+dfp,setup_slack_ns,-5.35753
 dfp,synth_cells,39146
 dfp,timed_endpoints,37365
 dfp,wire_length_um,2.57703e+06
@@ -25,11 +25,11 @@ dfp100,core_area_um2,3.5217e+06
 dfp100,die_area_um2,3.60388e+06
 dfp100,excepted_endpoints,5047
 dfp100,exceptions,14
-dfp100,hold_slack_ns,0.107355
+dfp100,hold_slack_ns,-0.001648
 dfp100,max_delays_ns,10
 dfp100,period_ns,10
 dfp100,power_mw,128.278
-dfp100,setup_slack_ns,0.50294
+dfp100,setup_slack_ns,-7.17629
 dfp100,synth_cells,42000
 dfp100,timed_endpoints,38725
 dfp100,wire_length_um,2.78923e+06
@@ -42,11 +42,11 @@ dfp4,core_area_um2,5.41785e+06
 dfp4,die_area_um2,5.51967e+06
 dfp4,excepted_endpoints,5521
 dfp4,exceptions,14
-dfp4,hold_slack_ns,0.121545
+dfp4,hold_slack_ns,-0.058337
 dfp4,max_delays_ns,12.5
 dfp4,period_ns,13
 dfp4,power_mw,157.912
-dfp4,setup_slack_ns,1.16526
+dfp4,setup_slack_ns,-4.86911
 dfp4,synth_cells,45179
 dfp4,timed_endpoints,46727
 dfp4,wire_length_um,3.42131e+06
@@ -60,11 +60,11 @@ dfp4_eco,die_area_um2,5.51967e+06
 dfp4_eco,eco_cells_spent,0
 dfp4_eco,excepted_endpoints,5521
 dfp4_eco,exceptions,14
-dfp4_eco,hold_slack_ns,0.121545
+dfp4_eco,hold_slack_ns,-0.058337
 dfp4_eco,max_delays_ns,12.5
 dfp4_eco,period_ns,12.5
 dfp4_eco,power_mw,159.637
-dfp4_eco,setup_slack_ns,0.665259
+dfp4_eco,setup_slack_ns,-5.11911
 dfp4_eco,synth_cells,45179
 dfp4_eco,timed_endpoints,46727
 dfp4_eco,wire_length_um,3.42131e+06
@@ -78,11 +78,11 @@ dfp_eco,die_area_um2,3.60388e+06
 dfp_eco,eco_cells_spent,0
 dfp_eco,excepted_endpoints,5047
 dfp_eco,exceptions,14
-dfp_eco,hold_slack_ns,0.121154
+dfp_eco,hold_slack_ns,0.051551
 dfp_eco,max_delays_ns,12.5
 dfp_eco,period_ns,12.5
 dfp_eco,power_mw,98.8992
-dfp_eco,setup_slack_ns,0.473524
+dfp_eco,setup_slack_ns,-5.60753
 dfp_eco,synth_cells,39146
 dfp_eco,timed_endpoints,37365
 dfp_eco,wire_length_um,2.57703e+06
@@ -95,11 +95,11 @@ dfp_rev11,core_area_um2,3.5217e+06
 dfp_rev11,die_area_um2,3.60388e+06
 dfp_rev11,excepted_endpoints,5047
 dfp_rev11,exceptions,14
-dfp_rev11,hold_slack_ns,0.121282
+dfp_rev11,hold_slack_ns,0.044771
 dfp_rev11,max_delays_ns,12.5
 dfp_rev11,period_ns,12.5
 dfp_rev11,power_mw,98.9099
-dfp_rev11,setup_slack_ns,0.473524
+dfp_rev11,setup_slack_ns,-5.61316
 dfp_rev11,synth_cells,39286
 dfp_rev11,timed_endpoints,37365
 dfp_rev11,wire_length_um,2.58311e+06
