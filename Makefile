@@ -6,6 +6,8 @@
 LEVEL       ?= dfp
 NUM_BANKS   ?= 2
 NUM_CORES   ?= 8
+# Jobs of each sign-off run, where given; its memory grows with them
+SIGNOFF_JOBS ?=
 CLK_PERIOD  ?= 13.0
 BUILD_DIR   ?= build/dfp
 PYTHON_EXE  ?= python3
@@ -638,7 +640,7 @@ signoff-base: final
 	$(MAKE) final-equiv-fail-check
 	$(MAKE) shift-hold
 	$(MAKE) shift-hold-fail-check
-	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
+	signoff run signoff/$(LEVEL).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/$(LEVEL)
 
 signoff-level: signoff-base
 	$(MAKE) eco
@@ -646,7 +648,7 @@ signoff-level: signoff-base
 	$(MAKE) eco-layout-figures
 	$(MAKE) eco-equiv
 	$(MAKE) eco-shift-hold
-	signoff run signoff/$(LEVEL)_eco.toml --out build/signoff/$(LEVEL)_eco
+	signoff run signoff/$(LEVEL)_eco.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/$(LEVEL)_eco
 	$(MAKE) spares
 	$(MAKE) spares-fail-check
 
@@ -661,7 +663,7 @@ signoff-databases: signoff-level
 	$(MAKE) rev11-equiv
 	$(MAKE) rev11-equiv-old-rtl
 	$(MAKE) rev11-shift-hold
-	signoff run signoff/dfp_rev11.toml --out build/signoff/dfp_rev11
+	signoff run signoff/dfp_rev11.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/dfp_rev11
 
 # Hand-off views of the base and ECO databases: GDS, LEF, Liberty and SPEF
 # at the slow and fast corners, netlist and the constraints of both modes
