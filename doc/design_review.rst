@@ -228,3 +228,76 @@ the drop (about 2%) held. Its findings are E1 to E3.
         product, while ``dfp100`` reads ``dfp``'s ID                       ``dfp``), and that the ID gives the bank count      cycles behind ``dfp``); sign-off
                                                                            and revision                                        ``bench`` on ``dfp100``
    ==== ========================================================= ======== =================================================== ===============================
+
+8. Review of the memory timing
+==============================
+
+Section 14 of the architecture plan and the locked limits of the SRAM views
+came with five findings, M1 to M5, and three cautions, C1 to C3, each with
+its row below. The characterisation plan (``doc/sram_views.rst``) was then
+reviewed by a fresh reader with only the requirements and the plan, before
+any ECO work. Its five findings are F1 to F5. Figures are those of run R021.
+
+.. table:: Review of the memory timing
+
+   ==== ========================================================= ======== =================================================== ===============================
+   No.  Failing case                                              Severity Fix                                                 Covered by
+   ==== ========================================================= ======== =================================================== ===============================
+   M1   ``dout1`` has no output latch, so a register one cycle    major    no full-cycle read; a product whose slow read       read decks at the slow and
+        later takes the next word or a precharged 0, while a               fails the bound of ``doc/sram_views.rst`` section   typical corners: at the edge
+        minimum-period test would pass                                     2 is listed as unreachable                          after the read of a word of
+                                                                                                                               ones that is followed by a read
+                                                                                                                               of zeros, ``dout1`` is 0.06 to
+                                                                                                                               0.72 of the supply, and at the
+                                                                                                                               edge after that 0.00 (the next
+                                                                                                                               word)
+   M2   nothing times the loss of read data; a register moved     major    the views carry a rising-edge arc for the lost      the lost arc is 1.64 to 2.44 ns
+        to the pin and clocked 0.43 ns after ``clk1`` would miss           data at all three corners                           at the fast corner, 3.08 to
+        hold unseen                                                                                                            4.78 ns at the slow one (not
+                                                                                                                               0.15 to 0.35 ns); fast-corner
+                                                                                                                               hold of class ``SRAM read data``
+                                                                                                                               on all six databases
+   M3   new views in the flow would re-synthesize ``dfp``'s base  major    the released levels keep their flow inputs; the     the six final DEFs rebuilt in a
+        and break the byte-for-byte check of the released DEFs             views go into the sign-off configurations only      clean checkout, byte for byte
+   M4   the kit's transistor netlist holds no wire                major    the views come from the layout extracted with       ``make sram-plain``: the wiring
+                                                                           capacitance; the plain netlist's read is given      adds 73% to 87% to the read;
+                                                                           beside it                                           the plain netlist never reads
+                                                                                                                               a 0 back
+   M5   the models check's run time is unknown                    major    one read transient is timed at each corner first;   the check's form had not read
+                                                                           the job count follows; the check that cannot        the netlist after 46.8 minutes
+                                                                           finish stays open with a ``tool:`` reason, and      of CPU (3.46 GB and rising);
+                                                                           the project's re-simulation of the binding arcs     evaluated models: 0.92 GB,
+                                                                           stands in                                           2,775 to 5,151 s a read deck;
+                                                                                                                               ``make sram-resim-check`` and
+                                                                                                                               its failing case
+   C1   fast-corner input hold of the macro is likely positive,   caution  the views carry measured setup and hold; SRAM       hold is +0.287 ns for address
+        against released hold of +0.107 to +0.122 ns                       input hold is re-timed at the fast corner           and data at the fast corner;
+                                                                                                                               class ``SRAM inputs`` (R021)
+   C2   SRAM inputs reach 1.0 ns of slew and clock pins 150 ps;   caution  constraint tables to 1.0 ns of data slew and 0.35   ``doc/sram_views.rst`` section
+        the kit's tables end at 40 ps and 27.6 fF                          ns of clock slew, read tables to 0.06 pF (0.03 pF   4
+                                                                           at the slow corner, beyond which no read completes)
+   C3   bank row A faces its read edge south; registers moved     caution  no register is moved: no product can meet the read  ``doc/sram_views.rst`` section
+        there add 400 to 650 um to the one-cycle add path                  at the slow corner with any lever (R021)            10
+   F1   setup and hold are judged by the input flip-flop          major    listed as a weakness: the search judges the flip-   ``make sram-resim-check``
+        capturing, not by a correct read or write; rise and fall           flop only; each bus mixes the four pairings of      (address bits taken at the
+        were thought mixed                                                 direction and slew along its bits, so both          views' figures); not judged:
+                                                                           directions are searched at each slew; single pins   a full access at the limit
+                                                                           (csb0, web0, csb1) are searched at one pairing
+   F2   the worst pattern: same-row write and read, unwritten     major    the read deck writes 254 while port 1 reads 255,    the same-row read is 1.0 ns
+        cells, reads of 0 not checked                                      the same row; the level of ``dout1`` while zeros    slower at the slow corner and
+                                                                           are read is recorded; column backgrounds and        is the views' figure; zeros
+                                                                           checkerboards are not run                           read at most 0.03 of the
+                                                                                                                               supply; the unwritten cells'
+                                                                                                                               current makes the leakage an
+                                                                                                                               upper bound
+   F3   capacitance only, no resistance; labels might merge nets; major    the limits ask for capacitance (what the check      labelled and unlabelled
+        no plain-versus-extracted rule                                     extracts); labelled and unlabelled extractions      extractions: 127,368
+                                                                           are compared; the plain figures are given; a read   transistors, 372,912
+                                                                           faster extracted than plain would be flagged        capacitors, 98.56 pF each;
+                                                                                                                               ``make sram-plain``
+   F4   minimum pulse width and period are derived, not searched  major    listed as a weakness: the low phase is given the    ``doc/sram_views.rst``
+                                                                           slowest read, the high phase the read deck's half   section 4
+                                                                           period, as no shorter one was run
+   F5   the reachability bound leaves out the 10% derate, the     major    the bound is given both ways, and each product's    ``doc/sram_views.rst`` section
+        read-data wire and clock OCV                                       levers are worked on its own paths                  10; sign-off ``slack``
+   ==== ========================================================= ======== =================================================== ===============================

@@ -386,3 +386,62 @@ The SRAM read keeps half a cycle, 5.0 ns. On the final layout it has
 -1.3 ns if the read took the 3.0 ns of the kit's Verilog model (both
 estimates; ``doc/dfp100.rst`` section 6). The chip team should weigh this
 before using the speed grade at 100 MHz.
+
+8. SRAM timing views
+====================
+
+The project characterised the 256 x 32 SRAM at the three sign-off corners
+from the kit's layout extracted with capacitance, and its views
+(``views/sram``, one a corner) replace the kit's typical-only view in every
+sign-off configuration. ``doc/sram_views.rst`` gives the method, the
+figures and their limits. The chip team should time the macro with these
+views, or with its own characterisation, and not with the kit's view.
+
+.. table:: The macro's characterised figures beside the kit's typical view
+
+   ============================== ============ ============ ============ ==============
+   Figure                         ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 Kit, typical
+   ============================== ============ ============ ============ ==============
+   read valid after the falling   6.36-8.74 ns 4.03-5.50 ns 3.10-3.85 ns 0.34-0.48 ns
+   edge (0.002 to 0.03 pF)
+   read data lost after the next  3.08-4.78 ns 2.53-4.03 ns 1.64-2.44 ns not given
+   rising edge
+   read data transition           1.3-3.2 ns   1.6-1.9 ns   1.1-1.4 ns   0.002-0.016 ns
+   address setup / hold           -0.08 /      -0.01 /      -0.01 /      0.103 /
+                                  +0.58 ns     +0.44 ns     +0.29 ns     -0.056 ns
+   minimum period                 15.74 ns     10.50 ns     7.85 ns      1.791 ns
+   ============================== ============ ============ ============ ==============
+
+The table gives, for each database, the margins that the views leave on its
+final layout (run R021): the read at the slow and typical corners, the hold
+of the read-data registers against the lost-data arc at the fast corner, and
+the hold of the SRAM inputs at the fast corner.
+
+.. table:: SRAM margins of each database on the project's views
+
+   =========== ======= ============= ============= ============== ===============
+   Database    Period  Read setup,   Read setup,   Read-data      SRAM input
+                       slow          typical       hold, fast     hold, fast
+   =========== ======= ============= ============= ============== ===============
+   dfp         13.0 ns -5.358 ns     -0.576 ns     +1.450 ns      +0.052 ns
+   dfp_eco     12.5 ns -5.608 ns     -0.826 ns     +1.450 ns      +0.052 ns
+   dfp_rev11   12.5 ns -5.613 ns     -0.832 ns     +1.449 ns      +0.045 ns
+   dfp4        13.0 ns -4.869 ns     -0.255 ns     +1.372 ns      -0.058 ns
+   dfp4_eco    12.5 ns -5.119 ns     -0.505 ns     +1.372 ns      -0.058 ns
+   dfp100      10.0 ns -7.176 ns     -2.205 ns     +1.457 ns      -0.002 ns
+   =========== ======= ============= ============= ============== ===============
+
+No product meets the read at its period with this macro: the slow read is
+longer than half of every period, and no lever of the block (registers
+beside the pins, an earlier read clock within the hold that the lost-data
+arc allows) closes it (``doc/sram_views.rst`` section 10). The macro's
+minimum period and pulse width, and the 1.0 ns slew limit on its read
+outputs, are missed as well. These items stand open in ``signoff/pending``.
+A product that must run at its period needs a faster memory, or a read
+taken over more than half a cycle, which this macro's unlatched outputs do
+not allow.
+
+One write and one read a cycle take at most 6.95 mW at 13.0 ns and 9.03 mW
+at 10.0 ns at the typical corner, with the static current of the unwritten
+cells included, against the 8.0 mW and 10.4 mW that the limits take for
+each SRAM; the power and IR figures keep the locked values.

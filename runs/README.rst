@@ -54,6 +54,12 @@ as the flow reports it.
    R020   abff942   1.3 dfp4         13.0   +1.165   0.00     +0.122       --            0     631,678 (47.9%)
    R020   abff942   1.3 dfp4 ECO     12.5   +0.665   0.00     +0.122       --            0     unchanged
    R020   abff942   1.3 dfp100       10.0   +0.503   0.00     +0.107       --            0     545,239 (49.1%)
+   R021   cb8ae3b   dfp, views       13.0   -5.358   -757.3   +0.052       --            --    unchanged (timing only)
+   R021   cb8ae3b   dfp_eco, views   12.5   -5.608   --       +0.052       --            --    unchanged (timing only)
+   R021   cb8ae3b   rev 1.1, views   12.5   -5.613   --       +0.045       --            --    unchanged (timing only)
+   R021   cb8ae3b   dfp4, views      13.0   -4.869   --       -0.058       --            --    unchanged (timing only)
+   R021   cb8ae3b   dfp4 ECO, views  12.5   -5.119   --       -0.058       --            --    unchanged (timing only)
+   R021   cb8ae3b   dfp100, views    10.0   -7.176   -1033.6  -0.002       --            --    unchanged (timing only)
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
@@ -86,3 +92,4 @@ Records
 * ``r018_release_1_2.rst``: release 1.2 from a clean checkout: ``make signoff`` of the three ``dfp`` databases, ``make signoff-dfp4`` of the two ``dfp4`` databases, ``make handoff`` and the release bars on all five configurations.
 * ``r019_dfp100_layout.rst``: the 100 MHz speed grade ``dfp100``: path classes before and after the RTL splits, the clock tree on the two-bank outline, an antenna fault on an SRAM net, the scan trace's ``bufinv``, and the sign-off.
 * ``r020_release_1_3.rst``: release 1.3 from a clean checkout: ``make signoff``, ``make signoff-dfp4`` (stopped twice by the out-of-memory killer and completed step by step), ``make signoff-dfp100``, ``make handoff`` and the release bars on all six configurations.
+* ``r021_release_1_4.rst``: release 1.4: the SRAM characterised at three corners, its views, every database re-timed on them by path class, the levers of each product, and the release run from a clean checkout.

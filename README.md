@@ -16,95 +16,64 @@ cycles later.
 
 ![dfp100 layout, 10.0 ns, release 1.3](runs/images/r019_dfp100_base.png)
 
-## Status: Release 1.3
+## Status: Release 1.4 (SRAM views at three corners; no product signed off at its period)
 
-Release 1.3 is commit abff942. It adds `dfp100` and keeps the five databases
-of `dfp` and `dfp4` as release 1.2 delivered them. From a clean checkout of
-abff942, with `build/` empty, `make signoff` rebuilt the three `dfp`
-databases and `make signoff-dfp100` the speed grade, each with every script
-of the project's own that it runs passing, and the five released final DEFs
-came out byte for byte as released. `make signoff-dfp4` was stopped twice by
-the out-of-memory killer while other sign-off runs shared the machine; its
-`dfp4` run passed, and its remaining steps (the `dfp4_eco` sign-off and the
-spare report) passed when run on their own. `make handoff` built and read
-back the views of all six databases, and the release bars (`signoff run ...
---release`, each with its own `--out`) passed on all six configurations.
-The release record is `runs/r020_release_1_3.rst` (run R020); the figures
-below come from R019 and R020. Later commits change documents, unit benches
-and the mutant-proof targets only, none of them an input of a database, and
-CI passed on commit 475a903 (32 steps, 1,240 s).
+Release 1.4 characterises the 256 x 32 SRAM with ngspice at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95, from the kit's layout extracted with
+capacitance, and times every product on the project's views in place of the
+kit's typical-only one (`doc/sram_views.rst`, record
+`runs/r021_release_1_4.rst`, run R021). The figures below come from R021,
+at commit cb8ae3b; the views are those of commit a58458b. The databases
+themselves are those of release 1.3: their flow inputs are unchanged, and a
+clean checkout rebuilt all six final DEFs byte for byte (cf91c60c,
+7190d196, 7b4f838b, 756c6102, 62050c20, a6f3f5ae).
 
-| Product | Database | Configuration | Period | Logic | Release bars (R020) |
-|---|---|---|---|---|---|
-| `dfp` | base | `signoff/dfp.toml` | 13.0 ns | release 1.0 | SIGNOFF PASS, 30 passed |
-| `dfp` | timing ECO | `signoff/dfp_eco.toml` | 12.5 ns | release 1.0 | SIGNOFF PASS, 31 passed |
-| `dfp` | revision 1.1 | `signoff/dfp_rev11.toml` | 12.5 ns | revision 1.1 | SIGNOFF PASS, 31 passed |
-| `dfp4` | base | `signoff/dfp4.toml` | 13.0 ns | revision 1.1, 4 banks | SIGNOFF PASS, 30 passed |
-| `dfp4` | timing ECO | `signoff/dfp4_eco.toml` | 12.5 ns | revision 1.1, 4 banks | SIGNOFF PASS, 31 passed |
-| `dfp100` | base | `signoff/dfp100.toml` | 10.0 ns | revision 1.1, two more stages | SIGNOFF PASS, 31 passed |
+The macro reads far slower than the kit's view says: 6.36 to 8.74 ns from
+the falling edge at the slow corner and 4.03 to 5.50 ns at the typical one,
+against 0.34 to 0.48 ns. The read has half a cycle, 5.0 to 6.5 ns, so **no
+product is signed off at its period with this macro**. No lever of the
+block meets the read: registers beside the pins and the earliest read clock
+that hold allows still leave -1.47 to -3.27 ns, and a read a cycle later
+gets the next word. Every miss is a row of `signoff/pending`, with its
+figure and cause, and the chip team is told in `doc/integration.rst`
+section 8.
 
-`dfp100` takes `dfp`'s die (2,400.28 x 1,501.44 um), pins and SRAM places,
-held by its floorplan, its `[frozen]` table against `dfp`'s final DEF, and a
-comparison of its abstract with `dfp`'s. Its plan is `doc/dfp100.rst`, its
-review `doc/design_review.rst` section 7, and its layout record
-`runs/r019_dfp100_layout.rst` (run R019).
-
-| Target | Limit | `dfp` | `dfp4` | `dfp100` |
+| Target | Limit | `dfp` (13.0 / 12.5 ns) | `dfp4` (13.0 / 12.5 ns) | `dfp100` (10.0 ns) |
 |---|---|---|---|---|
-| Setup WNS, ss_100C_1v60 with OCV, base | >= 0 | +0.974 ns at 13.0 ns | +1.165 ns at 13.0 ns | +0.503 ns at 10.0 ns |
-| Setup WNS at 12.5 ns (timing ECO; `dfp` revision 1.1 too) | >= 0 | +0.474 ns | +0.665 ns | -- |
-| Hold, all modes, ff_n40C_1v95 | >= 0 | +0.121 ns | +0.122 ns | +0.107 ns |
-| Shift-mode hold through the lockup latches | >= 0 | +0.203 ns into a latch, +19.31 ns out of one | +0.200 ns into a latch, +19.73 ns out of one | +0.208 ns into a latch, +19.40 ns out of one |
-| Crossing and reset bound (own level's) | 12.5 ns; 10.0 ns for `dfp100` | met | met | met, +1.64 ns worst crossing (flow's extraction) |
-| Clock insertion delay (`clk`), nominal delays, slow corner | <= 3.5 ns (aim 3.3 for `dfp100`) | 3.190 ns latest, 3.036 ns mean | 3.382 ns latest, 3.177 ns mean | 3.287 ns latest, 3.115 ns mean |
-| Clock insertion delay, sign-off's mean latency | <= 3.5 ns | 2.988 ns | 3.153 ns | 3.070 ns |
-| Clock skew (`clk`) at sign-off | <= 0.6 ns (aim 0.45 for `dfp100`) | 0.572 ns | 0.550 ns | 0.430 ns |
-| Clock skew at nominal delays, slow and fast | <= 0.6 ns | 0.392 and 0.129 ns | 0.361 and 0.163 ns | 0.366 and 0.193 ns |
-| Die area | fixed | 3,603,876 um2 (locked 3,603,600 to 3,604,200) | 5,519,665 um2 (locked 5,519,400 to 5,519,900) | 3,603,876 um2 (locked as `dfp`'s) |
-| Utilization, floorplan and final (own script) | 45% at the start | 44.97%, 47.14% | 44.98%, 46.86% | 45.48%, 47.97% |
-| Static IR drop, worst database: sign-off (workload activity), own script (default activity) | <= 3% per rail | 0.42%, 1.01% (8 mW per SRAM) | 0.71%, 1.70% (8 mW) | 0.53%, 1.06% (10.4 mW) |
-| Power, workload, slow corner (estimate) | -- | 97.7 mW | 157.9 mW | 128.3 mW |
-| DRC, LVS | clean | 0 markers, LVS clean, all three | 0 markers, LVS clean, both | 0 markers, LVS clean |
-| Equivalence, routed netlists against their RTL | proved | all three equivalent after reset | both equivalent after reset | equivalent after reset |
-| Cells | about 38,000 | 39,146 at synthesis, 47,824 placed | 45,189 at synthesis, 57,588 placed | 42,000 at synthesis, 51,561 placed |
-| Row time (row_cycles) | <= 256 | 255 | 255 | 255 |
-| Events accepted (accept_pct), also single period and steal pattern | 100 | 100 | 100 | 100 |
-| Latency, least delay from a row end to a transfer (frame run) | stated per product | 36 cycles | 36 cycles | 38 cycles |
-| ECO cells added or moved | <= 3% | 0 of 1,434 | 0 of 1,727 | -- |
+| SRAM read setup, ss_100C_1v60, project's views | >= 0 | -5.358 / -5.608 ns (rev. 1.1 -5.613) | -4.869 / -5.119 ns | -7.176 ns |
+| SRAM read setup, tt_025C_1v80 | >= 0 | -0.576 / -0.826 ns (rev. 1.1 -0.832) | -0.255 / -0.505 ns | -2.205 ns |
+| Read-data hold against the lost-data arc, ff_n40C_1v95 | >= 0 | +1.450 ns | +1.372 ns | +1.457 ns |
+| SRAM input hold, ff_n40C_1v95 | >= 0 | +0.052 ns (rev. 1.1 +0.045) | -0.058 ns | -0.002 ns |
+| SRAM minimum period, slow / typical | <= period | 15.74 / 10.50 ns: missed | missed | missed |
+| SRAM read-output slew | <= 1.0 ns | 1.35 (ff) to 2.90 ns (ss): missed | missed | missed |
+| Setup of every other path class, ss | >= 0 | as release 1.3 (+0.974 / +0.474 ns) | as release 1.3 (+1.165 / +0.665 ns) | as release 1.3 (+0.503 ns) |
+| SRAM views: OpenSTA and Yosys read them, pins and conditions agree | pass | pass (`signoff run signoff/sram256x32.toml --only lock,liberty`) | | |
+| SRAM views against fresh runs (read valid and lost within 5%, address taken at the views' setup and hold) | pass | see R021 section 6 | | |
 
-Figures through the SRAMs rest on their typical-only view with a 10% derate
-and are estimates, as are power and IR drop, which take each SRAM at 8 mW
-(10.4 mW for `dfp100`). The `dfp` and `dfp4` figures are those of R016 and
-R017, which R018 and R020 reproduced byte for byte.
+Closed in release 1.4: the lock; the macro characterised at three corners on
+its extracted layout, with the read-data-lost arc that times the hold of
+the registers that take the read, and constraint and read tables that span
+the layouts' slews and loads; a model form that ngspice can run on the
+127,368 transistors, shown equal to the kit's library; the sign-off
+configurations of all six databases on the views; every database re-timed
+by path class, before and after; the levers worked for each product; the
+review of the plan (M1 to M5, C1 to C3, F1 to F5 in
+`doc/design_review.rst` section 8); CI reads the views.
 
-Closed in release 1.3: `dfp100` from the lock to a signed-off database: its
-level, configuration and bench runs (pclk off an integer ratio), the path
-classes at 10.0 ns and two RTL splits (weighted sum, CORDIC fold; two cycles
-of latency, stated per product in the interface specification), the plan
-and its review (L1 to L7, E1 to E3), unit benches at the new latency,
-mutants and coverage at `dfp`'s bars, CI in four lanes with `dfp100`'s flow,
-proof and early sign-off, the floorplan and abstract held to `dfp`'s, the
-tree rules of `dfp4` on the two-bank outline with two more (hubs out of
-narrow channels and within reach of their taps), nets into SRAM inputs off
-met4, and every own check on its final layout. The crossing bound is now the
-level's in both modes. The specification gives the built two-bank die.
-The four control mutants that survived the locked testbench (two at two
-banks, three at four) are each killed by a unit test, run in CI; proofs
-against the RTL decided none of them (`doc/verification.rst` section 3).
+Open: the SRAM read, minimum period, pulse width and output slew on all six
+databases, and SRAM input hold at the fast corner on `dfp4`, `dfp4_eco`
+and `dfp100` (no ECO was made on databases that cannot close their read);
+the models check's `logic`, `arcs` and `reference`, whose simulations
+cannot finish on this machine (`tool:` rows, with the project's
+re-simulation standing in); the views' setup and hold are judged by the
+input flip-flops only, their pulse width and period are not searched, and
+their leakage and energies include the current of unwritten cells (upper
+bounds). From release 1.3 still open: `dfp100`'s latest sink (12 ps over
+its aim with derates) and loop skew, `dfp4`'s tree aims, metal fill, the
+routed proofs' reset rounds, spare flops off scan.
 
-Open: the SRAM read of `dfp100` keeps half a cycle and has +1.60 ns of slack
-under the kit's typical-only view, but about -1.3 ns if the read took the
-3.0 ns of the kit's Verilog model; no slow-corner view of the macro exists
-and its SPICE netlist was not simulated (R019, `doc/dfp100.rst` section 6).
-`dfp100`'s latest sink is 3.312 ns with 5% derates, 12 ps over its aim of
-3.3 ns (3.287 ns at nominal delays), and its accumulator loops see 0.155 to
-0.238 ns of skew at nominal delays. The `dfp4` tree misses its aims of 3.3 ns
-of insertion and 0.5 ns of sign-off skew (R017). Metal fill and density are
-not drawn or checked. The routed proofs do not compare the reset rounds.
-The spare flops sit on no scan chain, and no spare diode has
-yet been used. Nothing is listed in `signoff/pending` or `tb/pending`. See
-`runs/README.rst` for every run.
-
+Release 1.3 stays at commit abff942 (record `runs/r020_release_1_3.rst`): it
+added `dfp100`, signed off on the kit's typical-only SRAM view.
 Release 1.2 stays at commit 159f4d7 (record `runs/r018_release_1_2.rst`): it
 added `dfp4`. Release 1.1 stays at commit c83bf58 (record
 `runs/r016_release_1_1.rst`): it delivered `dfp` revision 1.1, made in metal
@@ -127,6 +96,8 @@ is kept in `rtl/release_1_0/` for the two files that revision 1.1 changed;
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
+| `char/` | characterisation of the SRAM macro: extraction, ngspice decks, Liberty writer, checks |
+| `views/` | the project's Liberty views of the SRAM, generated by `char/` (`make sram-views`) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 
 ## Tools
@@ -134,8 +105,8 @@ is kept in `rtl/release_1_0/` for the two files that revision 1.1 changed;
 The sign-off command `signoff` is required: it is the project's sign-off, and
 the README's test command calls it. Synthesis, layout, simulation and
 equivalence use the team's installed tools, described in `tools/README.rst`;
-OpenROAD-flow-scripts, OpenROAD, Verilator, KLayout and Python 3.11 are used
-as installed. Nothing is downloaded at build time apart from `pytest`.
+OpenROAD-flow-scripts, OpenROAD, Verilator, KLayout, Magic, ngspice and
+Python 3.11 are used as installed. Nothing is downloaded at build time apart from `pytest`.
 
 ## Commands
 
@@ -152,7 +123,11 @@ as installed. Nothing is downloaded at build time apart from `pytest`.
 | `make rev11` | revision 1.1 in metal on the timing ECO database, with the changed masks in `build/rev11/masks.txt` |
 | `make rev11-equiv`, `make rev11-equiv-old-rtl` | the patched netlist proved against the revision 1.1 RTL, and the same proof failing against release 1.0's |
 | `make spares` | the spare clusters of the base, used and left |
-| `make signoff` | the final layouts, the project's own checks on them, and the whole sign-off runs of all three `dfp` databases |
+| `make -j2 signoff` | `signoff-databases` (the final layouts, the project's own checks on them, and the whole sign-off runs of all three `dfp` databases; `SIGNOFF_JOBS` bounds each run's jobs) beside `signoff-views` |
+| `make signoff-views` | the SRAM views rebuilt (`make -j3 sram-views`, about 1.5 hours on 15 cores), the evaluated-model and re-simulation checks with their failing cases, and `signoff run signoff/sram256x32.toml --only lock,liberty,rebuilt` |
+| `make sram-views`, `make sram-plain` | the characterisation of the SRAM at the three corners into `build/char`, and the plain netlist's read beside it |
+| `make sram-resim-check`, `make sram-fast-check` | the committed views against fresh runs at a point between the grid's, and the evaluated models against the kit's library |
+| `make retime-signoff`, `make retime-classes` | sign-off's timing of a released database (`RETIME_CONFIG`) and its worst slack by path class, setup and hold, on the kit's or the project's SRAM views |
 | `make dfp4-TARGET` | any target above for `dfp4`, into `build/dfp4` |
 | `make signoff-dfp4` | the same for the two `dfp4` databases |
 | `make dfp100-TARGET` | any target above for the speed grade `dfp100`, into `build/dfp100` |
@@ -169,7 +144,7 @@ Each of the project's own checks has a `-fail-check` target that shows it
 failing on a bad input: `equiv`, `final-equiv`, `scan-sim`, `xprop-sim`,
 `shift-hold`, `handoff-readback`, `spares`, `layout-figures`, `rev11-masks` (the mask
 comparison), `latency-figures`, and `check-floorplan-fail`, `check-flow-fail` and
-`dfp100-reference-fail` for the flow checks, and `mutant-proofs-fail-check`; `make handoff-dfp100` fails its
+`dfp100-reference-fail` for the flow checks, `mutant-proofs-fail-check`, `retime-classes-fail-check`, `sram-fast-check-fail` and `sram-resim-check-fail`; `make handoff-dfp100` fails its
 abstract comparison on a copy with one pin moved. `make rev11-equiv-old-rtl` shows the proof of revision 1.1 failing
 against the release 1.0 RTL.
 
