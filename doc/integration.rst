@@ -381,11 +381,12 @@ own script with default activity, against the 3% limit.
 7.3 SRAM read
 -------------
 
-The SRAM read keeps half a cycle, 5.0 ns. On the final layout it has
-+1.60 ns of slack under the kit's typical-only Liberty view, and about
--1.3 ns if the read took the 3.0 ns of the kit's Verilog model (both
-estimates; ``doc/dfp100.rst`` section 6). The chip team should weigh this
-before using the speed grade at 100 MHz.
+The SRAM read keeps half a cycle, 5.0 ns. On the final layout it had
++1.60 ns of slack under the kit's typical-only Liberty view. On the
+project's characterised views it misses by 7.18 ns at the slow corner and
+by 2.20 ns at the typical one (section 8, run R021), and no change to the
+block meets it with this macro: the speed grade is not signed off at
+100 MHz.
 
 8. SRAM timing views
 ====================
