@@ -166,6 +166,12 @@ the risk at the price of a third forward register in the accumulator loop.
 The SPICE netlist of the macro was not simulated, and sign-off times only
 the Liberty view, so the figure stays open.
 
+Release 1.4 characterised the macro on its extracted layout
+(``doc/sram_views.rst``). Its slow read is 6.4 to 8.7 ns, so the read misses
+by 7.18 ns on this layout, and neither registers beside the pins nor an
+earlier read clock would close it. A read a full cycle later is ruled out:
+the macro's outputs carry the next word by then (run R021).
+
 7. Layout
 =========
 
