@@ -11,7 +11,7 @@ dfp,exceptions,14
 dfp,hold_slack_ns,0.051551
 dfp,max_delays_ns,12.5
 dfp,period_ns,13
-dfp,power_mw,97.6903
+dfp,power_mw,123.509
 dfp,setup_slack_ns,-5.35753
 dfp,synth_cells,39146
 dfp,timed_endpoints,37365
@@ -28,7 +28,7 @@ dfp100,exceptions,14
 dfp100,hold_slack_ns,-0.001648
 dfp100,max_delays_ns,10
 dfp100,period_ns,10
-dfp100,power_mw,128.278
+dfp100,power_mw,152.952
 dfp100,setup_slack_ns,-7.17629
 dfp100,synth_cells,42000
 dfp100,timed_endpoints,38725
@@ -45,7 +45,7 @@ dfp4,exceptions,14
 dfp4,hold_slack_ns,-0.058337
 dfp4,max_delays_ns,12.5
 dfp4,period_ns,13
-dfp4,power_mw,157.912
+dfp4,power_mw,200.032
 dfp4,setup_slack_ns,-4.86911
 dfp4,synth_cells,45179
 dfp4,timed_endpoints,46727
@@ -63,7 +63,7 @@ dfp4_eco,exceptions,14
 dfp4_eco,hold_slack_ns,-0.058337
 dfp4_eco,max_delays_ns,12.5
 dfp4_eco,period_ns,12.5
-dfp4_eco,power_mw,159.637
+dfp4_eco,power_mw,201.496
 dfp4_eco,setup_slack_ns,-5.11911
 dfp4_eco,synth_cells,45179
 dfp4_eco,timed_endpoints,46727
@@ -81,7 +81,7 @@ dfp_eco,exceptions,14
 dfp_eco,hold_slack_ns,0.051551
 dfp_eco,max_delays_ns,12.5
 dfp_eco,period_ns,12.5
-dfp_eco,power_mw,98.8992
+dfp_eco,power_mw,124.581
 dfp_eco,setup_slack_ns,-5.60753
 dfp_eco,synth_cells,39146
 dfp_eco,timed_endpoints,37365
@@ -98,7 +98,7 @@ dfp_rev11,exceptions,14
 dfp_rev11,hold_slack_ns,0.044771
 dfp_rev11,max_delays_ns,12.5
 dfp_rev11,period_ns,12.5
-dfp_rev11,power_mw,98.9099
+dfp_rev11,power_mw,124.592
 dfp_rev11,setup_slack_ns,-5.61316
 dfp_rev11,synth_cells,39286
 dfp_rev11,timed_endpoints,37365
