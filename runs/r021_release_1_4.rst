@@ -239,6 +239,17 @@ the SRAM input hold at the fast corner misses by 58 ps in ``dfp4`` and
 ``signoff/pending``. A sign-off timing run held up to 14.2 GB and took 223
 to 318 s.
 
+The views also move the power estimate, through the macro's leakage and
+access energies, which include the unwritten cells' current and are upper
+bounds: 123.5 mW for ``dfp`` (97.7 mW on the kit's view), 124.6 mW for
+``dfp_eco`` and ``dfp_rev11``, 200.0 and 201.5 mW for ``dfp4`` and
+``dfp4_eco`` (157.9 and 159.6 mW), and 153.0 mW for ``dfp100`` (128.3 mW).
+The first database sign-off of the release run failed its ``record`` check
+on this figure, so each configuration ran the power check with ``--record``
+as well (commit 023c57b, 5 minutes each), and the release run was started
+again. IR drop takes the locked 8 mW (10.4 mW) for each SRAM and did not
+move.
+
 5. Levers
 =========
 
