@@ -263,3 +263,38 @@ levers were evaluated as bounds on the timed paths, not laid out. The
 products are not signed off at their periods with this macro. The hold
 misses at the SRAM inputs could be closed by hold buffers, but no ECO was
 made on databases that cannot close their read.
+
+6. Release run
+==============
+
+The release run was made in a clean clone of the repository with an empty
+``build/`` (a link to a new cache folder) and the shared lock beside it. The
+flows of all six databases were built first, at commit 74436b4, with ``make
+final eco rev-synth rev11``, ``make dfp100-final`` and ``make dfp4-final
+dfp4-eco``; no flow input changed after that commit, and the six final DEFs
+came out byte for byte as released (cf91c60c, 7190d196, 7b4f838b, 756c6102,
+62050c20, a6f3f5ae). ``make -j3 sram-views`` started in the same clone at
+commit e8a2354 and ended at commit 023c57b; its ngspice decks are the same
+at both, and the three views it wrote are byte for byte the committed ones.
+The clone was then brought to each later commit with ``git pull`` between
+steps, and the make targets below ran on it. ``make signoff`` was run as its
+two halves, ``make signoff-databases`` and ``make signoff-views``, as ``make
+-j2 signoff`` would; the first ``make signoff-databases`` stopped on the
+``record`` check of power (section 4) and was run again once the power was
+recorded.
+
+Wall time and peak memory are those of ``scripts/peak_memory.py`` around
+each step (the whole process tree, sampled every two seconds; the views'
+rebuild was measured on its process group). The steps overlapped, two
+sign-off runs at a time beside the characterisation, so each took longer
+than alone.
+
+.. table:: Steps of the release run
+
+   ================================================= ========= ======== ==========================================
+   Step                                              Wall time Peak     Result
+   ================================================= ========= ======== ==========================================
+   ``make -j3 sram-views``                           10,062 s  13.5 GB  exit 0; views equal the committed ones
+   ``make signoff-databases``, first                 2,053 s   17.2 GB  stopped: ``dfp`` failed ``record`` (power)
+   ``make signoff-dfp100``                           1,980 s   16.1 GB  exit 0; SIGNOFF OPEN ``dfp100``, 29 passed
+   ================================================= ========= ======== ==========================================
