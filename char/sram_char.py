@@ -230,7 +230,7 @@ def short_read_deck(corner, netlist, top, clock_slew, load):
     for bit in range(4):
         deck.level(f"wmask0[{bit}]", vdd, [], 0.05)
     control = ["wrdata short.txt v(clk1) " + " ".join(f"v(dout1_{b})" for b in range(32))]
-    return deck.finish(rises[2] + min(4.0, period / 2), 0.05, control), {"rises": rises, "period": period, "vdd": vdd}
+    return deck.finish(rises[2] + period / 2 + 1.0, 0.05, control), {"rises": rises, "period": period, "vdd": vdd}
 
 
 def measure_short(folder, info):
@@ -243,8 +243,9 @@ def measure_short(folder, info):
     for bit in range(32):
         values = [r[2 * (bit + 1) + 1] for r in rows]
         half = crossings(times, values, vdd / 2)
-        up = first(half, fall, "rise", rises[2])
-        down = first(half, rises[2], "fall", rises[2] + period / 2)
+        # As in the read deck, a slow read may complete after the next rising edge
+        up = first(half, fall, "rise", rises[2] + period / 2)
+        down = first(half, max(rises[2], up or rises[2]), "fall", rises[2] + period / 2 + 1.0)
         if up is None or down is None:
             sys.exit(f"{folder}: dout1[{bit}] gives no read of 1")
         valid.append(up - fall)
