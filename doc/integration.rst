@@ -396,7 +396,10 @@ from the kit's layout extracted with capacitance, and its views
 (``views/sram``, one a corner) replace the kit's typical-only view in every
 sign-off configuration. ``doc/sram_views.rst`` gives the method, the
 figures and their limits. The chip team should time the macro with these
-views, or with its own characterisation, and not with the kit's view.
+views, or with its own characterisation, and not with the kit's view. The
+hand-off Liberty views of the block (section 1) are still built with the
+kit's view, a flow input of the released levels, so their paths through the
+SRAMs are optimistic by the figures below.
 
 .. table:: The macro's characterised figures beside the kit's typical view
 

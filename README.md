@@ -26,7 +26,12 @@ kit's typical-only one (`doc/sram_views.rst`, record
 at commit cb8ae3b; the views are those of commit a58458b. The databases
 themselves are those of release 1.3: their flow inputs are unchanged, and a
 clean checkout rebuilt all six final DEFs byte for byte (cf91c60c,
-7190d196, 7b4f838b, 756c6102, 62050c20, a6f3f5ae).
+7190d196, 7b4f838b, 756c6102, 62050c20, a6f3f5ae) and the three views byte
+for byte. In that checkout `make signoff-databases`, `make signoff-dfp100`,
+`make signoff-dfp4` and `make handoff` ran to their end with every own check
+passing, and the six sign-off runs ended SIGNOFF OPEN (28 or 29 passed; open:
+slack and electrical, the items of `signoff/pending`); the release bars fail
+while those items are open (R021 section 6 lists what ran).
 
 The macro reads far slower than the kit's view says: 6.36 to 8.74 ns from
 the falling edge at the slow corner and 4.03 to 5.50 ns at the typical one,
