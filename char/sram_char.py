@@ -211,7 +211,7 @@ def measure_rows(folder, info):
 
 
 def short_read_deck(corner, netlist, top, clock_slew, load):
-    """One write of ones and one read of them on port 1, at one clock slew and load."""
+    """One write of ones and two reads of them on port 1, at one clock slew and load."""
     deck = Deck(f"short read, {corner}, clock slew {clock_slew} ns, load {load} pF", corner, netlist, top)
     vdd, period = deck.vdd, deck.corner["period"]
     rises = [SETTLE + period / 2 + k * period for k in range(3)]
@@ -220,7 +220,9 @@ def short_read_deck(corner, netlist, top, clock_slew, load):
     at = [rise - period / 2 for rise in rises]
     deck.level("csb0", 0.0, [(at[1], vdd)], 0.05)
     deck.level("web0", 0.0, [(at[1], vdd)], 0.05)
-    deck.level("csb1", vdd, [(at[1], 0.0), (at[2], vdd)], 0.05)
+    # Port 1 reads again at the edge after the read: the outputs hold their data
+    # through an idle cycle, and lose it only to the precharge of a next access
+    deck.level("csb1", vdd, [(at[1], 0.0)], 0.05)
     for bit in range(8):
         deck.level(f"addr0[{bit}]", vdd, [], 0.05)
         deck.level(f"addr1[{bit}]", vdd, [], 0.05)
