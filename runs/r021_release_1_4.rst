@@ -308,6 +308,12 @@ than alone.
    ``make signoff-views``, first                     --        --       stopped: the re-simulation check found no
                                                                         read of 1 (a fault of its short read deck,
                                                                         mended in b7650fa)
+   ``make signoff-views``                            2,373 s   2.8 GB   exit 2: the views rebuilt equal (reused
+                                                                        runs), the evaluated-model check and its
+                                                                        failing case pass, the re-simulation check
+                                                                        fails (below)
+   ``signoff/sram256x32.toml --only``                19 s      --       SIGNOFF PARTIAL, 3 passed: lock, liberty,
+   ``lock,liberty,rebuilt``                                             rebuilt
    ``make handoff``                                  286 s     1.3 GB   exit 0; six databases read back
    ``signoff/dfp100.toml --release``                 2,160 s   19.3 GB  SIGNOFF FAIL, 29 passed; failed: slack,
                                                                         electrical (open items fail the release bars)
@@ -327,3 +333,21 @@ with the kit's SRAM view, which is a flow input of the released levels
 (finding M3): the block's own Liberty views therefore carry the kit's read
 timing, and the chip team should time the SRAMs inside with the project's
 views (``doc/integration.rst`` section 8).
+
+The project's re-simulation check, which stands in for the models check's
+simulations, did not pass. Its short read deck followed the read with an
+idle cycle of port 1, and the run showed that the outputs then hold their
+data: they lose it only to the precharge of a next access, so the check
+found no lost-data edge at any corner and stopped. The characterisation's
+read deck always follows a read with another access, so its lost-data arc
+is the earliest one; a deck that reads again after the read is in commit
+9a0b522, not run in this release. From the runs that did finish, every
+address bit was taken at the views' setup and hold at all three corners
+(16 of 16), and the read-valid delay at a clock slew of 0.10 ns and 0.02 pF
+was 7.297, 4.682 and 3.671 ns at ss, tt and ff, against 8.261, 5.073 and
+3.723 ns in the views. The views are 13%, 8% and 1% longer there because
+they carry the slower read of a row during a write to its other word,
+which the short deck does not make, so the check's 5% bound would also
+have failed at ss and tt. A view whose read arc is 20% short would have
+been found 9% to 19% under these runs. The check stays open until its deck
+reproduces the views' worst case.

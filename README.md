@@ -53,7 +53,7 @@ section 8.
 | SRAM read-output slew | <= 1.0 ns | 1.35 (ff) to 2.90 ns (ss): missed | missed | missed |
 | Setup of every other path class, ss | >= 0 | as release 1.3 (+0.974 / +0.474 ns) | as release 1.3 (+1.165 / +0.665 ns) | as release 1.3 (+0.503 ns) |
 | SRAM views: OpenSTA and Yosys read them, pins and conditions agree | pass | pass (`signoff run signoff/sram256x32.toml --only lock,liberty`) | | |
-| SRAM views against fresh runs (read valid and lost within 5%, address taken at the views' setup and hold) | pass | see R021 section 6 | | |
+| SRAM views against fresh runs (read valid and lost within 5%, address taken at the views' setup and hold) | pass | not passed: address 16 of 16 taken at all corners; the re-run read lacked the same-row write and a following access (views 1% to 13% longer, no lost-data edge); R021 section 6 | | |
 
 Closed in release 1.4: the lock; the macro characterised at three corners on
 its extracted layout, with the read-data-lost arc that times the hold of
@@ -69,8 +69,9 @@ Open: the SRAM read, minimum period, pulse width and output slew on all six
 databases, and SRAM input hold at the fast corner on `dfp4`, `dfp4_eco`
 and `dfp100` (no ECO was made on databases that cannot close their read);
 the models check's `logic`, `arcs` and `reference`, whose simulations
-cannot finish on this machine (`tool:` rows, with the project's
-re-simulation standing in); the views' setup and hold are judged by the
+cannot finish on this machine (`tool:` rows), and the project's
+re-simulation check that stands in for them, which did not pass in this
+release (its deck is mended, not re-run); the views' setup and hold are judged by the
 input flip-flops only, their pulse width and period are not searched, and
 their leakage and energies include the current of unwritten cells (upper
 bounds). From release 1.3 still open: `dfp100`'s latest sink (12 ps over
