@@ -268,8 +268,9 @@ any ECO work. Its five findings are F1 to F5. Figures are those of run R021.
                                                                            finish stays open with a ``tool:`` reason, and      of CPU (3.46 GB and rising);
                                                                            the project's re-simulation of the binding arcs     evaluated models: 0.92 GB,
                                                                            stands in                                           2,775 to 5,151 s a read deck;
-                                                                                                                               ``make sram-resim-check`` and
-                                                                                                                               its failing case
+                                                                                                                               ``make sram-resim-check`` did
+                                                                                                                               not pass in the release run
+                                                                                                                               (R021 section 6); open
    C1   fast-corner input hold of the macro is likely positive,   caution  the views carry measured setup and hold; SRAM       hold is +0.287 ns for address
         against released hold of +0.107 to +0.122 ns                       input hold is re-timed at the fast corner           and data at the fast corner;
                                                                                                                                class ``SRAM inputs`` (R021)

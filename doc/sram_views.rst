@@ -233,6 +233,12 @@ figures are therefore given for the read of ones only.
    ``reference``
    ================================== ===============================================================
 
+In release 1.4 the re-simulation check did not pass: its short read deck
+made no access after the read, so the outputs kept their data, and it read
+no row during a write to its other word, the case that the views carry
+(run R021, section 6). Its deck now reads again after the read; the
+same-row write is still to be added before the check can stand in.
+
 9. Results
 ==========
 
