@@ -52,7 +52,7 @@ section 8.
 | SRAM minimum period, slow / typical | <= period | 15.74 / 10.50 ns: missed | missed | missed |
 | SRAM read-output slew | <= 1.0 ns | 1.35 (ff) to 2.90 ns (ss): missed | missed | missed |
 | Setup of every other path class, ss | >= 0 | as release 1.3 (+0.974 / +0.474 ns) | as release 1.3 (+1.165 / +0.665 ns) | as release 1.3 (+0.503 ns) |
-| SRAM views: OpenSTA and Yosys read them, pins and conditions agree | pass | pass (`signoff run signoff/sram256x32.toml --only lock,liberty`) | | |
+| SRAM views: OpenSTA and Yosys read them, pins and conditions agree | pass | pass, and the committed views equal those rebuilt in a clean checkout (`signoff run signoff/sram256x32.toml --only lock,liberty,rebuilt`) | | |
 | SRAM views against fresh runs (read valid and lost within 5%, address taken at the views' setup and hold) | pass | not passed: address 16 of 16 taken at all corners; the re-run read lacked the same-row write and a following access (views 1% to 13% longer, no lost-data edge); R021 section 6 | | |
 
 Closed in release 1.4: the lock; the macro characterised at three corners on
@@ -71,12 +71,15 @@ and `dfp100` (no ECO was made on databases that cannot close their read);
 the models check's `logic`, `arcs` and `reference`, whose simulations
 cannot finish on this machine (`tool:` rows), and the project's
 re-simulation check that stands in for them, which did not pass in this
-release (its deck is mended, not re-run); the views' setup and hold are judged by the
+release (its deck is mended in part and was not run again); the views' setup and hold are judged by the
 input flip-flops only, their pulse width and period are not searched, and
 their leakage and energies include the current of unwritten cells (upper
 bounds). From release 1.3 still open: `dfp100`'s latest sink (12 ps over
 its aim with derates) and loop skew, `dfp4`'s tree aims, metal fill, the
-routed proofs' reset rounds, spare flops off scan.
+routed proofs' reset rounds, spare flops off scan. The hand-off Liberty
+views of each block are still built with the kit's SRAM view (a flow input
+of the released levels), and the power estimates (123.5 to 201.5 mW) take
+the views' upper-bound leakage and energies.
 
 Release 1.3 stays at commit abff942 (record `runs/r020_release_1_3.rst`): it
 added `dfp100`, signed off on the kit's typical-only SRAM view.
