@@ -317,13 +317,19 @@ than alone.
    ``make handoff``                                  286 s     1.3 GB   exit 0; six databases read back
    ``signoff/dfp100.toml --release``                 2,160 s   19.3 GB  SIGNOFF FAIL, 29 passed; failed: slack,
                                                                         electrical (open items fail the release bars)
+   ``signoff/dfp.toml --release``                    1,525 s   17.4 GB  SIGNOFF FAIL, 28 passed; failed: slack,
+                                                                        electrical
+   ``signoff/dfp4.toml --release``                   2,027 s   19.3 GB  SIGNOFF FAIL, 28 passed; failed: slack,
+                                                                        electrical
    ================================================= ========= ======== ==============================================
 
 Every make target ran to its end in one piece, no run was stopped by the
 out-of-memory killer, and every script of the project's own that they run
 passed. At most two sign-off runs shared the machine beside the
 characterisation, and the least free memory seen was 1.4 GB, during the
-first ``make signoff-databases``. The SIGNOFF OPEN verdicts are the open
+first ``make signoff-databases``. The release bars of ``dfp_eco``, ``dfp_rev11`` and ``dfp4_eco`` were not run,
+for lack of time in the session; their sign-off runs above are OPEN on the
+same items, which the bars do not allow. The SIGNOFF OPEN verdicts are the open
 items of ``signoff/pending``: the SRAM read, minimum period and pulse
 width, the read outputs' slew, and the SRAM input hold of ``dfp4``,
 ``dfp4_eco`` and ``dfp100``. The release bars cannot pass with them open.

@@ -30,8 +30,10 @@ clean checkout rebuilt all six final DEFs byte for byte (cf91c60c,
 for byte. In that checkout `make signoff-databases`, `make signoff-dfp100`,
 `make signoff-dfp4` and `make handoff` ran to their end with every own check
 passing, and the six sign-off runs ended SIGNOFF OPEN (28 or 29 passed; open:
-slack and electrical, the items of `signoff/pending`); the release bars fail
-while those items are open (R021 section 6 lists what ran).
+slack and electrical, the items of `signoff/pending`). The release bars,
+run on `dfp`, `dfp4` and `dfp100`, end SIGNOFF FAIL on those open items;
+those of `dfp_eco`, `dfp_rev11` and `dfp4_eco` were not run for lack of
+time (R021 section 6 lists what ran).
 
 The macro reads far slower than the kit's view says: 6.36 to 8.74 ns from
 the falling edge at the slow corner and 4.03 to 5.50 ns at the typical one,
