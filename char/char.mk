@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# char.mk : SRAM views at the sign-off corners
+# ----------------------------------------------------------------------------
+# The macro is extracted with capacitance from the kit's layout, simulated in
+# ngspice at each corner, and written as Liberty. Each ngspice run takes one
+# core and about 1 GB; CHAR_JOBS runs go side by side.
+CHAR         := $(CURDIR)/build/char
+CHAR_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CHAR_JOBS    ?= 5
+CHAR_ROUNDS  ?= 3
+SRAM_VIEWS   := $(foreach corner,$(CHAR_CORNERS),views/sram/$(SRAM_NAME)_$(corner).lib)
+char_section  = $(firstword $(subst _, ,$(1)))
+
+.PHONY: sram-views sram-char sram-plain sram-fast-check sram-fast-check-fail signoff-views signoff-databases
+
+$(CHAR)/netlist/flat.gds: char/flatten_layout.py $(SRAM_KIT)/gds/$(SRAM_NAME).gds
+	mkdir -p $(@D)
+	$(PYTHON_EXE) char/flatten_layout.py $(SRAM_KIT)/gds/$(SRAM_NAME).gds $(SRAM_NAME) -o $@ --labels $(@D)/labels.txt
+
+$(CHAR)/netlist/sram_flat.spice: $(CHAR)/netlist/flat.gds char/extract.tcl
+	cd $(@D) && magic -dnull -noconsole -rcfile $(PDK_ROOT)/sky130A/libs.tech/magic/sky130A.magicrc \
+	    $(CURDIR)/char/extract.tcl > extract.log 2>&1
+	grep -q "^EXTRACTION FINISHED" $(@D)/extract.log
+
+# Extracted and plain netlists with the models of each corner's section
+$(CHAR)/netlist/extracted_%.spice: $(CHAR)/netlist/sram_flat.spice char/fast_netlist.py
+	python3 char/fast_netlist.py $< sram_flat --section $* -o $@
+
+$(CHAR)/netlist/plain_%.spice: char/fast_netlist.py
+	mkdir -p $(@D)
+	python3 char/fast_netlist.py $(SRAM_KIT)/spice/$(SRAM_NAME).spice $(SRAM_NAME) --section $* -o $@
+
+# Which labelled flip-flop output follows which input
+$(CHAR)/results/inputs.txt: $(CHAR)/netlist/sram_flat.spice char/flop_inputs.py
+	mkdir -p $(@D)
+	python3 char/flop_inputs.py $< -o $@
+
+$(CHAR)/results/%.json: $(CHAR)/results/inputs.txt char/sram_char.py $(foreach section,ss tt ff,$(CHAR)/netlist/extracted_$(section).spice)
+	python3 char/sram_char.py $* $(CHAR)/netlist/extracted_$(call char_section,$*).spice --out $(@D) \
+	    --jobs $(CHAR_JOBS) --rounds $(CHAR_ROUNDS) --outputs $< --parts read,static,capture
+
+$(CHAR)/views/$(SRAM_NAME)_%.lib: $(CHAR)/results/%.json char/write_liberty.py
+	mkdir -p $(@D)
+	python3 char/write_liberty.py $< -o $@
+
+sram-char: $(foreach corner,$(CHAR_CORNERS),$(CHAR)/results/$(corner).json)
+
+sram-views: $(foreach corner,$(CHAR_CORNERS),$(CHAR)/views/$(SRAM_NAME)_$(corner).lib)
+
+# Read arcs of the kit's plain netlist, beside the extracted ones
+sram-plain: $(foreach section,ss tt ff,$(CHAR)/netlist/plain_$(section).spice)
+	$(foreach corner,$(CHAR_CORNERS),python3 char/sram_char.py $(corner) \
+	    $(CHAR)/netlist/plain_$(call char_section,$(corner)).spice --top $(SRAM_NAME) --out $(CHAR)/plain \
+	    --parts read --clock-slews 0.05 > $(CHAR)/plain_$(corner).log 2>&1 &) wait
+	$(foreach corner,$(CHAR_CORNERS),grep -q "written" $(CHAR)/plain_$(corner).log &&) true
+
+# The evaluated models must equal the kit's library, and fail once spoiled
+sram-fast-check:
+	python3 char/check_fast.py
+
+sram-fast-check-fail:
+	! python3 char/check_fast.py --spoil
+	@echo "sram-fast-check-fail: a spoiled model card was found"
+
+# The views rebuilt, checked against fresh runs, and signed off as far as the
+# sign-off can run them here (doc/sram_views.rst section 6)
+signoff-views:
+	$(MAKE) -j3 sram-views
+	$(MAKE) sram-fast-check
+	$(MAKE) sram-fast-check-fail
+	$(MAKE) sram-resim-check
+	$(MAKE) sram-resim-check-fail
+	signoff run signoff/sram256x32.toml --only lock,liberty,rebuilt -j 4 --out build/signoff/sram256x32
+
+# Binding arcs of the committed views against fresh runs at a point between
+# the grid's points, at every corner; the failing case is a view whose
+# read-valid arc is 20% short, judged against the same runs
+char_resim = python3 char/resim_check.py $(1) $(2) $(CHAR)/netlist/extracted_$(call char_section,$(1)).spice \
+    --out $(CHAR)/resim/$(1) --outputs $(CHAR)/results/inputs.txt
+
+.PHONY: sram-resim-check sram-resim-check-fail
+
+sram-resim-check: $(CHAR)/results/inputs.txt $(foreach section,ss tt ff,$(CHAR)/netlist/extracted_$(section).spice)
+	mkdir -p $(CHAR)/resim
+	$(foreach corner,$(CHAR_CORNERS),( $(call char_resim,$(corner),views/sram/$(SRAM_NAME)_$(corner).lib) \
+	    > $(CHAR)/resim/$(corner).txt 2>&1 ) & ) wait
+	cat $(foreach corner,$(CHAR_CORNERS),$(CHAR)/resim/$(corner).txt)
+	$(foreach corner,$(CHAR_CORNERS),grep -q "^PASS views/sram/.* agrees with ngspice at $(corner)" $(CHAR)/resim/$(corner).txt &&) true
+
+sram-resim-check-fail: sram-resim-check
+	$(foreach corner,$(CHAR_CORNERS),python3 char/short_view.py views/sram/$(SRAM_NAME)_$(corner).lib 0.8 \
+	    -o $(CHAR)/resim/short_$(corner).lib && \
+	    ! $(call char_resim,$(corner),$(CHAR)/resim/short_$(corner).lib) > $(CHAR)/resim/short_$(corner).txt 2>&1 && \
+	    grep -q "^FAIL $(corner) dout1 read data valid" $(CHAR)/resim/short_$(corner).txt &&) true
+	@echo "sram-resim-check-fail: a view with a read-valid arc 20% short fails at every corner"

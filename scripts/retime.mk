@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# retime.mk : released databases re-timed by path class
+# ----------------------------------------------------------------------------
+
+# Setup and hold of each path class of a released database as it stands, at
+# each corner, on the parasitics of a sign-off timing run and on the kit's
+# SRAM view or the project's. The configuration gives the final DEF, the SRAM
+# abstract, the func-mode SDC and the mode's variables. RETIME_SRAM_DERATE
+# (a fraction, 0.05 for 5%) replaces the SDC's SRAM derate where it is set.
+RETIME_CONFIG      ?= dfp
+RETIME_SRAM_VIEWS  ?= kit
+RETIME_CORNERS     ?= ss_100C_1v60 ff_n40C_1v95
+RETIME_THREADS     ?= 4
+RETIME_SRAM_DERATE ?=
+RETIME             := $(CURDIR)/build/retime/$(RETIME_CONFIG)
+RETIME_SPEF_DIR    ?= $(RETIME)/signoff-$(RETIME_SRAM_VIEWS)/parasitics
+
+# The project's views by corner: CORNER in the path stands for the corner name
+RETIME_PROJECT_LIB ?=
+retime_sram_lib_kit     = $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+retime_sram_lib_project = $(subst CORNER,$(1),$(RETIME_PROJECT_LIB))
+
+.PHONY: retime-signoff retime-classes retime-classes-fail-check
+
+# Files of a sign-off configuration, as shell exports
+retime_inputs = python3 -c 'import os, shlex, string, tomllib; \
+    config = tomllib.load(open("signoff/$(RETIME_CONFIG).toml", "rb")); \
+    expand = lambda text: os.path.expandvars(string.Template(text).safe_substitute(config.get("vars", {}))); \
+    mode = [mode for mode in config["mode"] if mode["name"] == "func"][0]; \
+    macro = [macro for macro in config["macro"] if macro["name"] == "$(SRAM_NAME)"][0]; \
+    names = {"RETIME_DEF": expand(config["files"]["def"]), "RETIME_SRAM_LEF": expand(macro["lef"]), \
+             "RETIME_SDC": " ".join(expand(file) for file in mode["sdc"]), \
+             "RETIME_MODE_VARS": " ".join(f"{name}={value}" for name, value in mode.get("vars", {}).items())}; \
+    print("".join(f"export {name}={shlex.quote(value)}\n" for name, value in names.items()), end="")'
+
+# The Makefile's own CLK_PERIOD and CROSSING_LIMIT are dropped, so that only
+# the configuration's mode variables reach the SDC.
+# $(1) corner, $(2) SPEF folder, $(3) SRAM view, $(4) output name
+define retime_corner
+	. $(RETIME)/inputs.sh && env -u CLK_PERIOD -u CROSSING_LIMIT RETIME_CORNER=$(1) \
+	    RETIME_TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef RETIME_CELL_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	    RETIME_SPEF=$(2)/$(1).spef RETIME_CELL_LIB=$(CELL_KIT)/lib/sky130_fd_sc_hd__$(1).lib \
+	    RETIME_SRAM_LIB=$(3) RETIME_SRAM_DERATE=$(RETIME_SRAM_DERATE) RETIME_OUT=$(RETIME)/$(4) \
+	    openroad -no_splash -threads $(RETIME_THREADS) -exit $(CURDIR)/scripts/retime_classes.tcl > $(RETIME)/$(4).log 2>&1; \
+	    status=$$?; grep "^retime classes:\|^FAIL\|^Error" $(RETIME)/$(4).log; \
+	    test $$status -eq 0 && grep -q "^retime classes:" $(RETIME)/$(4).log
+endef
+
+# Parasitics at every corner, and sign-off's own setup and hold reports
+retime-signoff:
+	mkdir -p $(RETIME)
+	env -u CLK_PERIOD -u CROSSING_LIMIT signoff run signoff/$(RETIME_CONFIG).toml --only timing -j $(RETIME_THREADS) \
+	    --out $(RETIME)/signoff-$(RETIME_SRAM_VIEWS)
+
+retime-classes:
+	test -n "$(call retime_sram_lib_$(RETIME_SRAM_VIEWS),x)" || \
+	    (echo "no SRAM view for RETIME_SRAM_VIEWS=$(RETIME_SRAM_VIEWS); the project's need RETIME_PROJECT_LIB"; false)
+	mkdir -p $(RETIME)
+	$(retime_inputs) > $(RETIME)/inputs.sh
+	$(foreach corner,$(RETIME_CORNERS),( $(call retime_corner,$(corner),$(RETIME_SPEF_DIR),$(call \
+	    retime_sram_lib_$(RETIME_SRAM_VIEWS),$(corner)),$(RETIME_SRAM_VIEWS)_$(corner)) ) &&) true
+
+# The re-timing must fail on an SRAM view whose cell is renamed, and on a
+# missing SPEF
+retime-classes-fail-check:
+	mkdir -p $(RETIME)/renamed
+	$(retime_inputs) > $(RETIME)/inputs.sh
+	sed 's/^cell ($(SRAM_NAME))/cell ($(SRAM_NAME)_renamed)/' $(retime_sram_lib_kit) > $(RETIME)/renamed/$(SRAM_NAME).lib
+	! cmp -s $(retime_sram_lib_kit) $(RETIME)/renamed/$(SRAM_NAME).lib
+	! ( $(call retime_corner,ss_100C_1v60,$(RETIME_SPEF_DIR),$(RETIME)/renamed/$(SRAM_NAME).lib,renamed_ss_100C_1v60) )
+	grep -q "^FAIL SRAM view .* has no cell $(SRAM_NAME)$$" $(RETIME)/renamed_ss_100C_1v60.log
+	! ( $(call retime_corner,ss_100C_1v60,$(RETIME)/missing,$(retime_sram_lib_kit),no_spef_ss_100C_1v60) )
+	grep -q "^FAIL input file .*missing/ss_100C_1v60.spef is missing" $(RETIME)/no_spef_ss_100C_1v60.log
+	@echo "retime-classes-fail-check: the renamed SRAM cell and the missing SPEF were refused"
+
