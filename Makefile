@@ -651,6 +651,8 @@ signoff-level: signoff-base
 	signoff run signoff/$(LEVEL)_eco.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/$(LEVEL)_eco
 	$(MAKE) spares
 	$(MAKE) spares-fail-check
+	$(MAKE) signoff-stage STAGE_FROM=base
+	$(MAKE) signoff-stage STAGE_FROM=eco
 
 # The databases and the SRAM views are independent: make -j2 signoff builds
 # them side by side
@@ -848,6 +850,7 @@ signoff-dfp100:
 	$(DFP100_MAKE) spares
 	$(DFP100_MAKE) spares-fail-check
 	$(MAKE) dfp100-reference-fail
+	$(DFP100_MAKE) signoff-stage
 
 # Views of the speed grade, and its abstract held to the outline and pin
 # shapes of the dfp base abstract, with a moved pin as the failing case
@@ -906,3 +909,4 @@ latency-figures-fail-check: latency-figures
 
 include scripts/retime.mk
 include char/char.mk
+include eco/stage.mk
