@@ -42,6 +42,7 @@ endif
 
 ORFS = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(BUILD)/flow FLOW_VARIANT=base
 
+.PHONY: handoff-views-fail-check
 .PHONY: all ci signoff signoff-base signoff-level handoff handoff-views layout-figures eco-layout-figures layout-figures-fail-check eco-clock-final rev-synth rev11-db rev11 rev11-equiv rev11-equiv-old-rtl rev11-shift-hold rev11-masks-fail-check clock-final synth floorplan globalplace place cts-trial grt route final gds ci-flow check-floorplan check-floorplan-fail \
         check-flow-fail equiv equiv-fail-check sim-netlist scan-sim scan-sim-fail-check \
         xprop-sim xprop-sim-fail-check eco eco-db eco-equiv synth-equiv shift-hold eco-shift-hold \
@@ -673,6 +674,13 @@ HANDOFF     := $(BUILD)/handoff
 HANDOFF_RUN  = $(PNR_CMD) -threads $(NUM_CORES) $(CURDIR)/scripts/handoff_views.tcl
 HANDOFF_RC   = $(PDK_ROOT)/sky130A/libs.tech/openlane
 
+# The timing views and clock figures take the project's SRAM views of the
+# corner, whatever view the flow ran on
+HANDOFF_SRAM_SLOW  = $(CURDIR)/views/sram/$(SRAM_NAME)_ss_100C_1v60.lib
+HANDOFF_SRAM_FAST  = $(CURDIR)/views/sram/$(SRAM_NAME)_ff_n40C_1v95.lib
+HANDOFF_SLOW_LIBS  = $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(HANDOFF_SRAM_SLOW)
+HANDOFF_FAST_LIBS  = $(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(HANDOFF_SRAM_FAST)
+
 # $(1) database, $(2) folder, $(3) period
 define handoff_views
 	mkdir -p $(2)
@@ -680,17 +688,18 @@ define handoff_views
 	    HANDOFF_PART=views HANDOFF_MODE=$$mode HANDOFF_DB=$(1) HANDOFF_DIR=$(2) HANDOFF_PERIOD=$(3) $(SLOW_LIBS) \
 	    CONSTRAINT_DIR=$(CURDIR)/constraints $(HANDOFF_RUN) > $(2)/views_$$mode.log 2>&1 \
 	    || { tail -20 $(2)/views_$$mode.log; exit 1; }; done
-	HANDOFF_PART=slow HANDOFF_DB=$(1) HANDOFF_DIR=$(2) HANDOFF_PERIOD=$(3) \
-	    CORNER_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))" \
+	HANDOFF_PART=slow HANDOFF_DB=$(1) HANDOFF_DIR=$(2) HANDOFF_PERIOD=$(3) CORNER_LIBS="$(HANDOFF_SLOW_LIBS)" \
 	    CORNER_RC_RULES=$(HANDOFF_RC)/rules.openrcx.sky130A.max.calibre \
 	    $(HANDOFF_RUN) > $(2)/slow.log 2>&1 || (tail -20 $(2)/slow.log; false)
-	HANDOFF_PART=fast HANDOFF_DB=$(1) HANDOFF_DIR=$(2) HANDOFF_PERIOD=$(3) \
-	    CORNER_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 1,$(VIEWS))" \
+	HANDOFF_PART=fast HANDOFF_DB=$(1) HANDOFF_DIR=$(2) HANDOFF_PERIOD=$(3) CORNER_LIBS="$(HANDOFF_FAST_LIBS)" \
 	    CORNER_RC_RULES=$(HANDOFF_RC)/rules.openrcx.sky130A.min.calibre \
 	    $(HANDOFF_RUN) > $(2)/fast.log 2>&1 || (tail -20 $(2)/fast.log; false)
+	grep -h "^SRAM view" $(2)/slow.log $(2)/fast.log
+	grep -q "^SRAM view slow: $(CURDIR)/views/sram/$(SRAM_NAME)_ss_100C_1v60.lib$$" $(2)/slow.log
+	grep -q "^SRAM view fast: $(CURDIR)/views/sram/$(SRAM_NAME)_ff_n40C_1v95.lib$$" $(2)/fast.log
 	for corner in slow fast; do \
-	    libs="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))"; \
-	    test $$corner = fast && libs="$(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(word 1,$(VIEWS))"; \
+	    libs="$(HANDOFF_SLOW_LIBS)"; \
+	    test $$corner = fast && libs="$(HANDOFF_FAST_LIBS)"; \
 	    CLOCK_LIBS="$$libs" CLOCK_NOMINAL=1 CLOCK_DB=$(1) CLOCK_SPEF=$(2)/dfp_$$corner.spef CLK_PERIOD=$(3) \
 	    SDC_FILE=$(CURDIR)/constraints/dfp_func.sdc PLATFORM_DIR=$(PLATFORM) \
 	    $(PNR_CMD) -threads $(NUM_CORES) $(CURDIR)/scripts/clock_report.tcl > $(2)/clock_$$corner.txt 2>&1 \
@@ -712,23 +721,38 @@ define handoff_readback
 	sed -n 's/^export DIE_AREA *= *//p' $(BUILD)/floorplan.mk > $(BUILD)/die.txt
 	HANDOFF_DIR=$(1) HANDOFF_PERIOD=$(2) READBACK_LEF=$(3) TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef \
 	    CELL_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef SRAM_LEF_FILE=$(word 2,$(VIEWS)) \
-	    CELL_LIBS="$(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(word 1,$(VIEWS))" \
+	    CELL_LIBS="$(HANDOFF_SLOW_LIBS)" \
 	    DIE_WIDTH=$$(cut -d' ' -f3 $(BUILD)/die.txt) DIE_HEIGHT=$$(cut -d' ' -f4 $(BUILD)/die.txt) \
 	    openroad -no_splash -exit $(CURDIR)/scripts/handoff_readback.tcl > $(1)/$(4).txt 2>&1; status=$$?; \
 	    grep -E "^(LEF|Liberty|Netlist|READBACK)" $(1)/$(4).txt || tail -5 $(1)/$(4).txt; test $$status -eq $(5)
 endef
 
+# The SRAM stage's databases, by the chain they end
+stage_db = $(BUILD)/stage/$(1)/flow/results/sky130hd/dfp/stage/6_final.odb
+
 handoff: final eco rev11
+	$(MAKE) sram-stage STAGE_FROM=base
+	$(MAKE) sram-stage STAGE_FROM=eco
 	$(call handoff_views,$(RESULTS)/6_final.odb,$(HANDOFF)/base,13.0)
 	$(call handoff_views,$(ECO_RESULTS)/6_final.odb,$(HANDOFF)/eco,12.5)
 	$(call handoff_views,$(REV_RESULTS)/6_final.odb,$(HANDOFF)/rev11,12.5)
+	$(call handoff_views,$(call stage_db,base),$(HANDOFF)/stage_base,13.0)
+	$(call handoff_views,$(call stage_db,eco),$(HANDOFF)/stage_eco,12.5)
 	$(MAKE) handoff-readback-fail-check
+	$(MAKE) handoff-views-fail-check
 	$(MAKE) handoff-dfp4
 	$(MAKE) handoff-dfp100
 
 # Views of one database: HANDOFF_DB, HANDOFF_OUT, HANDOFF_CLOCK
 handoff-views:
 	$(call handoff_views,$(HANDOFF_DB),$(HANDOFF_OUT),$(HANDOFF_CLOCK))
+
+# The views must be refused when the slow corner takes the kit's SRAM view
+handoff-views-fail-check:
+	! $(MAKE) handoff-views HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_OUT=$(HANDOFF)/kit_view HANDOFF_CLOCK=13.0 \
+	    HANDOFF_SRAM_SLOW=$(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib > $(HANDOFF)/kit_view.log 2>&1
+	grep -q "^SRAM view slow: $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib$$" $(HANDOFF)/kit_view/slow.log
+	@echo "handoff-views-fail-check: views on the kit's SRAM view were refused"
 
 # The read-back must fail on a copy of the base abstract without one pin
 handoff-readback-fail-check:
@@ -802,6 +826,12 @@ handoff-dfp4:
 	    HANDOFF_OUT=$(CURDIR)/build/dfp4/handoff/base HANDOFF_CLOCK=13.0
 	$(DFP4_MAKE) handoff-views HANDOFF_DB=$(CURDIR)/build/dfp4/eco/flow/results/sky130hd/dfp/eco/6_final.odb \
 	    HANDOFF_OUT=$(CURDIR)/build/dfp4/handoff/eco HANDOFF_CLOCK=12.5
+	$(DFP4_MAKE) sram-stage STAGE_FROM=base
+	$(DFP4_MAKE) sram-stage STAGE_FROM=eco
+	$(DFP4_MAKE) handoff-views HANDOFF_DB=$(CURDIR)/build/dfp4/stage/base/flow/results/sky130hd/dfp/stage/6_final.odb \
+	    HANDOFF_OUT=$(CURDIR)/build/dfp4/handoff/stage_base HANDOFF_CLOCK=13.0
+	$(DFP4_MAKE) handoff-views HANDOFF_DB=$(CURDIR)/build/dfp4/stage/eco/flow/results/sky130hd/dfp/stage/6_final.odb \
+	    HANDOFF_OUT=$(CURDIR)/build/dfp4/handoff/stage_eco HANDOFF_CLOCK=12.5
 
 # ----------------------------------------------------------------------------
 # 100 MHz speed grade dfp100
@@ -867,7 +897,11 @@ handoff-dfp100:
 	! python3 scripts/compare_lef.py --lef $(DFP100_HANDOFF)/moved_pin.lef --reference $(HANDOFF)/base/dfp.lef \
 	    > $(DFP100_HANDOFF)/moved_pin.txt
 	grep -q "^FAIL pin depth_ready shapes" $(DFP100_HANDOFF)/moved_pin.txt
-	@echo "handoff-dfp100: the abstract matches dfp's, and the moved depth_ready pin was found"
+	$(DFP100_MAKE) sram-stage
+	$(DFP100_MAKE) handoff-views HANDOFF_DB=$(CURDIR)/build/dfp100/stage/base/flow/results/sky130hd/dfp/stage/6_final.odb \
+	    HANDOFF_OUT=$(DFP100_HANDOFF)_stage HANDOFF_CLOCK=10.0
+	python3 scripts/compare_lef.py --lef $(DFP100_HANDOFF)_stage/dfp.lef --reference $(HANDOFF)/base/dfp.lef
+	@echo "handoff-dfp100: the abstracts match dfp's, and the moved depth_ready pin was found"
 
 # Least cycles from a row end to the next depth transfer in the frame run of
 # the testbench, for each product, and the speed grade held to exactly two

@@ -22,7 +22,14 @@ if {$::env(HANDOFF_PART) eq "views"} {
 
 # One corner per session, so that no view takes another corner's delays
 set corner $::env(HANDOFF_PART)
-foreach library $::env(CORNER_LIBS) { read_liberty $library }
+foreach library $::env(CORNER_LIBS) {
+    read_liberty $library
+    set file [open $library]
+    set text [read $file]
+    close $file
+    if {[regexp {cell\s*\(\s*"?sky130_sram_1kbyte_1rw1r_32x256_8"?\s*\)} $text]} { puts "SRAM view $corner: $library" }
+}
+unset text
 read_db $::env(HANDOFF_DB)
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(CORNER_RC_RULES)
