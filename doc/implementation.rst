@@ -261,3 +261,69 @@ buffers for the scan outputs and ``presetn``. ``doc/dfp4.rst`` gives the
 reasons and figures. ``make signoff-dfp4`` runs the base and ECO sign-off
 with every check of the two-bank base, and ``make handoff`` builds the views
 of both ``dfp4`` databases too.
+
+11. SRAM stage
+==============
+
+The SRAM stage (``eco/sram_stage.tcl``, ``make sram-stage``, make
+``eco/stage.mk``) is the last step of each product's chain. It starts from
+the released final database of that chain, the flow's for ``dfp``, ``dfp4``
+and ``dfp100`` (``STAGE_FROM=base``) or the timing ECO's for ``dfp_eco`` and
+``dfp4_eco`` (``STAGE_FROM=eco``), and writes its own results under
+``build/LEVEL/stage/FROM``. The released databases are still built and are
+not changed. ``dfp_rev11`` stays metal-only and has no stage. The stage is
+timed with the project's SRAM views at ss_100C_1v60 and ff_n40C_1v95 and
+with ``constraints/sram/dfp_sram_derate.sdc``, which gives the SRAM the same
+5% on-chip variation as every other cell (``doc/sram_views.rst`` section
+10). Outline, pins, ports, SRAM places and logic stay as released. The
+stage's sign-off configurations are ``signoff/LEVEL_sram.toml`` and
+``signoff/LEVEL_eco_sram.toml``, each with the product's locked limits and a
+``[frozen]`` table against the released DEF.
+
+The stage works in this order:
+
+1. Each read-data register is found from its SRAM's ``dout1`` pin through the
+   repeaters between them. Antenna diodes and antenna load buffers on that
+   path go with the repeaters.
+2. A register moves to the pin's side of its SRAM, just outside the 10 um
+   keep-out, and takes the pin's net directly. The repeaters are removed.
+   The move is made only where the register's own outputs keep 0.15 ns of
+   setup slack at the slow corner after the wire that the move adds to their
+   farthest load (0.8 ps per um, round the SRAM where the load lies beyond
+   it) and after the shift of its clock. This is the wire budget of the
+   one-cycle accumulator add, whose operand comes from these registers.
+3. On a base product the registers of each SRAM, those that move and those
+   already beside their pins, are hung on new ``clkbuf_8`` buffers of 16
+   loads or fewer, placed along the read edge. A branch buffer is fed from a
+   net on the SRAM's own clock path, the latest one whose arrival plus the
+   buffer's delay (0.45 ns at the slow corner) the registers' outputs can
+   afford, so that the read gains what the add does not need. On an ECO
+   product the clock tree is frozen, so a register keeps its clock buffer
+   and moves only where that buffer is within 80 um of its new place. Beyond
+   that the clock-pin slew at the typical corner passes 150 ps (a trial with
+   the registers of ``dfp`` kept on their buffers read 0.99 ns).
+4. Repairs run with the clock tree and the read nets held. Slew and
+   capacitance are repaired with a 20% margin, setup only where an end
+   misses (few cells), and SRAM input hold is padded to 0.05 ns at the fast
+   corner.
+5. New and changed cells are legalized with every other cell locked, the
+   wires of the nets whose pins changed are removed, and the incremental
+   global and detailed routes follow, with antenna repair and fill.
+6. The routed layout is extracted at both corners. Steps 4 and 5 run again,
+   for up to eight rounds, while any net other than a read net has a slew,
+   capacitance or fanout violation or any end other than the read misses
+   setup or hold. From the second round only the nets that still violate are
+   open to the slew and capacitance repair.
+
+The read nets themselves keep the macro's output transition (1.3 to 2.9 ns
+at the slow corner), which is listed in ``signoff/pending``. A register may
+also be left where it is for a reason written to
+``build/LEVEL/stage/FROM/reports/sram_stage_plan.txt``, which lists every
+read-data register with its distance from the pin, its repeaters, its
+outputs' slack and budget, and what was done.
+
+``make signoff-stage`` builds the stage's GDS, its clock figures
+(``sram-stage-clock``), its proof against the RTL (``sram-stage-equiv``) and
+its shift-mode hold report, and runs its sign-off. ``make signoff``,
+``make signoff-dfp4`` and ``make signoff-dfp100`` run it for every product,
+and ``make handoff`` hands off the stages' views beside the released ones.
