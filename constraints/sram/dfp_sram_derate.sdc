@@ -1,10 +1,13 @@
 # ----------------------------------------------------------------------------
-# dfp_sram_derate.sdc : SRAM on-chip variation on the project's views
+# dfp_sram_derate.sdc : SRAM on-chip variation on its corner views
 # ----------------------------------------------------------------------------
 
-# The SRAM is timed on views characterised at each sign-off corner, so it
-# takes the on-chip variation of every other cell in place of the wider
-# derate that dfp_clocks.sdc gives a typical-only view.
-set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+# Read after the functional mode's constraints. The project's SRAM views are
+# characterised at each corner, so the macro takes the 5% of every other cell
+# in place of the 10% set for the kit's typical-only view.
+set sram_cells [get_lib_cells -quiet */sky130_sram_1kbyte_1rw1r_32x256_8]
+if {[llength $sram_cells] == 0} {
+    error "dfp_sram_derate.sdc: no Liberty cell sky130_sram_1kbyte_1rw1r_32x256_8 is loaded"
+}
 set_timing_derate -early 0.95 -cell_delay $sram_cells
 set_timing_derate -late  1.05 -cell_delay $sram_cells
