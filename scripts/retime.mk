@@ -7,11 +7,16 @@
 # SRAM view or the project's. The configuration gives the final DEF, the SRAM
 # abstract, the func-mode SDC and the mode's variables. RETIME_SRAM_DERATE
 # (a fraction, 0.05 for 5%) replaces the SDC's SRAM derate where it is set.
+# RETIME_CLK_PERIOD and RETIME_CLK_HIGH (ns) set the period and the high
+# phase of clk, and RETIME_EXTRA_SDC names files read after the mode's SDC.
 RETIME_CONFIG      ?= dfp
 RETIME_SRAM_VIEWS  ?= kit
 RETIME_CORNERS     ?= ss_100C_1v60 ff_n40C_1v95
 RETIME_THREADS     ?= 4
 RETIME_SRAM_DERATE ?=
+RETIME_CLK_PERIOD  ?=
+RETIME_CLK_HIGH    ?=
+RETIME_EXTRA_SDC   ?=
 RETIME             := $(CURDIR)/build/retime/$(RETIME_CONFIG)
 RETIME_SPEF_DIR    ?= $(RETIME)/signoff-$(RETIME_SRAM_VIEWS)/parasitics
 
@@ -35,12 +40,15 @@ retime_inputs = python3 -c 'import os, shlex, string, tomllib; \
 
 # The Makefile's own CLK_PERIOD and CROSSING_LIMIT are dropped, so that only
 # the configuration's mode variables reach the SDC.
-# $(1) corner, $(2) SPEF folder, $(3) SRAM view, $(4) output name
+# $(1) corner, $(2) SPEF folder, $(3) SRAM view, $(4) output name, $(5) high
+# phase of clk in place of RETIME_CLK_HIGH
 define retime_corner
 	. $(RETIME)/inputs.sh && env -u CLK_PERIOD -u CROSSING_LIMIT RETIME_CORNER=$(1) \
 	    RETIME_TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef RETIME_CELL_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	    RETIME_SPEF=$(2)/$(1).spef RETIME_CELL_LIB=$(CELL_KIT)/lib/sky130_fd_sc_hd__$(1).lib \
 	    RETIME_SRAM_LIB=$(3) RETIME_SRAM_DERATE=$(RETIME_SRAM_DERATE) RETIME_OUT=$(RETIME)/$(4) \
+	    RETIME_CLK_PERIOD=$(RETIME_CLK_PERIOD) RETIME_CLK_HIGH=$(or $(5),$(RETIME_CLK_HIGH)) \
+	    RETIME_EXTRA_SDC="$(RETIME_EXTRA_SDC)" \
 	    openroad -no_splash -threads $(RETIME_THREADS) -exit $(CURDIR)/scripts/retime_classes.tcl > $(RETIME)/$(4).log 2>&1; \
 	    status=$$?; grep "^retime classes:\|^FAIL\|^Error" $(RETIME)/$(4).log; \
 	    test $$status -eq 0 && grep -q "^retime classes:" $(RETIME)/$(4).log
@@ -60,8 +68,8 @@ retime-classes:
 	$(foreach corner,$(RETIME_CORNERS),( $(call retime_corner,$(corner),$(RETIME_SPEF_DIR),$(call \
 	    retime_sram_lib_$(RETIME_SRAM_VIEWS),$(corner)),$(RETIME_SRAM_VIEWS)_$(corner)) ) &&) true
 
-# The re-timing must fail on an SRAM view whose cell is renamed, and on a
-# missing SPEF
+# The re-timing must fail on an SRAM view whose cell is renamed, on a
+# missing SPEF, and on a high phase of clk longer than its period
 retime-classes-fail-check:
 	mkdir -p $(RETIME)/renamed
 	$(retime_inputs) > $(RETIME)/inputs.sh
@@ -71,5 +79,6 @@ retime-classes-fail-check:
 	grep -q "^FAIL SRAM view .* has no cell $(SRAM_NAME)$$" $(RETIME)/renamed_ss_100C_1v60.log
 	! ( $(call retime_corner,ss_100C_1v60,$(RETIME)/missing,$(retime_sram_lib_kit),no_spef_ss_100C_1v60) )
 	grep -q "^FAIL input file .*missing/ss_100C_1v60.spef is missing" $(RETIME)/no_spef_ss_100C_1v60.log
-	@echo "retime-classes-fail-check: the renamed SRAM cell and the missing SPEF were refused"
-
+	! ( $(call retime_corner,ss_100C_1v60,$(RETIME_SPEF_DIR),$(retime_sram_lib_kit),long_high_ss_100C_1v60,40.0) )
+	grep -q "^FAIL high phase 40.0 is not within the period of clk" $(RETIME)/long_high_ss_100C_1v60.log
+	@echo "retime-classes-fail-check: the renamed SRAM cell, the missing SPEF and the high phase past the period were refused"

@@ -12,8 +12,9 @@ foreach name {RETIME_DEF RETIME_TECH_LEF RETIME_CELL_LEF RETIME_SRAM_LEF RETIME_
               RETIME_SRAM_LIB RETIME_SDC RETIME_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
+set extra_sdc [expr {[info exists ::env(RETIME_EXTRA_SDC)] ? $::env(RETIME_EXTRA_SDC) : ""}]
 foreach file [concat $::env(RETIME_DEF) $::env(RETIME_TECH_LEF) $::env(RETIME_CELL_LEF) $::env(RETIME_SRAM_LEF) \
-                  $::env(RETIME_SPEF) $::env(RETIME_CELL_LIB) $::env(RETIME_SRAM_LIB) $::env(RETIME_SDC)] {
+                  $::env(RETIME_SPEF) $::env(RETIME_CELL_LIB) $::env(RETIME_SRAM_LIB) $::env(RETIME_SDC) $extra_sdc] {
     if {![file readable $file]} { fail "input file $file is missing" }
 }
 set sram_cell [expr {[info exists ::env(RETIME_SRAM_CELL)] ? $::env(RETIME_SRAM_CELL) : "sky130_sram_1kbyte_1rw1r_32x256_8"}]
@@ -58,7 +59,38 @@ foreach assignment $mode_vars {
     set ::env($name) $value
 }
 set ::clock_tree_built 1
+# A period given here reaches dfp_func.sdc through its own variable, ahead of
+# the mode's CLK_PERIOD.
+if {[info exists ::env(RETIME_CLK_PERIOD)] && $::env(RETIME_CLK_PERIOD) ne ""} {
+    if {![string is double -strict $::env(RETIME_CLK_PERIOD)] || $::env(RETIME_CLK_PERIOD) <= 0} {
+        fail "period $::env(RETIME_CLK_PERIOD) of clk is not a positive number"
+    }
+    set ::clk_period $::env(RETIME_CLK_PERIOD)
+}
 foreach file $::env(RETIME_SDC) { read_sdc $file }
+foreach file $extra_sdc { read_sdc $file }
+
+# High phase of clk
+# The clock is defined again with the given high phase, and its uncertainty
+# and propagated latency are set again as dfp_clocks.sdc sets them, because a
+# redefined clock need not keep them.
+set clock [get_clocks -quiet clk]
+if {[llength $clock] != 1} { fail "the SDC defines no clock clk" }
+if {[info exists ::env(RETIME_CLK_HIGH)] && $::env(RETIME_CLK_HIGH) ne ""} {
+    set high $::env(RETIME_CLK_HIGH)
+    set period [get_property $clock period]
+    if {![string is double -strict $high] || $high <= 0 || $high >= $period} {
+        fail "high phase $high is not within the period of clk, $period ns"
+    }
+    create_clock -name clk -period $period -waveform [list 0 $high] [get_ports clk]
+    set clock [get_clocks clk]
+    set_propagated_clock $clock
+    set_clock_uncertainty -setup 0.4  $clock
+    set_clock_uncertainty -hold  0.05 $clock
+}
+lassign [$clock waveform] rise_time fall_time
+set clock_period [get_property $clock period]
+set clock_high [expr {($fall_time - $rise_time) * 1e9}]
 
 # An optional SRAM derate in place of the SDC's, for a view that holds the
 # corner, where the typical-only widening no longer applies.
@@ -159,7 +191,8 @@ puts $text "layout     $::env(RETIME_DEF)"
 puts $text "parasitics $::env(RETIME_SPEF)"
 puts $text "cells      $::env(RETIME_CELL_LIB)"
 puts $text "SRAM view  $::env(RETIME_SRAM_LIB)"
-puts $text "SDC        [join $::env(RETIME_SDC)] [join $mode_vars]"
+puts $text "SDC        [join [concat $::env(RETIME_SDC) $extra_sdc]] [join $mode_vars]"
+puts $text [format "clk        period %.3f ns, high phase %.3f ns" $clock_period $clock_high]
 if {[info exists spread]} {
     puts $text "SRAM derate $spread early and late, in place of the SDC's"
 }
@@ -218,9 +251,58 @@ report_checks -to [get_pins $input_pins] -path_delay max -format full_clock_expa
 report_checks -to [get_pins $input_pins] -path_delay min -format full_clock_expanded -digits 3 -no_line_splits
 sta::redirect_file_end
 
+# Read paths, one per register, for the levers
+sta::redirect_file_begin $::env(RETIME_OUT).read_max.json
+report_checks -through $read_pins -path_delay max -group_path_count 100000 -endpoint_path_count 1 -format json
+sta::redirect_file_end
+sta::redirect_file_begin $::env(RETIME_OUT).read_min.json
+report_checks -through $read_pins -path_delay min -group_path_count 100000 -endpoint_path_count 1 -format json
+sta::redirect_file_end
+
+# SRAM pins: input slack, clock arrival
+set pins_csv [open $::env(RETIME_OUT).sram_pins.csv w]
+puts $pins_csv "pin,net,slack_max,slack_min,arrival_max_rise,arrival_max_fall,arrival_min_rise,arrival_min_fall"
+foreach pin [get_pins -of_objects $macros] {
+    set name [get_full_name $pin]
+    if {![regexp $input_pattern $name] && ![regexp {/clk[01]$} $name]} { continue }
+    set net [get_nets -quiet -of_objects $pin]
+    set values [list [expr {[llength $net] ? [get_full_name $net] : ""}]]
+    foreach property {slack_max slack_min arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+        set value [get_property $pin $property]
+        lappend values [expr {[string is double -strict $value] ? $value : ""}]
+    }
+    puts $pins_csv [join [concat [list $name] $values] ,]
+}
+close $pins_csv
+
+# Clock tree stages, input to output of every cell that drives the clock
+set tree_csv [open $::env(RETIME_OUT).tree.csv w]
+puts $tree_csv "instance,cell,max_rise,max_fall,min_rise,min_fall"
+set stages 0
+foreach cell [get_cells *] {
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] != 1 || ![sta::is_clock [lindex $outputs 0]]} { continue }
+    set inputs {}
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        if {[sta::is_clock $pin]} { lappend inputs $pin }
+    }
+    if {[llength $inputs] != 1} { continue }
+    set delays {}
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+        set in [get_property [lindex $inputs 0] $property]
+        set out [get_property [lindex $outputs 0] $property]
+        lappend delays [expr {[string is double -strict $in] && [string is double -strict $out] ? $out - $in : ""}]
+    }
+    puts $tree_csv [join [concat [list [get_full_name $cell] [get_property $cell ref_name]] $delays] ,]
+    incr stages
+}
+close $tree_csv
+if {$stages == 0} { fail "no clock tree cell found" }
+
 set report [open $::env(RETIME_OUT).txt]
 puts [read $report]
 close $report
 
 if {[llength $missing]} { fail "no path in [join $missing {, }]" }
+puts [format "retime clock: period %.3f ns, high phase %.3f ns" $clock_period $clock_high]
 puts [format "retime classes: %s, setup %.3f ns, hold %.3f ns" $corner $worst(setup) $worst(hold)]
