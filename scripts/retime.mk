@@ -82,3 +82,49 @@ retime-classes-fail-check:
 	! ( $(call retime_corner,ss_100C_1v60,$(RETIME_SPEF_DIR),$(retime_sram_lib_kit),long_high_ss_100C_1v60,40.0) )
 	grep -q "^FAIL high phase 40.0 is not within the period of clk" $(RETIME)/long_high_ss_100C_1v60.log
 	@echo "retime-classes-fail-check: the renamed SRAM cell, the missing SPEF and the high phase past the period were refused"
+
+
+# ----------------------------------------------------------------------------
+# Read reach
+# ----------------------------------------------------------------------------
+
+# The SRAM read of one database on the project's views, with the released
+# SDC and with the SRAM at the 5% of every other cell: the read-limited
+# period and the longest high phase of clk at ss and tt, each checked by a
+# timing run, and the read levers with each corner's own delays. REACH_PHASES
+# names a file of the macro's least phases (CORNER high_ns low_ns period_ns).
+REACH            := $(CURDIR)/build/reach/$(RETIME_CONFIG)
+REACH_PHASES     ?=
+REACH_JOBS       ?= 2
+REACH_DERATE_SDC ?= $(CURDIR)/constraints/sram/dfp_sram_derate.sdc
+# The specification's clock skew and insertion delay, which count the SRAM
+# clock pins as sinks
+REACH_SKEW       ?= 0.6
+REACH_INSERTION  ?= 3.5
+
+read_reach = . $(REACH)/inputs.sh && \
+    RETIME_TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef RETIME_CELL_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+    python3 scripts/read_reach.py --config $(RETIME_CONFIG) --out $(REACH) --spef-dir $(RETIME_SPEF_DIR) \
+    --cell-lib $(CELL_KIT)/lib/sky130_fd_sc_hd__CORNER.lib --sram-lib $(RETIME_PROJECT_LIB) \
+    --derate-sdc $(REACH_DERATE_SDC) --skew $(REACH_SKEW) --insertion $(REACH_INSERTION) --jobs $(REACH_JOBS) --threads $(RETIME_THREADS)
+
+.PHONY: read-reach read-reach-fail-check
+
+read-reach:
+	test -n "$(RETIME_PROJECT_LIB)" || (echo "read-reach times the project's views: set RETIME_PROJECT_LIB"; false)
+	mkdir -p $(REACH)
+	$(retime_inputs) > $(REACH)/inputs.sh
+	$(read_reach) $(if $(REACH_PHASES),--phases $(REACH_PHASES))
+
+# The check run must refuse the released clock, where the read misses, and
+# the reach must refuse a phase file with a line it cannot read
+read-reach-fail-check:
+	test -n "$(RETIME_PROJECT_LIB)" || (echo "read-reach times the project's views: set RETIME_PROJECT_LIB"; false)
+	mkdir -p $(REACH)/fail-check
+	$(retime_inputs) > $(REACH)/inputs.sh
+	! ( $(read_reach) --check ) 2> $(REACH)/fail-check/released.err
+	grep -q "^FAIL read setup -[0-9.]* ns at period" $(REACH)/fail-check/released.err
+	printf 'ss_100C_1v60 7.0 8.7\n' > $(REACH)/fail-check/phases.txt
+	! ( $(read_reach) --phases $(REACH)/fail-check/phases.txt ) 2> $(REACH)/fail-check/phases.err
+	grep -q "^FAIL .*phases.txt line 1 is not 'CORNER high_ns low_ns period_ns'" $(REACH)/fail-check/phases.err
+	@echo "read-reach-fail-check: the released clock and the short phase line were refused"
