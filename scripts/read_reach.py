@@ -45,7 +45,12 @@ def run_timing(args, name, corner, derate, period=None, high=None):
     env = dict(os.environ)
     for variable in ("CLK_PERIOD", "CROSSING_LIMIT", "RETIME_SRAM_DERATE"):
         env.pop(variable, None)
-    env.update(RETIME_CORNER=corner, RETIME_SPEF=str(args.spef_dir / f"{corner}.spef"),
+    # The released SDC alone gives the SRAM 10%, whether or not the
+    # configuration's list already holds the derate file
+    sdc = [file for file in env.get("RETIME_SDC", "").split()
+           if Path(file).resolve() != args.derate_sdc.resolve()]
+    env.update(RETIME_SDC=" ".join(sdc),
+               RETIME_CORNER=corner, RETIME_SPEF=str(args.spef_dir / f"{corner}.spef"),
                RETIME_CELL_LIB=args.cell_lib.replace("CORNER", corner),
                RETIME_SRAM_LIB=args.sram_lib.replace("CORNER", corner), RETIME_OUT=str(out),
                RETIME_EXTRA_SDC=str(args.derate_sdc) if derate == "ocv" else "",
@@ -340,8 +345,8 @@ def main():
     # Tables
     lines = [f"read reach  {args.config}", f"layout      {os.environ.get('RETIME_DEF', '')}",
              f"parasitics  {args.spef_dir}", f"SRAM views  {args.sram_lib}",
-             f"derates     sdc: {os.environ.get('RETIME_SDC', '')} as released (SRAM 10%); "
-             f"ocv: the same and {args.derate_sdc} (SRAM 5%)",
+             f"derates     sdc: {os.environ.get('RETIME_SDC', '')} without {args.derate_sdc.name} (SRAM 10%); "
+             f"ocv: with {args.derate_sdc} (SRAM 5%)",
              f"phases      {args.phases if args.phases else 'not given: least period and phases open'}", ""]
     rows, table = {}, []
     for derate in DERATES:
