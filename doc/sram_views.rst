@@ -305,41 +305,169 @@ bounds; the locked figures stay.
 =========================
 
 On the project's views every product misses the SRAM read at the slow
-corner (run R021). The table works the read levers on each database's own
-worst read path at ss_100C_1v60, with the constraints' 10% SRAM derate. The
-levers are evaluated as bounds on the timed paths; none was laid out.
+corner (run R021). The read is launched by the falling edge of the SRAM's
+clock and taken at the next rising edge, and its data is lost ``t_lost``
+after that edge, so at each corner it has a window of
+T - t_high + t_lost - t_valid, where ``t_high`` is the high phase of the
+clock at the SRAM pins. Setup is timed at the slow and typical corners and
+the hold of the read-data registers at the fast corner. The figures of this
+section are from run R022, in which ``make read-reach`` timed each final
+layout as it stands with ``scripts/retime_classes.tcl``, on sign-off's own
+parasitics in func mode, and checked every period and high phase that it
+gives by a timing run at that clock. No layout was changed.
 
-* Registers beside the pins take the read-data wire and buffers off the
-  path (column "wire").
-* An earlier read clock gives the read its lead over the register clock. It
-  is bounded by the setup slack of the SRAM inputs at the slow corner and by
-  the hold slack of the read-data registers against the lost-data arc at the
-  fast corner, whichever is less (column "most lead").
-* A read taken a cycle later gets the next word (finding M1), so it is no
-  lever.
+10.1 SRAM derate
+----------------
 
-The last column is the bound of section 2 with the slow read at the least
-load, 7.41 ns, and each database's register setup on that path: it stays
-negative for every product, so no change to the block meets the read with
-this macro.
+The released constraints derate the SRAM by 10%, a margin set for the kit's
+typical-only view. The project's views hold each corner, so new stages and
+sign-off configurations read ``constraints/sram/dfp_sram_derate.sdc`` after
+the functional constraints, which gives the macro the 5% of every other
+cell. The released databases keep their constraints (section 5). The new
+figures below take the 5%, and section 10.3 gives the released 10% beside
+it.
 
-.. table:: Read levers at the slow corner, ns (run R021)
+10.2 Read levers
+----------------
 
-   ========= ==== ====== ===== ====== ========= ================= ================== ======
-   Database  T/2  Slack  Wire  Lead   Most lead Registers at pins And earliest clock Bound 
-   ========= ==== ====== ===== ====== ========= ================= ================== ======
-   dfp       6.50 -5.358 1.732 -0.081 1.450     -3.626            -2.176             -0.719
-   dfp_eco   6.25 -5.608 1.732 -0.081 1.450     -3.876            -2.426             -0.969
-   dfp_rev11 6.25 -5.613 1.731 -0.093 1.449     -3.882            -2.433             -0.970
-   dfp4      6.50 -4.869 2.031 0.000  1.372     -2.838            -1.466             -0.722
-   dfp4_eco  6.25 -5.119 2.031 0.000  1.372     -3.088            -1.716             -0.972
-   dfp100    5.00 -7.176 2.445 -0.017 1.457     -4.731            -3.274             -2.191
-   ========= ==== ====== ===== ====== ========= ================= ================== ======
+Two changes of the block act on the read. Registers placed beside the read
+pins take the read-data wire and buffers off the path, and an earlier read
+clock gives the read a lead over the register clock. Setup at the slow
+corner gains both at that corner's delays, while the hold of the read-data
+registers against the lost-data arc loses both at the fast corner's
+delays. A lead built of clock-tree cells therefore costs the fast corner's
+hold only the lead divided by the ratio of the cells' delays. The table
+gives that ratio over every stage of each tree, input to output, with the
+falling delay at the slow corner and the rising delay at the fast one, as
+the read and the lost-data arc use them, with the 5% OCV of each (run
+R022).
 
-The bound with the plan's factor of 1.05 is less severe than the layouts'
-own paths, which carry the 10% derate, the slow read at the path's own load
-(8.7 to 9.2 ns with derate) and the register setup at the read data's slow
-transition. Either way, the slow read (6.4 to 8.7 ns) is longer than half of
-every product's period, and the typical read (4.0 to 5.5 ns) leaves the
-typical corner short too (-0.26 to -2.20 ns on the layouts). The products
-are not signed off at their periods with this macro.
+.. table:: Delay ratio of the clock tree's stages, ss_100C_1v60 over ff_n40C_1v95 (run R022)
+
+   ========================= ====== ========= ====== ===========
+   Tree                      Stages Sum ratio Median Least, most
+   ========================= ====== ========= ====== ===========
+   dfp, dfp_eco, dfp_rev11   1,556  3.14      3.16   2.31, 6.55
+   dfp4, dfp4_eco            2,124  3.12      3.16   2.33, 6.02
+   dfp100                    1,889  3.14      3.15   2.45, 5.75
+   ========================= ====== ========= ====== ===========
+
+The sum ratio is the total stage delay at ss over that at ff. Without the
+OCV it is 2.82 to 2.84, near the ratio of the trees' mean insertion delays
+at nominal delays (2.74, integration notes section 3.2). It is the ratio
+used below.
+
+The next table works the levers on each product's SRAM clock net with the
+least bound, at the slow corner with the 5% SRAM derate and with hold at
+the fast corner (run R022). "At the pins" is the worst read slack with each
+register's wire and buffers taken off. "Hold left" is the least hold slack
+of that net's read-data registers at ff, less their own wire at ff. The
+lead is the least of the ratio times the hold left, the setup slack of the
+SRAM inputs on the same clock net, and the specification's skew limit of
+0.6 ns, since the SRAM clock pins are clock sinks (integration notes
+section 3.2).
+
+.. table:: Read levers at ss_100C_1v60 with the SRAM at 5%, hold at ff_n40C_1v95, ns (run R022)
+
+   ========= ==== ========== ======= ========= ============ ===== ====== ==============
+   Database  T/2  Read slack At the  Hold left Lead allowed Lead  Bound  Bound, SRAM at
+                             pins    at ff     by that hold               10%
+   ========= ==== ========== ======= ========= ============ ===== ====== ==============
+   dfp       6.50 -4.937     -3.249  +1.505    +4.72        +0.60 -2.649 -3.038
+   dfp_eco   6.25 -5.187     -3.499  +1.505    +4.72        +0.60 -2.899 -3.288
+   dfp_rev11 6.25 -5.193     -3.495  +1.504    +4.72        +0.60 -2.895 -3.284
+   dfp4      6.50 -4.475     -3.140  +1.455    +4.53        +0.60 -2.540 -2.951
+   dfp4_eco  6.25 -4.725     -3.390  +1.455    +4.53        +0.60 -2.790 -3.201
+   dfp100    5.00 -6.770     -4.698  +1.493    +4.69        +0.60 -4.098 -4.500
+   ========= ==== ========== ======= ========= ============ ===== ====== ==============
+
+At the measured ratio the fast corner's hold no longer limits the lead. It
+would allow 4.5 to 4.7 ns at the slow corner, more than the whole insertion
+delay that the specification allows (3.5 ns), and the skew limit binds on
+every product. Every bound is negative, so no change to the block meets the
+read at the product's period with this macro. The nearest is ``dfp4``,
+2.54 ns short. The 12.5 ns databases keep their clock tree in every stage,
+so they get no lead, and their bound is the "at the pins" figure. The
+figures are bounds on the timed paths, and no lever was laid out. A read
+taken a cycle later gets the next word (finding M1), so it is no lever.
+
+These bounds replace those of release 1.4, which took the fast corner's
+hold slack as the lead at the slow corner, left out the skew limit and the
+hold that the registers' move costs at ff, and took the wire off the worst
+path alone. With every register beside its pin the worst read is another
+register's, one whose wire was short already (in ``dfp4`` a line-buffer
+row, -3.551 ns at the SRAM's 10% against the -2.838 ns of release 1.4).
+
+10.3 Read-limited period
+------------------------
+
+The read is a half-cycle path, so its slack grows by half of any increase
+of the period, and it closes at T - 2 x slack. The read-limited period is
+the largest of that figure, the macro's least period and twice its least
+low phase. The macro's least period and phases are not yet searched (the
+views carry the slowest read as the low phase and the read deck's half
+period as the high phase, section 4), so the periods below are the read's
+alone. Each is a lower bound of the read-limited period, and each
+frequency an upper bound. The table gives them with the released 10% SRAM
+derate and with the 5%, at 50% duty, each period checked by a timing run
+at that period, whose read setup slack is given (run R022).
+
+.. table:: Period at which the SRAM read closes, slack and check slack in ns (run R022)
+
+   ========= ====== ============ ====== ======= ==== ====== ====== ======= ==== ======
+   Database  T (ns) Corner       Slack, Period, MHz, Check, Slack, Period, MHz, Check,
+                                 10%    10%     10%  10%    5%     5%      5%   5%
+   ========= ====== ============ ====== ======= ==== ====== ====== ======= ==== ======
+   dfp       13.0   ss_100C_1v60 -5.358 23.72   42.2 +0.002 -4.937 22.88   43.7 +0.003
+   dfp       13.0   tt_025C_1v80 -0.576 14.16   70.6 +0.004 -0.319 13.64   73.3 +0.001
+   dfp_eco   12.5   ss_100C_1v60 -5.608 23.72   42.2 +0.002 -5.187 22.88   43.7 +0.003
+   dfp_eco   12.5   tt_025C_1v80 -0.826 14.16   70.6 +0.004 -0.569 13.64   73.3 +0.001
+   dfp_rev11 12.5   ss_100C_1v60 -5.613 23.73   42.1 +0.002 -5.193 22.89   43.7 +0.002
+   dfp_rev11 12.5   tt_025C_1v80 -0.832 14.17   70.6 +0.003 -0.575 13.66   73.2 +0.005
+   dfp4      13.0   ss_100C_1v60 -4.869 22.74   44.0 +0.001 -4.475 21.96   45.5 +0.005
+   dfp4      13.0   tt_025C_1v80 -0.255 13.52   74.0 +0.005 -0.004 13.01   76.9 +0.001
+   dfp4_eco  12.5   ss_100C_1v60 -5.119 22.74   44.0 +0.001 -4.725 21.96   45.5 +0.005
+   dfp4_eco  12.5   tt_025C_1v80 -0.505 13.52   74.0 +0.005 -0.254 13.01   76.9 +0.001
+   dfp100    10.0   ss_100C_1v60 -7.176 24.36   41.1 +0.004 -6.770 23.55   42.5 +0.005
+   dfp100    10.0   tt_025C_1v80 -2.205 14.42   69.3 +0.005 -1.967 13.94   71.7 +0.003
+   ========= ====== ============ ====== ======= ==== ====== ====== ======= ==== ======
+
+The 5% takes 0.78 to 0.84 ns off each period at the slow corner and 0.48 to
+0.52 ns at the typical one. The timing ECO and revision 1.1 left the read
+paths nearly as they were, so each later database reaches the period of its
+base within 0.02 ns. With the 5%, the read of ``dfp4`` at the typical corner
+closes within 0.01 ns of its 13.0 ns period.
+
+10.4 Longest high phase of the clock
+------------------------------------
+
+At the product's own period the read closes with a shorter high phase of
+``clk``, since it starts at the falling edge, and its slack grows by
+exactly what the high phase loses. The table gives the longest high phase
+of ``clk`` at the block's pin with which the read closes, T/2 + slack, each
+checked by a timing run at the product's period with that waveform
+(``create_clock -waveform {0 t_high}``), whose read setup slack was +0.001
+to +0.008 ns (run R022). The trees pass a falling edge faster than a rising
+one, so the high phase at the SRAM clock pins is 0.18 to 0.33 ns shorter
+than at the block's pin at the slow corner, and 0.10 to 0.17 ns at the
+typical one.
+
+.. table:: Longest high phase of ``clk`` at the block's pin with which the read closes, ns (run R022)
+
+   ========= ======= ============ ============ ============ ============
+   Database  Period  ss_100C_1v60 ss_100C_1v60 tt_025C_1v80 tt_025C_1v80
+                     SRAM at 10%  SRAM at 5%   SRAM at 10%  SRAM at 5%
+   ========= ======= ============ ============ ============ ============
+   dfp       13.0 ns 1.14         1.56         5.92         6.18
+   dfp_eco   12.5 ns 0.64         1.06         5.42         5.68
+   dfp_rev11 12.5 ns 0.63         1.05         5.41         5.67
+   dfp4      13.0 ns 1.63         2.02         6.24         6.49
+   dfp4_eco  12.5 ns 1.13         1.52         5.74         5.99
+   dfp100    10.0 ns none         none         2.79         3.03
+   ========= ======= ============ ============ ============ ============
+
+The read of ``dfp100`` misses at the slow corner by more than half its
+period, so no high phase closes it. The macro must also work with that high
+phase and with the low phase that is left. Its least high and low phases
+are not yet searched, so whether it does is open for every entry. The
+block's clock stays at the specification's 50% duty.
