@@ -437,13 +437,67 @@ the hold of the SRAM inputs at the fast corner.
 
 No product meets the read at its period with this macro: the slow read is
 longer than half of every period, and no lever of the block (registers
-beside the pins, an earlier read clock within the hold that the lost-data
-arc allows) closes it (``doc/sram_views.rst`` section 10). The macro's
-minimum period and pulse width, and the 1.0 ns slew limit on its read
-outputs, are missed as well. These items stand open in ``signoff/pending``.
-A product that must run at its period needs a faster memory, or a read
-taken over more than half a cycle, which this macro's unlatched outputs do
-not allow.
+beside the pins, an earlier read clock within the specification's 0.6 ns
+skew) closes it. With the SRAM at 5% the nearest, ``dfp4``, stays 2.54 ns
+short at the slow corner by that bound (``doc/sram_views.rst`` section 10.2,
+run R022). The macro's minimum period and pulse width, and the 1.0 ns slew
+limit on its read outputs, are missed as well. These items stand open in
+``signoff/pending``. A product that must run at its period needs a faster
+memory, a read taken over more than half a cycle, which this macro's
+unlatched outputs do not allow, or a shorter high phase of ``clk``.
+
+The block's clock stays at the specification's 50% duty, at 13.0 ns for
+``dfp`` and ``dfp4``, 12.5 ns for ``dfp_eco``, ``dfp_rev11`` and
+``dfp4_eco``, and 10.0 ns for ``dfp100``. The table gives the period and
+frequency at which each product's read closes at 50% duty, at the slow and
+typical corners, with the released constraints' 10% SRAM derate and with
+the 5% on-chip variation that the corner views allow (run R022). Each
+period was timed: a run on the final layout at that period gave the read
+a setup slack of +0.001 to +0.005 ns. The macro's least period and least
+low phase are not yet known, and either may lengthen the period, so each
+period is a lower bound and each frequency an upper bound.
+
+.. table:: Period and frequency at which the SRAM read closes, run R022
+
+   =========== ======= ================ ================ ================ ================
+   Database    Period  ss_100C_1v60,    ss_100C_1v60,    tt_025C_1v80,    tt_025C_1v80,
+                       SRAM at 10%      SRAM at 5%       SRAM at 10%      SRAM at 5%
+   =========== ======= ================ ================ ================ ================
+   dfp         13.0 ns 23.72 ns, 42.2   22.88 ns, 43.7   14.16 ns, 70.6   13.64 ns, 73.3
+   dfp_eco     12.5 ns 23.72 ns, 42.2   22.88 ns, 43.7   14.16 ns, 70.6   13.64 ns, 73.3
+   dfp_rev11   12.5 ns 23.73 ns, 42.1   22.89 ns, 43.7   14.17 ns, 70.6   13.66 ns, 73.2
+   dfp4        13.0 ns 22.74 ns, 44.0   21.96 ns, 45.5   13.52 ns, 74.0   13.01 ns, 76.9
+   dfp4_eco    12.5 ns 22.74 ns, 44.0   21.96 ns, 45.5   13.52 ns, 74.0   13.01 ns, 76.9
+   dfp100      10.0 ns 24.36 ns, 41.1   23.55 ns, 42.5   14.42 ns, 69.3   13.94 ns, 71.7
+   =========== ======= ================ ================ ================ ================
+
+Frequencies are in MHz. At the product's own period the read would close
+with a shorter high phase of ``clk``, since it is launched by the falling
+edge. The next table gives the longest high phase of ``clk`` at the block's
+pin with which it closes, each timed by a run on the final layout at the
+product's period with that waveform, which gave the read a setup slack of
++0.001 to +0.008 ns (run R022). The high phase at the SRAM clock pins is
+0.18 to 0.33 ns shorter at the slow corner. Whether the macro works with
+such a high phase, and with the low phase left, is not yet known, since its
+least phases are not yet searched.
+
+.. table:: Longest high phase of ``clk`` at the block's pin with which the SRAM read closes, run R022
+
+   =========== ======= ============ ============ ============ ============
+   Database    Period  ss_100C_1v60 ss_100C_1v60 tt_025C_1v80 tt_025C_1v80
+                       SRAM at 10%  SRAM at 5%   SRAM at 10%  SRAM at 5%
+   =========== ======= ============ ============ ============ ============
+   dfp         13.0 ns 1.14 ns      1.56 ns      5.92 ns      6.18 ns
+   dfp_eco     12.5 ns 0.64 ns      1.06 ns      5.42 ns      5.68 ns
+   dfp_rev11   12.5 ns 0.63 ns      1.05 ns      5.41 ns      5.67 ns
+   dfp4        13.0 ns 1.63 ns      2.02 ns      6.24 ns      6.49 ns
+   dfp4_eco    12.5 ns 1.13 ns      1.52 ns      5.74 ns      5.99 ns
+   dfp100      10.0 ns none         none         2.79 ns      3.03 ns
+   =========== ======= ============ ============ ============ ============
+
+The periods and high phases above were timed on the final layouts as they
+stand. The lever figures are bounds on the timed paths, and none of those
+levers was laid out.
 
 One write and one read a cycle take at most 6.95 mW at 13.0 ns and 9.03 mW
 at 10.0 ns at the typical corner, with the static current of the unwritten
