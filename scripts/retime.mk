@@ -92,10 +92,13 @@ retime-classes-fail-check:
 # SDC and with the SRAM at the 5% of every other cell: the read-limited
 # period and the longest high phase of clk at ss and tt, each checked by a
 # timing run, and the read levers with each corner's own delays. REACH_PHASES
-# names a file of the macro's least phases (CORNER high_ns low_ns period_ns).
+# names a file of the macro's least phases (CORNER high_ns low_ns period_ns),
+# and REACH_REUSE=1 reads the runs already made again, as for a new phase file
+# on an unchanged database.
 REACH            := $(CURDIR)/build/reach/$(RETIME_CONFIG)
 REACH_PHASES     ?=
 REACH_JOBS       ?= 2
+REACH_REUSE      ?=
 REACH_DERATE_SDC ?= $(CURDIR)/constraints/sram/dfp_sram_derate.sdc
 # The specification's clock skew and insertion delay, which count the SRAM
 # clock pins as sinks
@@ -114,7 +117,7 @@ read-reach:
 	test -n "$(RETIME_PROJECT_LIB)" || (echo "read-reach times the project's views: set RETIME_PROJECT_LIB"; false)
 	mkdir -p $(REACH)
 	$(retime_inputs) > $(REACH)/inputs.sh
-	$(read_reach) $(if $(REACH_PHASES),--phases $(REACH_PHASES))
+	$(read_reach) $(if $(REACH_PHASES),--phases $(REACH_PHASES)) $(if $(REACH_REUSE),--reuse)
 
 # The check run must refuse the released clock, where the read misses, and
 # the reach must refuse a phase file with a line it cannot read
