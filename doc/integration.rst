@@ -477,9 +477,9 @@ edge. The next table gives the longest high phase of ``clk`` at the block's
 pin with which it closes, each timed by a run on the final layout at the
 product's period with that waveform, which gave the read a setup slack of
 +0.001 to +0.008 ns (run R022). The high phase at the SRAM clock pins is
-0.18 to 0.33 ns shorter at the slow corner. Whether the macro works with
-such a high phase, and with the low phase left, is not yet known, since its
-least phases are not yet searched.
+0.18 to 0.33 ns shorter at the slow corner. The macro's least high and low
+phases are not yet known, so whether it works with such a high phase, and
+with the low phase left, is open.
 
 .. table:: Longest high phase of ``clk`` at the block's pin with which the SRAM read closes, run R022
 

@@ -323,9 +323,8 @@ The released constraints derate the SRAM by 10%, a margin set for the kit's
 typical-only view. The project's views hold each corner, so new stages and
 sign-off configurations read ``constraints/sram/dfp_sram_derate.sdc`` after
 the functional constraints, which gives the macro the 5% of every other
-cell. The released databases keep their constraints (section 5). The new
-figures below take the 5%, and section 10.3 gives the released 10% beside
-it.
+cell. The released databases keep their constraints (section 5). The
+figures below are given with the 5%, and with the released 10% beside it.
 
 10.2 Read levers
 ----------------
@@ -404,7 +403,7 @@ row, -3.551 ns at the SRAM's 10% against the -2.838 ns of release 1.4).
 The read is a half-cycle path, so its slack grows by half of any increase
 of the period, and it closes at T - 2 x slack. The read-limited period is
 the largest of that figure, the macro's least period and twice its least
-low phase. The macro's least period and phases are not yet searched (the
+low phase. The macro's least period and phases are not yet known (the
 views carry the slowest read as the low phase and the read deck's half
 period as the high phase, section 4), so the periods below are the read's
 alone. Each is a lower bound of the read-limited period, and each
@@ -467,7 +466,7 @@ typical one.
    ========= ======= ============ ============ ============ ============
 
 The read of ``dfp100`` misses at the slow corner by more than half its
-period, so no high phase closes it. The macro must also work with that high
-phase and with the low phase that is left. Its least high and low phases
-are not yet searched, so whether it does is open for every entry. The
+period, so no high phase closes it. The macro must also work with such a
+high phase and with the low phase that is left. Its least high and low
+phases are not yet known, so whether it does is open for every entry. The
 block's clock stays at the specification's 50% duty.
