@@ -5,13 +5,16 @@
 """Re-simulate the arcs that bind the block's timing at one corner, at a point
 between the view's grid points, and compare them with the view.
 
-  read data valid   clock slew 0.10 ns, load 0.02 pF, worst bit: within 5%
-  read data lost    same point, least bit: within 5%
+  read data valid   clock slew 0.10 ns, load 0.02 pF, worst bit of a read of
+                    port 1 while port 0 writes the other word of its row:
+                    within 5%
+  read data lost    the same read, least bit, lost to the next access of
+                    port 1: within 5%
   address setup     the macro takes every address bit given exactly the
   and hold          view's setup and hold
 
-The runs are kept in the output folder and reused, so a second view (such as
-the failing case with a short read arc) is judged against the same runs.
+Runs of the very same deck are reused, so a second view (such as the failing
+case with a short read arc) is judged against the same runs.
 """
 
 import argparse
@@ -28,14 +31,68 @@ LOAD = 0.02
 TOLERANCE = 0.05
 
 
+# ----------------------------------------------------------------------------
+# Short read: the read deck's same-row case, at one clock slew and load
+# ----------------------------------------------------------------------------
+
+def short_read_deck(corner, netlist, clock_slew, load):
+    """Port 0 writes ones to 255, then zeros to 254 while port 1 reads 255, then
+    both ports read, so that the read of 255 is lost to the next access."""
+    deck = sram_char.Deck(f"short read, {corner}, clock slew {clock_slew} ns, load {load} pF", corner, netlist,
+                          "sram_flat")
+    vdd, period = deck.vdd, deck.corner["period"]
+    rises = [sram_char.SETTLE + 1.0 + k * period for k in range(3)]
+    deck.clock("clk0", rises, period / 2, clock_slew)
+    deck.clock("clk1", rises, period / 2, clock_slew)
+    at = [rise - period / 2 for rise in rises]
+
+    # Port 0: write 255, write 254, read 255
+    deck.level("csb0", 0.0, [], 0.05)
+    deck.level("web0", 0.0, [(at[2], vdd)], 0.05)
+    deck.level("addr0[0]", vdd, [(at[1], 0.0), (at[2], vdd)], 0.05)
+    for bit in range(32):
+        deck.level(f"din0[{bit}]", vdd, [(at[1], 0.0)], 0.05)
+    for bit in range(4):
+        deck.level(f"wmask0[{bit}]", vdd, [], 0.05)
+
+    # Port 1: idle, read 255, read 254
+    deck.level("csb1", vdd, [(at[1], 0.0)], 0.05)
+    deck.level("addr1[0]", vdd, [(at[2], 0.0)], 0.05)
+    for bit in range(1, 8):
+        deck.level(f"addr0[{bit}]", vdd, [], 0.05)
+        deck.level(f"addr1[{bit}]", vdd, [], 0.05)
+
+    for bit in range(32):
+        deck.lines.append(f"Cload0_{bit} dout0_{bit} 0 {load}p")
+        deck.lines.append(f"Cload1_{bit} dout1_{bit} 0 {load}p")
+    control = ["wrdata short.txt v(clk1) " + " ".join(f"v(dout1_{b})" for b in range(32))]
+    return deck.finish(rises[2] + period / 2, 0.05, control), {"rises": rises, "period": period, "vdd": vdd}
+
+
+def measure_short(folder, info):
+    """Worst valid and least lost delay over the word read at edge 1."""
+    times, waves = sram_char.read_waves(folder / "short.txt", 33)
+    times = [t * 1e9 for t in times]
+    rises, period, vdd = info["rises"], info["period"], info["vdd"]
+    fall, stop = rises[1] + period / 2, rises[2] + period / 2
+    valid, lost = [], []
+    for bit in range(32):
+        half = sram_char.crossings(times, waves[bit + 1], vdd / 2)
+        # As in the read deck, a slow read may complete after the next rising edge
+        up = sram_char.first(half, fall, "rise", stop)
+        down = sram_char.first(half, max(rises[2], up or rises[2]), "fall", stop)
+        if up is None or down is None:
+            sys.exit(f"{folder}: dout1[{bit}] gives no read of 1 that is lost before {stop:.1f} ns")
+        valid.append(up - fall)
+        lost.append(down - rises[2])
+    return {"valid": max(valid), "lost": min(lost)}
+
+
 def simulate(corner, netlist, out, view, threads, inputs_file):
-    cache = out / "runs.json"
-    if cache.exists():
-        return json.loads(cache.read_text())
     found = {}
 
     # Read at one point between the grid's, beside the capture run
-    text, info_read = sram_char.short_read_deck(corner, netlist, "sram_flat", CLOCK_SLEW, LOAD)
+    text, info_read = short_read_deck(corner, netlist, CLOCK_SLEW, LOAD)
     folder = out / "read"
     pool = concurrent.futures.ThreadPoolExecutor(2)
     read_job = pool.submit(sram_char.run_deck, folder, text, threads)
@@ -62,7 +119,7 @@ def simulate(corner, netlist, out, view, threads, inputs_file):
     folder = out / "capture"
     found["capture_run"] = sram_char.run_deck(folder, text, threads)
     found["read_run"] = read_job.result()
-    found["read"] = {"1": sram_char.measure_short(out / "read", info_read)}
+    found["read"] = {"1": measure_short(out / "read", info_read)}
     rows = [list(map(float, line.split())) for line in (folder / "q.txt").read_text().splitlines() if line.strip()]
     times = [row[0] * 1e9 for row in rows]
     rises, vdd = info["rises"], info["vdd"]
@@ -75,7 +132,7 @@ def simulate(corner, netlist, out, view, threads, inputs_file):
         setup_ok = (sram_char.sample(times, values, rises[2] - 0.3) > vdd / 2) != first
         hold_ok = (sram_char.sample(times, values, rises[2] + 1.4) > vdd / 2) != first
         found["capture"][name] = {"setup": judged[name][0], "hold": judged[name][1], "setup_ok": setup_ok, "hold_ok": hold_ok}
-    cache.write_text(json.dumps(found, indent=1))
+    (out / "runs.json").write_text(json.dumps(found, indent=1))
     return found
 
 
@@ -93,6 +150,9 @@ def main():
     view = liberty_tables.View(args.view)
     found = simulate(args.corner, str(Path(args.netlist).resolve()), out, view, args.threads, args.outputs)
 
+    run = found["read_run"]
+    if run["wall_s"] is not None:
+        print(f"{args.corner} short read: {run['wall_s']:.0f} s, {run['peak_mb']:.0f} MB")
     failed = 0
     for port in (1,):
         for arc, timing_type, table in (("valid", "falling_edge", "cell_rise"), ("lost", "rising_edge", "cell_fall")):

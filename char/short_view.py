@@ -3,8 +3,8 @@
 # short_view.py : a copy of a view with its read-valid arc scaled
 # ----------------------------------------------------------------------------
 """Write a copy of an SRAM view whose read-data-valid delays (the falling-edge
-arcs of dout0 and dout1) are scaled by a factor: the failing case of the
-re-simulation check."""
+arc of dout1, the only read arc that the views carry) are scaled by a factor:
+the failing case of the re-simulation check."""
 
 import argparse
 import re
@@ -34,8 +34,8 @@ def main():
         return re.sub(r"cell_(rise|fall)\(read_table\) \{\s*values\([^)]*\);", scale_table, group)
 
     text = re.sub(r"timing \(\) \{.*?\n                \}\n", scale_group, text, flags=re.S)
-    if count != 4:
-        sys.exit(f"found {count} read-valid tables in {args.view}, not 4")
+    if count != 2:
+        sys.exit(f"found {count} read-valid tables in {args.view}, not 2")
     Path(args.output).write_text(text)
     print(f"{args.output}: read-valid delays scaled by {args.factor}")
 

@@ -210,51 +210,6 @@ def measure_rows(folder, info):
     return found
 
 
-def short_read_deck(corner, netlist, top, clock_slew, load):
-    """One write of ones and two reads of them on port 1, at one clock slew and load."""
-    deck = Deck(f"short read, {corner}, clock slew {clock_slew} ns, load {load} pF", corner, netlist, top)
-    vdd, period = deck.vdd, deck.corner["period"]
-    rises = [SETTLE + period / 2 + k * period for k in range(3)]
-    deck.clock("clk0", rises, period / 2, clock_slew)
-    deck.clock("clk1", rises, period / 2, clock_slew)
-    at = [rise - period / 2 for rise in rises]
-    deck.level("csb0", 0.0, [(at[1], vdd)], 0.05)
-    deck.level("web0", 0.0, [(at[1], vdd)], 0.05)
-    # Port 1 reads again at the edge after the read: the outputs hold their data
-    # through an idle cycle, and lose it only to the precharge of a next access
-    deck.level("csb1", vdd, [(at[1], 0.0)], 0.05)
-    for bit in range(8):
-        deck.level(f"addr0[{bit}]", vdd, [], 0.05)
-        deck.level(f"addr1[{bit}]", vdd, [], 0.05)
-    for bit in range(32):
-        deck.level(f"din0[{bit}]", vdd, [], 0.05)
-        deck.lines.append(f"Cload1_{bit} dout1_{bit} 0 {load}p")
-    for bit in range(4):
-        deck.level(f"wmask0[{bit}]", vdd, [], 0.05)
-    control = ["wrdata short.txt v(clk1) " + " ".join(f"v(dout1_{b})" for b in range(32))]
-    return deck.finish(rises[2] + period / 2 + 1.0, 0.05, control), {"rises": rises, "period": period, "vdd": vdd}
-
-
-def measure_short(folder, info):
-    """Worst valid and least lost delay over the word, read at edge 1."""
-    rows = [list(map(float, l.split())) for l in (folder / "short.txt").read_text().splitlines() if l.strip()]
-    times = [r[0] * 1e9 for r in rows]
-    rises, period, vdd = info["rises"], info["period"], info["vdd"]
-    fall = rises[1] + period / 2
-    valid, lost = [], []
-    for bit in range(32):
-        values = [r[2 * (bit + 1) + 1] for r in rows]
-        half = crossings(times, values, vdd / 2)
-        # As in the read deck, a slow read may complete after the next rising edge
-        up = first(half, fall, "rise", rises[2] + period / 2)
-        down = first(half, max(rises[2], up or rises[2]), "fall", rises[2] + period / 2 + 1.0)
-        if up is None or down is None:
-            sys.exit(f"{folder}: dout1[{bit}] gives no read of 1")
-        valid.append(up - fall)
-        lost.append(down - rises[2])
-    return {"valid": max(valid), "lost": min(lost)}
-
-
 def crossings(times, values, level):
     """Times at which the waveform crosses level, with direction."""
     found = []
