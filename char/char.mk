@@ -11,7 +11,7 @@ CHAR_ROUNDS  ?= 3
 SRAM_VIEWS   := $(foreach corner,$(CHAR_CORNERS),views/sram/$(SRAM_NAME)_$(corner).lib)
 char_section  = $(firstword $(subst _, ,$(1)))
 
-.PHONY: sram-views sram-char sram-plain sram-fast-check sram-fast-check-fail signoff-views signoff-databases
+.PHONY: sram-views sram-char sram-phases sram-plain sram-fast-check sram-fast-check-fail signoff-views signoff-databases
 
 $(CHAR)/netlist/flat.gds: char/flatten_layout.py $(SRAM_KIT)/gds/$(SRAM_NAME).gds
 	mkdir -p $(@D)
@@ -39,11 +39,27 @@ $(CHAR)/results/%.json: $(CHAR)/results/inputs.txt char/sram_char.py $(foreach s
 	python3 char/sram_char.py $* $(CHAR)/netlist/extracted_$(call char_section,$*).spice --out $(@D) \
 	    --jobs $(CHAR_JOBS) --rounds $(CHAR_ROUNDS) --outputs $< --parts read,static,capture
 
+# Least high and low phase of the clocks and the period that they make. One
+# phase deck took 35 to 62 minutes, so each corner's step is the finest whose
+# search and period check fit in four hours of runs (doc/sram_views.rst
+# section 11)
+PHASE_STEP_ss_100C_1v60 ?= 0.25
+PHASE_STEP_tt_025C_1v80 ?= 0.15
+PHASE_STEP_ff_n40C_1v95 ?= 0.6
+PHASE_JOBS              ?= 2
+
+$(CHAR)/phases/%.json: $(CHAR)/results/%.json char/phase_search.py char/sram_char.py
+	mkdir -p $(@D)
+	python3 char/phase_search.py $* $(CHAR)/netlist/extracted_$(call char_section,$*).spice --results $< \
+	    --out $(@D) --step $(PHASE_STEP_$*) --jobs $(PHASE_JOBS)
+
 $(CHAR)/views/$(SRAM_NAME)_%.lib: $(CHAR)/results/%.json char/write_liberty.py
 	mkdir -p $(@D)
 	python3 char/write_liberty.py $< -o $@
 
 sram-char: $(foreach corner,$(CHAR_CORNERS),$(CHAR)/results/$(corner).json)
+
+sram-phases: $(foreach corner,$(CHAR_CORNERS),$(CHAR)/phases/$(corner).json)
 
 sram-views: $(foreach corner,$(CHAR_CORNERS),$(CHAR)/views/$(SRAM_NAME)_$(corner).lib)
 
