@@ -19,9 +19,9 @@ configurations of every product then take for the macro.
    ============== ======== ========= ========== ==========================
    Corner         Process  Supply    Junction   Read deck period
    ============== ======== ========= ========== ==========================
-   ss_100C_1v60   ss       1.60 V    100 C      20.0 ns
-   tt_025C_1v80   tt       1.80 V    25 C       12.0 ns
-   ff_n40C_1v95   ff       1.95 V    -40 C      10.0 ns
+   ss_100C_1v60   ss       1.60 V    100 C      14.0 ns
+   tt_025C_1v80   tt       1.80 V    25 C       10.0 ns
+   ff_n40C_1v95   ff       1.95 V    -40 C      8.0 ns
    ============== ======== ========= ========== ==========================
 
 2. Read timing of the macro
@@ -96,8 +96,8 @@ small circuit both ways and fails on a card that differs.
    ========== ============================================== =====================================
    Deck       Sequence                                       Figures
    ========== ============================================== =====================================
-   read       write 0, 255 (ones) and 128 (zeros) on port    valid and lost delay and slew of each
-              0; read 0, 128, 255 on port 1 and 255, 0 on    output at four loads, supply charge of
+   read       write 0, 255 (ones) and 254 (zeros) on port    valid and lost delay and slew of each
+              0; read 0, 255, 254 on port 1 and 255 on       output at four loads, supply charge of
               port 0, back to back                           each cycle, ``dout1`` at both edges
                                                              after a read (M1)
    capture    all 55 registered inputs switch before one     setup and hold of each input by
@@ -221,11 +221,12 @@ figures are therefore given for the read of ones only.
                                       with the evaluated models; ``sram-fast-check-fail`` fails on a
                                       card whose threshold is 10% high
    ``make sram-resim-check``          at each corner, at a clock slew of 0.10 ns and a load of 0.02
-                                      pF (between the grid's points), fresh runs give the views'
-                                      read valid and read lost delays within 5%, and the macro
-                                      takes every address bit given exactly the views' setup and
-                                      hold; ``sram-resim-check-fail`` fails at every corner on a
-                                      view whose read-valid arc is 20% short
+                                      pF (between the grid's points), a fresh run of the views'
+                                      worst read gives their read valid and read lost delays
+                                      within 5%, and the macro takes every address bit given
+                                      exactly the views' setup and hold; ``sram-resim-check-fail``
+                                      fails at every corner on a view whose read-valid arc is 20%
+                                      short
    ``signoff run`` ``--only``         OpenSTA and Yosys read the views, their conditions and pins
    ``lock,liberty,rebuilt``           agree with the corners and the other views, and the committed
                                       views equal those rebuilt by ``make sram-views``
@@ -236,8 +237,31 @@ figures are therefore given for the read of ones only.
 In release 1.4 the re-simulation check did not pass: its short read deck
 made no access after the read, so the outputs kept their data, and it read
 no row during a write to its other word, the case that the views carry
-(run R021, section 6). Its deck now reads again after the read; the
-same-row write is still to be added before the check can stand in.
+(run R021, section 6). Its deck now runs that case. Port 0 writes ones to
+word 255, then zeros to word 254 while port 1 reads 255, and both ports
+access the macro at the next edge, which takes the read data. The capture
+runs of release 1.4 were reused, as their decks are unchanged.
+
+The table gives the check's figures at each corner, as the view's delay
+against the simulated one (``make sram-resim-check``, runs in
+``build/char/resim``). The error is the view's, relative to ngspice. Each
+short read ran on one core beside five other runs and held 0.92 GB.
+
+.. table:: Re-simulation check, clock slew 0.10 ns, load 0.02 pF
+
+   ============== ========== ========== ====== ========== ========== ====== ==========
+   Corner         Valid,     Valid,     Error  Lost,      Lost,      Error  Short read
+                  view       ngspice           view       ngspice           run
+   ============== ========== ========== ====== ========== ========== ====== ==========
+   ss_100C_1v60   8.261 ns   8.243 ns   +0.2%  3.509 ns   3.631 ns   -3.4%  1,576 s
+   tt_025C_1v80   5.073 ns   5.277 ns   -3.9%  2.914 ns   2.862 ns   +1.8%  1,352 s
+   ff_n40C_1v95   3.723 ns   3.737 ns   -0.4%  1.798 ns   1.787 ns   +0.6%  2,540 s
+   ============== ========== ========== ====== ========== ========== ====== ==========
+
+Every address bit was taken at the views' setup and hold at all three
+corners, so the check passes. With the read-valid arc 20% short,
+``make sram-resim-check-fail`` fails at every corner (-19.8%, -23.1% and
+-20.3%).
 
 9. Results
 ==========
