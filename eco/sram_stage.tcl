@@ -23,6 +23,8 @@ set clock_reach   80.0
 set branch_master sky130_fd_sc_hd__clkbuf_8
 set branch_sinks  16
 set branch_delay  0.45
+set skew_limit    0.6
+set spread_margin 0.05
 
 # Delay of an added wire at the slow corner, buffered, in ns per um, and the
 # least setup slack a register's own paths must keep after its move
@@ -256,6 +258,10 @@ extract_corners base
 set ::clock_tree_built 1
 foreach file $::env(STAGE_SDC) { source $file }
 
+# The stage keeps 5% under the SDC's slew limit, since sign-off's extraction
+# read up to 2% more on the nets that the stage had routed
+set_max_transition 0.95 [current_design]
+
 # Classes
 set srams {}
 foreach inst [$block getInsts] {
@@ -310,8 +316,11 @@ set moves {}
 set plan [open $reports/sram_stage_plan.txt w]
 puts $plan [format "%-58s %6s %4s %8s %8s %8s %8s  %s" register from reps slack added budget action reason]
 
-# Clock nets on an SRAM's own clock path, with the shift that a branch buffer
-# fed from each gives against its registers' present clock
+# Branches that an SRAM's registers could take, from its own clock path: a
+# copy of a driver on that path (a buffer or a clock gate, with the same
+# inputs), which gives about that driver's arrival, or a new clock buffer on
+# a net of the path, which adds its delay. Each comes with its shift against
+# the registers' present clock and its arrival.
 proc branch_sources {sram registers} {
     set present 0.0
     foreach register $registers {
@@ -326,10 +335,12 @@ proc branch_sources {sram registers} {
             if {[$iterm isOutputSignal]} { set driver $iterm }
         }
         if {$driver eq "NULL"} break
-        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-        lappend sources [list $net [expr {$arrival + $::branch_delay - $present}]]
-        if {![is_repeater [[$driver getInst] getMaster]]} break
-        set net [[lindex [signal_inputs [$driver getInst]] 0] getNet]
+        set inst [$driver getInst]
+        set arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        lappend sources [list buffer $net [expr {$arrival + $::branch_delay - $present}] [expr {$arrival + $::branch_delay}]]
+        lappend sources [list copy $inst [expr {$arrival - $present}] $arrival]
+        if {![is_repeater [$inst getMaster]]} break
+        set net [[lindex [signal_inputs $inst] 0] getNet]
     }
     return $sources
 }
@@ -415,9 +426,30 @@ dict for {pin entry} $chains {
         $sram $action]
 }
 
-# Branch of each SRAM: the latest clock on its own path that every register
-# that may move can afford on its outputs, so that the read gets what the
-# outputs' paths do not need; without one, the earliest
+# Spread of the clk tree today, over register and SRAM clock pins at the
+# slow corner. A branch may not make a register later than the latest of them, nor
+# earlier than the skew limit allows, so that insertion and skew stay within
+# what the released tree has.
+set tree_late -1e3
+set tree_early 1e3
+set clock_pins [get_pins -hierarchical */CLK]
+foreach sram $srams {
+    foreach pin {clk0 clk1} { lappend clock_pins [get_pins "[$sram getName]/$pin"] }
+}
+foreach pin $clock_pins {
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || [string is alpha $arrival]} continue
+    set tree_late [expr {max($tree_late, $arrival)}]
+    set tree_early [expr {min($tree_early, $arrival)}]
+}
+puts [format "STAGE clock tree at the slow corner: earliest %.3f ns, latest %.3f ns" $tree_early $tree_late]
+
+# Branch of each SRAM: among the nets on its own clock path whose branch
+# stays within that spread, the latest that every register that may move can
+# afford on its outputs, so that the read gets what the outputs' paths do not
+# need; where no net fits the spread, the SRAM gets no branch and its
+# registers keep their clock buffers.
 set branch_nets [dict create]
 set clock_shift [dict create]
 if {$clock_mode eq "branch"} {
@@ -429,20 +461,30 @@ if {$clock_mode eq "branch"} {
     }
     dict for {sram_name members} $by_sram {
         set affordable [expr {min(1e3, [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]) - $move_reserve}]
-        set sources [branch_sources [$block findInst $sram_name] [lmap member $members {lindex $member 0}]]
+        set fitting {}
+        foreach source [branch_sources [$block findInst $sram_name] [lmap member $members {lindex $member 0}]] {
+            lassign $source kind object shift arrival
+            if {$arrival <= $tree_late - $spread_margin && $arrival >= $tree_late - $skew_limit + $spread_margin} {
+                lappend fitting $source
+            }
+        }
+        if {[llength $fitting] == 0} {
+            puts [format "STAGE branch of %s: no net of its clock path fits the tree's spread" $sram_name]
+            continue
+        }
         set chosen {}
-        foreach source $sources {
-            lassign $source net shift
-            if {$shift <= $affordable && ($chosen eq {} || $shift > [lindex $chosen 1])} { set chosen $source }
+        foreach source $fitting {
+            lassign $source kind object shift
+            if {$shift <= $affordable && ($chosen eq {} || $shift > [lindex $chosen 2])} { set chosen $source }
         }
         if {$chosen eq {}} {
-            set chosen [lindex [lsort -real -index 1 $sources] 0]
+            set chosen [lindex [lsort -real -index 2 $fitting] 0]
         }
-        lassign $chosen net shift
-        dict set branch_nets $sram_name $net
+        lassign $chosen kind object shift
+        dict set branch_nets $sram_name [list $kind $object]
         dict set clock_shift $sram_name $shift
-        puts [format "STAGE branch of %s from %s, clock %+.3f ns, outputs afford %+.3f ns" \
-            $sram_name [$net getName] $shift $affordable]
+        puts [format "STAGE branch of %s: %s %s, clock %+.3f ns, outputs afford %+.3f ns" \
+            $sram_name [expr {$kind eq "copy" ? "copy of" : "buffer on"}] [$object getName] $shift $affordable]
     }
 }
 
@@ -452,6 +494,8 @@ dict for {pin entry} $info {
     set shift 0.0
     if {$clock_mode eq "branch" && [dict exists $clock_shift [$sram getName]]} {
         set shift [dict get $clock_shift [$sram getName]]
+    } elseif {$clock_mode eq "branch" && $reason eq ""} {
+        set reason "no net of its SRAM's clock path gives a branch within the tree's spread"
     }
     set budget_left [expr {$budget_left - max($shift, 0.0)}]
     if {$reason eq "" && $budget_left < $move_reserve} {
@@ -554,7 +598,7 @@ foreach move $moves {
 }
 
 # Clock branches: the moved registers of each SRAM, in groups along its read
-# edge, each on a new clock buffer
+# edge, each on a new clock buffer or a copy of a driver of the SRAM's clock
 set branches {}
 if {$clock_mode eq "branch"} {
     set groups [dict create]
@@ -562,9 +606,8 @@ if {$clock_mode eq "branch"} {
         lassign $move register pin_iterm repeaters new_x new_y sram
         dict lappend groups [$sram getName] [list $new_x $new_y $register]
     }
-    set master [[ord::get_db] findMaster $branch_master]
     dict for {sram_name members} $groups {
-        set source [dict get $branch_nets $sram_name]
+        lassign [dict get $branch_nets $sram_name] kind object
         set members [lsort -integer -index 0 $members]
         set count [expr {int(ceil([llength $members] / double($branch_sinks)))}]
         set size [expr {int(ceil([llength $members] / double($count)))}]
@@ -573,9 +616,21 @@ if {$clock_mode eq "branch"} {
             set name sram_read_clock_[llength $branches]
             set net [odb::dbNet_create $block ${name}_net]
             $net setSigType CLOCK
-            set buffer [odb::dbInst_create $block $master $name]
-            [$buffer findITerm A] connect $source
-            [$buffer findITerm X] connect $net
+            if {$kind eq "buffer"} {
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_master] $name]
+                [$buffer findITerm A] connect $object
+                [$buffer findITerm X] connect $net
+            } else {
+                set buffer [odb::dbInst_create $block [$object getMaster] $name]
+                foreach iterm [$object getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                        [$buffer findITerm $pin] connect [$iterm getNet]
+                    } elseif {[$iterm isOutputSignal]} {
+                        [$buffer findITerm $pin] connect $net
+                    }
+                }
+            }
             set x [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / double([llength $group]))}]
             set y [lindex [lindex $group 0] 1]
             $buffer setLocation $x $y
