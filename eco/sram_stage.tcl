@@ -31,15 +31,24 @@ set spread_margin 0.05
 set wire_delay_per_um 0.0008
 set move_reserve      0.15
 
-# Registers left where they are, with the reason, from the product's list
-set kept_registers [dict create]
+# Registers left where they are, from the product's list: a name pattern
+# and the reason on each line
+set kept_registers {}
 if {[info exists ::env(STAGE_KEEP)] && $::env(STAGE_KEEP) ne ""} {
     set file [open $::env(STAGE_KEEP)]
     foreach line [split [read $file] "\n"] {
         if {[regexp {^\s*(#|$)} $line]} continue
-        dict set kept_registers [lindex $line 0] [lrange $line 1 end]
+        regexp {^\s*(\S+)\s+(.*)$} $line -> pattern reason
+        lappend kept_registers [list $pattern $reason]
     }
     close $file
+}
+
+proc kept_reason {name} {
+    foreach entry $::kept_registers {
+        if {[string match [lindex $entry 0] [string map {\\ ""} $name]]} { return [lindex $entry 1] }
+    }
+    return ""
 }
 
 # ----------------------------------------------------------------------------
@@ -409,8 +418,8 @@ dict for {pin entry} $chains {
     } elseif {$clock_mode eq "keep" && $reach > $clock_reach} {
         set reason [format "its clock buffer would be %.0f um away, over the %.0f um that the clock-pin slew allows" \
             $reach $clock_reach]
-    } elseif {[dict exists $kept_registers $name]} {
-        set reason [dict get $kept_registers $name]
+    } elseif {[kept_reason $name] ne ""} {
+        set reason [kept_reason $name]
     }
     set action move
     if {$reason eq "" && $distance < 40.0 && [llength $repeaters] == 0} {

@@ -29,6 +29,7 @@ STAGE_CONFIG        := $(STAGE_CONFIG_$(STAGE_FROM))
 STAGE_CLOCK         := $(STAGE_CLOCK_$(STAGE_FROM))
 STAGE_DERATE        := constraints/sram/dfp_sram_derate.sdc
 STAGE_REPAIR_HOOK   := $(TOOLS_DIR)/stage_repair.tcl
+STAGE_KEEP          := $(wildcard eco/sram_keep_$(LEVEL)_$(STAGE_FROM).txt)
 STAGE_SLOW_LIBS     := $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(CURDIR)/views/sram/$(SRAM_NAME)_ss_100C_1v60.lib
 STAGE_FAST_LIBS     := $(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(CURDIR)/views/sram/$(SRAM_NAME)_ff_n40C_1v95.lib
 
@@ -45,7 +46,7 @@ $(STAGE)/settings/%.txt: FORCE
 	@mkdir -p $(@D)
 	@echo '$(SETTINGS_$*)' | cmp -s - $@ || echo '$(SETTINGS_$*)' > $@
 
-STAGE_INPUTS = $(STAGE_START) eco/sram_stage.tcl $(STAGE_REPAIR_HOOK) $(wildcard constraints/*.sdc) $(STAGE_DERATE) \
+STAGE_INPUTS = $(STAGE_START) eco/sram_stage.tcl $(STAGE_REPAIR_HOOK) $(STAGE_KEEP) $(wildcard constraints/*.sdc) $(STAGE_DERATE) \
     views/sram/$(SRAM_NAME)_ss_100C_1v60.lib views/sram/$(SRAM_NAME)_ff_n40C_1v95.lib \
     flow/tie_padding.tcl flow/detail_route_setup.tcl flow/detail_route_finish.tcl
 
@@ -59,6 +60,7 @@ $(STAGE_RESULTS)/6_final.odb: $(call stage_hashed,$(STAGE_INPUTS)) $(STAGE)/sett
 	SLOW_RC_RULES=$(RC_RULES)/rules.openrcx.sky130A.max.calibre \
 	FAST_RC_RULES=$(RC_RULES)/rules.openrcx.sky130A.min.calibre \
 	PLATFORM_DIR=$(PLATFORM) FLOW_DIR=$(CURDIR)/flow STAGE_REPAIR_HOOK=$(STAGE_REPAIR_HOOK) \
+	STAGE_KEEP=$(if $(STAGE_KEEP),$(CURDIR)/$(STAGE_KEEP)) \
 	    $(PNR_CMD) -threads $(NUM_CORES) $(CURDIR)/eco/sram_stage.tcl > $(STAGE_LOGS)/sram_stage.log 2>&1 || \
 	    (tail -20 $(STAGE_LOGS)/sram_stage.log; rm -f $@; false)
 	grep "^STAGE " $(STAGE_LOGS)/sram_stage.log
