@@ -17,14 +17,17 @@ set plan_only     [expr {[info exists ::env(STAGE_PLAN_ONLY)] && $::env(STAGE_PL
 # Clock of a moved register: "branch" hangs the registers of each SRAM on
 # new clock buffers fed from the SRAM's own clock path; "keep" leaves each on
 # its clock buffer, so it moves only where that buffer is within reach. The
-# branch buffer's delay at the slow corner is about 0.45 ns with 16 loads.
+# delays at the slow corner are those measured on a trial of the stage on
+# dfp: a branch buffer with 12 loads and its wire 0.55 ns, and the delay
+# cells 0.65 and 0.80 ns.
 set clock_mode    $::env(STAGE_CLOCK)
 set clock_reach   80.0
-set branch_master sky130_fd_sc_hd__clkbuf_8
-set branch_sinks  16
-set branch_delay  0.45
+set branch_master sky130_fd_sc_hd__clkbuf_16
+set branch_sinks  12
+set branch_delay  0.55
+set branch_delays {"" 0.0 sky130_fd_sc_hd__clkdlybuf4s15_2 0.65 sky130_fd_sc_hd__clkdlybuf4s25_2 0.80}
 set skew_limit    0.6
-set spread_margin 0.05
+set spread_margin 0.10
 
 # Delay of an added wire at the slow corner, buffered, in ns per um, and the
 # least setup slack a register's own paths must keep after its move
@@ -325,33 +328,48 @@ set moves {}
 set plan [open $reports/sram_stage_plan.txt w]
 puts $plan [format "%-58s %6s %4s %8s %8s %8s %8s  %s" register from reps slack added budget action reason]
 
-# Branches that an SRAM's registers could take, from its own clock path: a
-# copy of a driver on that path (a buffer or a clock gate, with the same
-# inputs), which gives about that driver's arrival, or a new clock buffer on
-# a net of the path, which adds its delay. Each comes with its shift against
-# the registers' present clock and its arrival.
-proc branch_sources {sram registers} {
-    set present 0.0
-    foreach register $registers {
-        set present [expr {$present + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
+# Branches that an SRAM's registers could take: a new clock buffer on a net
+# of the SRAM's own clock path that a cell of strength 4 or more drives,
+# behind a clock delay cell or none, as the tree's own SRAM branches are
+# built. Each comes with its shift against the registers' present clock and
+# its estimated arrival. A path through a clock gate gives none, since the
+# gate's copies near the SRAM broke the tree's limits in trials.
+proc arrival_of {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
     }
+    return NULL
+}
+
+proc branch_sources {sram registers} {
+    set present [tcl::mathop::+ {*}[lmap register $registers {
+        get_property [get_pins [$register getName]/CLK] arrival_max_rise}]]
     set present [expr {$present / [llength $registers]}]
     set sources {}
     set net [[$sram findITerm clk1] getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
+    for {set depth 0} {$depth < 10 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
-        set arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-        lappend sources [list buffer $net [expr {$arrival + $::branch_delay - $present}] [expr {$arrival + $::branch_delay}]]
-        lappend sources [list copy $inst [expr {$arrival - $present}] $arrival]
+        set master [[$inst getMaster] getName]
+        if {[string match *dlclkp* $master]} {
+            return [list gated $sources]
+        }
+        if {[regexp {_(4|6|8|12|16)$} $master]} {
+            set arrival [arrival_of $driver]
+            foreach {delay added} $::branch_delays {
+                set estimate [expr {$arrival + $added + $::branch_delay}]
+                lappend sources [list $net [expr {$estimate - $present}] $estimate $delay]
+            }
+        }
         if {![is_repeater [$inst getMaster]]} break
         set net [[lindex [signal_inputs $inst] 0] getNet]
     }
-    return $sources
+    return [list free $sources]
 }
 
 # First pass: the place, the added wire and the reasons that do not depend on
@@ -461,6 +479,7 @@ puts [format "STAGE clock tree at the slow corner: earliest %.3f ns, latest %.3f
 # registers keep their clock buffers.
 set branch_nets [dict create]
 set clock_shift [dict create]
+set gated_srams [dict create]
 if {$clock_mode eq "branch"} {
     set by_sram [dict create]
     dict for {pin entry} $info {
@@ -470,10 +489,22 @@ if {$clock_mode eq "branch"} {
     }
     dict for {sram_name members} $by_sram {
         set affordable [expr {min(1e3, [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]) - $move_reserve}]
+        set sram [$block findInst $sram_name]
+        set registers [lmap member $members {lindex $member 0}]
+        set highest [get_property [get_pins $sram_name/clk1] arrival_max_rise]
+        foreach register $registers {
+            set highest [expr {max($highest, [get_property [get_pins [$register getName]/CLK] arrival_max_rise])}]
+        }
+        lassign [branch_sources $sram $registers] clocking sources
+        if {$clocking eq "gated"} {
+            dict set gated_srams $sram_name 1
+            puts "STAGE branch of $sram_name: its clock comes through a clock gate"
+            continue
+        }
         set fitting {}
-        foreach source [branch_sources [$block findInst $sram_name] [lmap member $members {lindex $member 0}]] {
-            lassign $source kind object shift arrival
-            if {$arrival <= $tree_late - $spread_margin && $arrival >= $tree_late - $skew_limit + $spread_margin} {
+        foreach source $sources {
+            lassign $source net shift arrival
+            if {$arrival <= $highest - $spread_margin && $arrival >= $tree_late - $skew_limit + $spread_margin} {
                 lappend fitting $source
             }
         }
@@ -483,17 +514,18 @@ if {$clock_mode eq "branch"} {
         }
         set chosen {}
         foreach source $fitting {
-            lassign $source kind object shift
-            if {$shift <= $affordable && ($chosen eq {} || $shift > [lindex $chosen 2])} { set chosen $source }
+            lassign $source net shift
+            if {$shift <= $affordable && ($chosen eq {} || $shift > [lindex $chosen 1])} { set chosen $source }
         }
         if {$chosen eq {}} {
-            set chosen [lindex [lsort -real -index 2 $fitting] 0]
+            set chosen [lindex [lsort -real -index 1 $fitting] 0]
         }
-        lassign $chosen kind object shift
-        dict set branch_nets $sram_name [list $kind $object]
+        lassign $chosen net shift arrival delay
+        dict set branch_nets $sram_name [list $net $delay]
         dict set clock_shift $sram_name $shift
-        puts [format "STAGE branch of %s: %s %s, clock %+.3f ns, outputs afford %+.3f ns" \
-            $sram_name [expr {$kind eq "copy" ? "copy of" : "buffer on"}] [$object getName] $shift $affordable]
+        puts [format "STAGE branch of %s: buffer%s on %s, clock %+.3f ns (%.3f ns, the SRAM's latest %.3f), outputs afford %+.3f ns" \
+            $sram_name \
+            [expr {$delay eq "" ? "" : " behind $delay"}] [$net getName] $shift $arrival $highest $affordable]
     }
 }
 
@@ -503,6 +535,8 @@ dict for {pin entry} $info {
     set shift 0.0
     if {$clock_mode eq "branch" && [dict exists $clock_shift [$sram getName]]} {
         set shift [dict get $clock_shift [$sram getName]]
+    } elseif {$clock_mode eq "branch" && $reason eq "" && [dict exists $gated_srams [$sram getName]]} {
+        set reason "its clock comes through a clock gate, whose copies near the SRAM broke the tree's slew or insertion limits"
     } elseif {$clock_mode eq "branch" && $reason eq ""} {
         set reason "no net of its SRAM's clock path gives a branch within the tree's spread"
     }
@@ -607,7 +641,7 @@ foreach move $moves {
 }
 
 # Clock branches: the moved registers of each SRAM, in groups along its read
-# edge, each on a new clock buffer or a copy of a driver of the SRAM's clock
+# edge, each on a new clock buffer or clock gate copy
 set branches {}
 if {$clock_mode eq "branch"} {
     set groups [dict create]
@@ -616,8 +650,28 @@ if {$clock_mode eq "branch"} {
         dict lappend groups [$sram getName] [list $new_x $new_y $register]
     }
     dict for {sram_name members} $groups {
-        lassign [dict get $branch_nets $sram_name] kind object
+        lassign [dict get $branch_nets $sram_name] source delay
         set members [lsort -integer -index 0 $members]
+
+        # The delay cell and the branch buffers stand beside the driver of the
+        # source net, so that the tree's own net gains only short stubs; a
+        # stub to the registers slowed the tree's other leaves past its limits
+        set anchor [[driver_of $source] getInst]
+        if {$delay ne ""} {
+            set name sram_read_delay_[llength $branches]
+            set delayed [odb::dbNet_create $block ${name}_net]
+            $delayed setSigType CLOCK
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay] $name]
+            [$cell findITerm A] connect $source
+            [$cell findITerm X] connect $delayed
+            lassign [$anchor getLocation] x y
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            dict set frozen net:${name}_net $delayed
+            dict set frozen inst:$name $cell
+            lappend branches $cell
+            set source $delayed
+        }
         set count [expr {int(ceil([llength $members] / double($branch_sinks)))}]
         set size [expr {int(ceil([llength $members] / double($count)))}]
         for {set first 0} {$first < [llength $members]} {incr first $size} {
@@ -625,23 +679,10 @@ if {$clock_mode eq "branch"} {
             set name sram_read_clock_[llength $branches]
             set net [odb::dbNet_create $block ${name}_net]
             $net setSigType CLOCK
-            if {$kind eq "buffer"} {
-                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_master] $name]
-                [$buffer findITerm A] connect $object
-                [$buffer findITerm X] connect $net
-            } else {
-                set buffer [odb::dbInst_create $block [$object getMaster] $name]
-                foreach iterm [$object getITerms] {
-                    set pin [[$iterm getMTerm] getName]
-                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                        [$buffer findITerm $pin] connect [$iterm getNet]
-                    } elseif {[$iterm isOutputSignal]} {
-                        [$buffer findITerm $pin] connect $net
-                    }
-                }
-            }
-            set x [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / double([llength $group]))}]
-            set y [lindex [lindex $group 0] 1]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_master] $name]
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm X] connect $net
+            lassign [$anchor getLocation] x y
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             foreach member $group {
