@@ -17,14 +17,15 @@ set plan_only     [expr {[info exists ::env(STAGE_PLAN_ONLY)] && $::env(STAGE_PL
 # Clock of a moved register: "branch" hangs the registers of each SRAM on
 # new clock buffers fed from the SRAM's own clock path; "keep" leaves each on
 # its clock buffer, so it moves only where that buffer is within reach. The
-# delays at the slow corner are those measured on a trial of the stage on
-# dfp: a branch buffer with 12 loads and its wire 0.55 ns, and the delay
-# cells 0.65 and 0.80 ns.
+# delays at the slow corner are from trials of the stage on dfp: a trunk
+# buffer with its wire and a leaf buffer with 12 loads 0.75 ns together, and
+# the delay cells 0.65 and 0.80 ns.
 set clock_mode    $::env(STAGE_CLOCK)
 set clock_reach   80.0
-set branch_master sky130_fd_sc_hd__clkbuf_16
+set trunk_master  sky130_fd_sc_hd__clkbuf_16
+set branch_master sky130_fd_sc_hd__clkbuf_8
 set branch_sinks  12
-set branch_delay  0.55
+set branch_delay  0.75
 set branch_delays {"" 0.0 sky130_fd_sc_hd__clkdlybuf4s15_2 0.65 sky130_fd_sc_hd__clkdlybuf4s25_2 0.80}
 set skew_limit    0.6
 set spread_margin 0.10
@@ -653,24 +654,30 @@ if {$clock_mode eq "branch"} {
         lassign [dict get $branch_nets $sram_name] source delay
         set members [lsort -integer -index 0 $members]
 
-        # The delay cell and the branch buffers stand beside the driver of the
-        # source net, so that the tree's own net gains only short stubs; a
-        # stub to the registers slowed the tree's other leaves past its limits
+        # The delay cell and a trunk buffer stand beside the driver of the
+        # source net, so that the tree's own net gains only a short stub (a
+        # stub to the registers slowed the tree's other leaves past its
+        # limits); the trunk runs to leaf buffers among the registers, so that
+        # their clock pins see a short net (a buffer beside the driver left
+        # them at 235 to 450 ps of slew at the typical corner).
         set anchor [[driver_of $source] getInst]
-        if {$delay ne ""} {
-            set name sram_read_delay_[llength $branches]
-            set delayed [odb::dbNet_create $block ${name}_net]
-            $delayed setSigType CLOCK
-            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $delay] $name]
+        lassign [$anchor getLocation] anchor_x anchor_y
+        set chain {}
+        if {$delay ne ""} { lappend chain $delay }
+        lappend chain $trunk_master
+        foreach master $chain {
+            set name sram_read_clock_[llength $branches]
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
             [$cell findITerm A] connect $source
-            [$cell findITerm X] connect $delayed
-            lassign [$anchor getLocation] x y
-            $cell setLocation $x $y
+            [$cell findITerm X] connect $net
+            $cell setLocation $anchor_x $anchor_y
             $cell setPlacementStatus PLACED
-            dict set frozen net:${name}_net $delayed
+            dict set frozen net:${name}_net $net
             dict set frozen inst:$name $cell
             lappend branches $cell
-            set source $delayed
+            set source $net
         }
         set count [expr {int(ceil([llength $members] / double($branch_sinks)))}]
         set size [expr {int(ceil([llength $members] / double($count)))}]
@@ -682,8 +689,8 @@ if {$clock_mode eq "branch"} {
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_master] $name]
             [$buffer findITerm A] connect $source
             [$buffer findITerm X] connect $net
-            lassign [$anchor getLocation] x y
-            $buffer setLocation $x $y
+            set x [expr {round([tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / double([llength $group]))}]
+            $buffer setLocation $x [lindex [lindex $group 0] 1]
             $buffer setPlacementStatus PLACED
             foreach member $group {
                 set clock_pin [[lindex $member 2] findITerm CLK]
