@@ -96,7 +96,7 @@ $(STAGE)/figures/dfp_slow.spef: $(call stage_hashed,$(STAGE_RESULTS)/6_final.odb
 	    CORNER_RC_RULES=$(PLATFORM)/rcx_patterns.rules \
 	    $(HANDOFF_RUN) > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; false)
 
-.PHONY: sram-stage sram-stage-db sram-stage-equiv sram-stage-clock sram-stage-shift-hold signoff-stage
+.PHONY: sram-stage sram-stage-db sram-stage-equiv sram-stage-clock sram-stage-shift-hold stage-checks signoff-stage
 
 sram-stage-db: $(STAGE_RESULTS)/6_final.odb
 sram-stage: $(STAGE_RESULTS)/6_final.gds
@@ -111,12 +111,15 @@ sram-stage-clock: $(STAGE)/figures/dfp_slow.spef
 sram-stage-shift-hold: $(STAGE_RESULTS)/6_final.odb
 	$(call shift_hold,$<,$(STAGE)/shift_hold)
 
-# The stage, the project's own checks on it, then the sign-off command
-signoff-stage:
+# The stage and the project's own checks on it, then the sign-off command
+stage-checks:
 	$(MAKE) sram-stage
 	$(MAKE) sram-stage-clock
 	$(MAKE) sram-stage-equiv
 	$(MAKE) sram-stage-shift-hold
+	$(MAKE) sram-stage-image
+
+signoff-stage: stage-checks
 	signoff run signoff/$(STAGE_CONFIG).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/$(STAGE_CONFIG)
 
 # Picture of the stage's layout, as the run records show it
