@@ -40,18 +40,19 @@ $(CHAR)/results/%.json: $(CHAR)/results/inputs.txt char/sram_char.py $(foreach s
 	    --jobs $(CHAR_JOBS) --rounds $(CHAR_ROUNDS) --outputs $< --parts read,static,capture
 
 # Least high and low phase of the clocks and the period that they make. One
-# phase deck took 35 to 62 minutes, so each corner's step is the finest whose
-# search and period check fit in four hours of runs (doc/sram_views.rst
-# section 11)
-PHASE_STEP_ss_100C_1v60 ?= 0.25
-PHASE_STEP_tt_025C_1v80 ?= 0.15
-PHASE_STEP_ff_n40C_1v95 ?= 0.6
+# phase deck takes 35 to 80 minutes, so each corner's step is the finest
+# whose search and period check fit in about four hours of runs. At the slow
+# corner the read deck's half period fails, so its search starts from ends of
+# its own (doc/sram_views.rst section 11)
+PHASE_ARGS_ss_100C_1v60 ?= --step 1.65 --passing 7.0 9.5 --failing 3.70 6.50
+PHASE_ARGS_tt_025C_1v80 ?= --step 0.2
+PHASE_ARGS_ff_n40C_1v95 ?= --step 0.6
 PHASE_JOBS              ?= 2
 
 $(CHAR)/phases/%.json: $(CHAR)/results/%.json char/phase_search.py char/sram_char.py
 	mkdir -p $(@D)
 	python3 char/phase_search.py $* $(CHAR)/netlist/extracted_$(call char_section,$*).spice --results $< \
-	    --out $(@D) --step $(PHASE_STEP_$*) --jobs $(PHASE_JOBS)
+	    --out $(@D) $(PHASE_ARGS_$*) --jobs $(PHASE_JOBS)
 
 $(CHAR)/views/$(SRAM_NAME)_%.lib: $(CHAR)/results/%.json char/write_liberty.py
 	mkdir -p $(@D)

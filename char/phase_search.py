@@ -130,13 +130,14 @@ class Search:
         self.clock_slew, self.load = slews[-1], loads[-1]
         self.reference = {"valid": tables["valid"][-1][-1], "lost": tables["lost"][-1][-1]}
         self.characterised = result["period"] / 2
+        self.passing = dict(zip(("high", "low"), args.passing or (self.characterised, self.characterised)))
         self.runs = concurrent.futures.ThreadPoolExecutor(args.jobs)
         self.lock = threading.Lock()
         self.out.mkdir(parents=True, exist_ok=True)
         self.path = self.out / f"search_{args.series.replace(',', '_')}.json"
         self.found = {"corner": self.corner, "clock_slew": self.clock_slew, "load": self.load,
                       "reference": self.reference, "characterised_phase": self.characterised,
-                      "step": args.step, "tolerance": TOLERANCE}
+                      "passing": self.passing, "step": args.step, "tolerance": TOLERANCE}
 
     def probe(self, high, low):
         text, info = phase_deck(self.corner, self.netlist, high, low, self.clock_slew, self.load, self.reference)
@@ -156,13 +157,13 @@ class Search:
         self.path.write_text(json.dumps(self.found, indent=1, sort_keys=True))
 
     def bisect(self, kind, lowest):
-        """Least passing phase of one kind, the other held at the characterised one."""
-        passing, failing = self.characterised, lowest
+        """Least passing phase of one kind, the other held at its passing end."""
+        passing, failing = self.passing[kind], lowest
         while passing - failing > self.args.step + 1e-9:
             middle = round((passing + failing) / 2 / GRID) * GRID
             if self.args.probes is not None and len(self.found.get(kind, {}).get("probes", [])) >= self.args.probes:
                 break
-            phases = (middle, self.characterised) if kind == "high" else (self.characterised, middle)
+            phases = (middle, self.passing["low"]) if kind == "high" else (self.passing["high"], middle)
             verdict = self.probe(*phases)
             if verdict["pass"]:
                 passing = middle
@@ -204,6 +205,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--series", default="high,low,period")
     parser.add_argument("--probes", type=int, help="stop each series after this many probes")
+    parser.add_argument("--passing", type=float, nargs=2, metavar=("HIGH", "LOW"),
+                        help="phases that pass, in place of the read deck's half period")
+    parser.add_argument("--failing", type=float, nargs=2, metavar=("HIGH", "LOW"),
+                        help="phases known to fail, in place of the lower ends")
     args = parser.parse_args()
     Path(args.out).mkdir(parents=True, exist_ok=True)
     search = Search(args)
@@ -214,6 +219,8 @@ def main():
     # before the view's lost arc
     lowest = {"high": search.clock_slew / sram_char.SLEW_SHARE,
               "low": max(0.0, search.reference["valid"] - search.reference["lost"])}
+    if args.failing:
+        lowest = dict(zip(("high", "low"), args.failing))
     threads = {kind: concurrent.futures.ThreadPoolExecutor(1).submit(search.bisect, kind, lowest[kind])
                for kind in ("high", "low") if kind in series}
     least = {kind: job.result() for kind, job in threads.items()}
@@ -226,7 +233,8 @@ def main():
         period = search.found["period"]
         # The corner's figures are written only once the period passes, for the views
         summary = {key: search.found[key] for key in ("corner", "clock_slew", "load", "reference", "step", "high",
-                                                     "low", "period", "characterised_phase")}
+                                                     "low", "period", "characterised_phase", "passing")}
+        summary["failing"] = lowest
         summary["probes"] = search.found["probes"]
         (Path(args.out) / f"{args.corner}.json").write_text(json.dumps(summary, indent=1, sort_keys=True))
         print(f"PASS {args.corner} least high {period['high']:.2f} ns, low {period['low']:.2f} ns, "
