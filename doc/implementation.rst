@@ -265,8 +265,8 @@ of both ``dfp4`` databases too.
 11. SRAM stage
 ==============
 
-The SRAM stage (``eco/sram_stage.tcl``, ``make sram-stage``, make
-``eco/stage.mk``) is the last step of each product's chain. It starts from
+The SRAM stage (``eco/sram_stage.tcl``, ``make sram-stage``, with its make
+rules in ``eco/stage.mk``) is the last step of each product's chain. It starts from
 the released final database of that chain, the flow's for ``dfp``, ``dfp4``
 and ``dfp100`` (``STAGE_FROM=base``) or the timing ECO's for ``dfp_eco`` and
 ``dfp4_eco`` (``STAGE_FROM=eco``), and writes its own results under
@@ -293,19 +293,26 @@ The stage works in this order:
    it) and after the shift of its clock. This is the wire budget of the
    one-cycle accumulator add, whose operand comes from these registers.
 3. On a base product the registers of each SRAM, those that move and those
-   already beside their pins, are hung on new ``clkbuf_8`` buffers of 16
-   loads or fewer, placed along the read edge. A branch buffer is fed from a
-   net on the SRAM's own clock path, the latest one whose arrival plus the
-   buffer's delay (0.45 ns at the slow corner) the registers' outputs can
-   afford, so that the read gains what the add does not need. On an ECO
-   product the clock tree is frozen, so a register keeps its clock buffer
-   and moves only where that buffer is within 80 um of its new place. Beyond
-   that the clock-pin slew at the typical corner passes 150 ps (a trial with
-   the registers of ``dfp`` kept on their buffers read 0.99 ns).
+   already beside their pins, take a new clock branch: a trunk ``clkbuf_16``
+   beside a driver of the SRAM's own clock path of strength 4 or more,
+   behind a clock delay cell where the arrival needs it, and ``clkbuf_8``
+   leaf buffers of 12 loads or fewer among the registers. Of the nets on
+   that path, the branch takes the latest that the registers' outputs can
+   afford, within the tree's present spread: no later than the latest of
+   the SRAM's clock and the registers' present clocks less 0.1 ns, and no
+   earlier than the tree's latest sink less 0.5 ns.
+   Registers whose SRAM is clocked through a clock gate (the line buffers)
+   stay, since copies of the gate broke the tree's slew or insertion limits
+   in trials (run R022). On an ECO product the clock tree is frozen, so a
+   register keeps its clock buffer and moves only where that buffer is
+   within 80 um of its new place. Beyond that the clock-pin slew at the
+   typical corner passes 150 ps (a trial with the registers of ``dfp`` kept
+   on their buffers read 0.99 ns).
 4. Repairs run with the clock tree and the read nets held. Slew and
    capacitance are repaired with a 20% margin, setup only where an end
    misses (few cells), and SRAM input hold is padded to 0.05 ns at the fast
-   corner.
+   corner. The stage holds slews to 0.95 ns, 5% under the SDC's limit, since
+   sign-off's extraction read up to 2% more on nets that the stage routed.
 5. New and changed cells are legalized with every other cell locked, the
    wires of the nets whose pins changed are removed, and the incremental
    global and detailed routes follow, with antenna repair and fill.
@@ -313,17 +320,21 @@ The stage works in this order:
    for up to eight rounds, while any net other than a read net has a slew,
    capacitance or fanout violation or any end other than the read misses
    setup or hold. From the second round only the nets that still violate are
-   open to the slew and capacitance repair.
+   open to the slew and capacitance repair, with a 40% margin.
 
 The read nets themselves keep the macro's output transition (1.3 to 2.9 ns
-at the slow corner), which is listed in ``signoff/pending``. A register may
-also be left where it is for a reason written to
+at the slow corner), which is listed in ``signoff/pending``. A product may
+list registers to leave, with the reason, in
+``eco/sram_keep_LEVEL_FROM.txt``: ``dfp100`` leaves line buffer row 1's,
+whose strip to the die edge could not route their outputs. Every register
+left and its reason is written to
 ``build/LEVEL/stage/FROM/reports/sram_stage_plan.txt``, which lists every
 read-data register with its distance from the pin, its repeaters, its
 outputs' slack and budget, and what was done.
 
-``make signoff-stage`` builds the stage's GDS, its clock figures
-(``sram-stage-clock``), its proof against the RTL (``sram-stage-equiv``) and
-its shift-mode hold report, and runs its sign-off. ``make signoff``,
+``make stage-checks`` builds the stage's GDS, its clock figures
+(``sram-stage-clock``, held to 3.5 ns of insertion and 0.6 ns of skew), its
+proof against the RTL (``sram-stage-equiv``), its shift-mode hold report
+and its picture, and ``make signoff-stage`` adds its sign-off run. ``make signoff``,
 ``make signoff-dfp4`` and ``make signoff-dfp100`` run it for every product,
 and ``make handoff`` hands off the stages' views beside the released ones.

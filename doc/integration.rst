@@ -397,9 +397,28 @@ from the kit's layout extracted with capacitance, and its views
 sign-off configuration. ``doc/sram_views.rst`` gives the method, the
 figures and their limits. The chip team should time the macro with these
 views, or with its own characterisation, and not with the kit's view. The
-hand-off Liberty views of the block (section 1) are still built with the
-kit's view, a flow input of the released levels, so their paths through the
-SRAMs are optimistic by the figures below.
+layout flow itself still runs on a copy of the kit's view, a flow input of
+the released levels, but the hand-off step (``make handoff``, section 1)
+builds every block's timing views and clock figures on the project's views.
+The table gives what each hand-off file rests on, for every database.
+
+.. table:: SRAM view under each hand-off file
+
+   ====================================== ====================================================
+   Hand-off file                          SRAM view
+   ====================================== ====================================================
+   ``dfp_slow.lib``, ``dfp_slow.spef``    project's ss_100C_1v60 view, with the kit's ss cells
+   ``dfp_fast.lib``, ``dfp_fast.spef``    project's ff_n40C_1v95 view, with the kit's ff cells
+   ``clock_slow.txt``, ``clock_fast.txt`` the same views by corner, derates off
+   read-back (``readback.txt``)           project's ss_100C_1v60 view
+   ``dfp_func.sdc``, ``dfp_shift.sdc``    the released constraints, with their 10% SRAM derate
+   ``dfp.v``, ``dfp.lef``, ``dfp.gds``    no timing view
+   ====================================== ====================================================
+
+``make handoff-views-fail-check`` shows the hand-off refused when its slow
+corner takes the kit's view. The read-back times each netlist with its slow
+SPEF and functional constraints, and reports the SRAM read's miss (for
+example -4.855 ns on ``dfp``'s base at 13.0 ns).
 
 .. table:: The macro's characterised figures beside the kit's typical view
 
