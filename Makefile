@@ -685,7 +685,8 @@ HANDOFF_FAST_LIBS  = $(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(HANDOFF
 define handoff_views
 	mkdir -p $(2)
 	for mode in func shift; do \
-	    HANDOFF_PART=views HANDOFF_MODE=$$mode HANDOFF_DB=$(1) HANDOFF_DIR=$(2) HANDOFF_PERIOD=$(3) $(SLOW_LIBS) \
+	    HANDOFF_PART=views HANDOFF_MODE=$$mode HANDOFF_DB=$(1) HANDOFF_DIR=$(2) HANDOFF_PERIOD=$(3) \
+	    SLOW_LIBS="$(HANDOFF_SLOW_LIBS)" HANDOFF_EXTRA_SDC="$(4)" \
 	    CONSTRAINT_DIR=$(CURDIR)/constraints $(HANDOFF_RUN) > $(2)/views_$$mode.log 2>&1 \
 	    || { tail -20 $(2)/views_$$mode.log; exit 1; }; done
 	HANDOFF_PART=slow HANDOFF_DB=$(1) HANDOFF_DIR=$(2) HANDOFF_PERIOD=$(3) CORNER_LIBS="$(HANDOFF_SLOW_LIBS)" \
@@ -736,8 +737,8 @@ handoff: final eco rev11
 	$(call handoff_views,$(RESULTS)/6_final.odb,$(HANDOFF)/base,13.0)
 	$(call handoff_views,$(ECO_RESULTS)/6_final.odb,$(HANDOFF)/eco,12.5)
 	$(call handoff_views,$(REV_RESULTS)/6_final.odb,$(HANDOFF)/rev11,12.5)
-	$(call handoff_views,$(call stage_db,base),$(HANDOFF)/stage_base,13.0)
-	$(call handoff_views,$(call stage_db,eco),$(HANDOFF)/stage_eco,12.5)
+	$(call handoff_views,$(call stage_db,base),$(HANDOFF)/stage_base,13.0,$(CURDIR)/$(STAGE_DERATE))
+	$(call handoff_views,$(call stage_db,eco),$(HANDOFF)/stage_eco,12.5,$(CURDIR)/$(STAGE_DERATE))
 	$(MAKE) handoff-readback-fail-check
 	$(MAKE) handoff-views-fail-check
 	$(MAKE) handoff-dfp4
@@ -745,7 +746,7 @@ handoff: final eco rev11
 
 # Views of one database: HANDOFF_DB, HANDOFF_OUT, HANDOFF_CLOCK
 handoff-views:
-	$(call handoff_views,$(HANDOFF_DB),$(HANDOFF_OUT),$(HANDOFF_CLOCK))
+	$(call handoff_views,$(HANDOFF_DB),$(HANDOFF_OUT),$(HANDOFF_CLOCK),$(HANDOFF_EXTRA_SDC))
 
 # The views must be refused when the slow corner takes the kit's SRAM view
 handoff-views-fail-check:
@@ -829,9 +830,9 @@ handoff-dfp4:
 	$(DFP4_MAKE) sram-stage STAGE_FROM=base
 	$(DFP4_MAKE) sram-stage STAGE_FROM=eco
 	$(DFP4_MAKE) handoff-views HANDOFF_DB=$(CURDIR)/build/dfp4/stage/base/flow/results/sky130hd/dfp/stage/6_final.odb \
-	    HANDOFF_OUT=$(CURDIR)/build/dfp4/handoff/stage_base HANDOFF_CLOCK=13.0
+	    HANDOFF_OUT=$(CURDIR)/build/dfp4/handoff/stage_base HANDOFF_CLOCK=13.0 HANDOFF_EXTRA_SDC=$(CURDIR)/$(STAGE_DERATE)
 	$(DFP4_MAKE) handoff-views HANDOFF_DB=$(CURDIR)/build/dfp4/stage/eco/flow/results/sky130hd/dfp/stage/6_final.odb \
-	    HANDOFF_OUT=$(CURDIR)/build/dfp4/handoff/stage_eco HANDOFF_CLOCK=12.5
+	    HANDOFF_OUT=$(CURDIR)/build/dfp4/handoff/stage_eco HANDOFF_CLOCK=12.5 HANDOFF_EXTRA_SDC=$(CURDIR)/$(STAGE_DERATE)
 
 # ----------------------------------------------------------------------------
 # 100 MHz speed grade dfp100
@@ -899,7 +900,7 @@ handoff-dfp100:
 	grep -q "^FAIL pin depth_ready shapes" $(DFP100_HANDOFF)/moved_pin.txt
 	$(DFP100_MAKE) sram-stage
 	$(DFP100_MAKE) handoff-views HANDOFF_DB=$(CURDIR)/build/dfp100/stage/base/flow/results/sky130hd/dfp/stage/6_final.odb \
-	    HANDOFF_OUT=$(DFP100_HANDOFF)_stage HANDOFF_CLOCK=10.0
+	    HANDOFF_OUT=$(DFP100_HANDOFF)_stage HANDOFF_CLOCK=10.0 HANDOFF_EXTRA_SDC=$(CURDIR)/$(STAGE_DERATE)
 	python3 scripts/compare_lef.py --lef $(DFP100_HANDOFF)_stage/dfp.lef --reference $(HANDOFF)/base/dfp.lef
 	@echo "handoff-dfp100: the abstracts match dfp's, and the moved depth_ready pin was found"
 

@@ -411,14 +411,15 @@ The table gives what each hand-off file rests on, for every database.
    ``dfp_fast.lib``, ``dfp_fast.spef``    project's ff_n40C_1v95 view, with the kit's ff cells
    ``clock_slow.txt``, ``clock_fast.txt`` the same views by corner, derates off
    read-back (``readback.txt``)           project's ss_100C_1v60 view
-   ``dfp_func.sdc``, ``dfp_shift.sdc``    the released constraints, with their 10% SRAM derate
+   ``dfp_func.sdc``, ``dfp_shift.sdc``    any: the SRAM derate names the cell in any library
    ``dfp.v``, ``dfp.lef``, ``dfp.gds``    no timing view
    ====================================== ====================================================
 
-``make handoff-views-fail-check`` shows the hand-off refused when its slow
-corner takes the kit's view. The read-back times each netlist with its slow
-SPEF and functional constraints, and reports the SRAM read's miss (for
-example -4.855 ns on ``dfp``'s base at 13.0 ns).
+The constraints carry the database's own SRAM derate: 10% on the released
+databases, whose sign-off takes it, and the 5% of every other cell on the
+SRAM stages. ``make handoff-views-fail-check`` shows the hand-off refused
+when its slow corner takes the kit's view. The read-back times each netlist with its slow
+SPEF and functional constraints, and reports the SRAM read's miss.
 
 .. table:: The macro's characterised figures beside the kit's typical view
 

@@ -16,7 +16,18 @@ if {$::env(HANDOFF_PART) eq "views"} {
     set ::clock_tree_built 1
     set ::env(CLK_PERIOD) $::env(HANDOFF_PERIOD)
     read_sdc $::env(CONSTRAINT_DIR)/dfp_$::env(HANDOFF_MODE).sdc
+    foreach file $::env(HANDOFF_EXTRA_SDC) { read_sdc $file }
     write_sdc $out/dfp_$::env(HANDOFF_MODE).sdc
+
+    # The SRAM's derate names its cell in any library, so that it holds on
+    # the view of each corner
+    set file [open $out/dfp_$::env(HANDOFF_MODE).sdc]
+    set text [read $file]
+    close $file
+    set text [regsub -all {get_lib_cells \{[^/\}]+/(sky130_sram_1kbyte_1rw1r_32x256_8)\}} $text {get_lib_cells */\1}]
+    set file [open $out/dfp_$::env(HANDOFF_MODE).sdc w]
+    puts -nonewline $file $text
+    close $file
     exit
 }
 
