@@ -33,6 +33,24 @@ dfp100,setup_slack_ns,-7.17629
 dfp100,synth_cells,42000
 dfp100,timed_endpoints,38725
 dfp100,wire_length_um,2.78923e+06
+dfp100_sram,bench_accept_pct,100
+dfp100_sram,bench_accept_pct_single,100
+dfp100_sram,bench_accept_pct_steal,100
+dfp100_sram,bench_row_cycles,255
+dfp100_sram,cell_area_um2,545254
+dfp100_sram,core_area_um2,3.5217e+06
+dfp100_sram,die_area_um2,3.60388e+06
+dfp100_sram,eco_cells_spent,214
+dfp100_sram,excepted_endpoints,5047
+dfp100_sram,exceptions,14
+dfp100_sram,hold_slack_ns,0.040176
+dfp100_sram,max_delays_ns,10
+dfp100_sram,period_ns,10
+dfp100_sram,power_mw,153.175
+dfp100_sram,setup_slack_ns,-6.76717
+dfp100_sram,synth_cells,42000
+dfp100_sram,timed_endpoints,38725
+dfp100_sram,wire_length_um,2.83716e+06
 dfp4,bench_accept_pct,100
 dfp4,bench_accept_pct_single,100
 dfp4,bench_accept_pct_steal,100
@@ -68,6 +86,42 @@ dfp4_eco,setup_slack_ns,-5.11911
 dfp4_eco,synth_cells,45179
 dfp4_eco,timed_endpoints,46727
 dfp4_eco,wire_length_um,3.42131e+06
+dfp4_eco_sram,bench_accept_pct,100
+dfp4_eco_sram,bench_accept_pct_single,100
+dfp4_eco_sram,bench_accept_pct_steal,100
+dfp4_eco_sram,bench_row_cycles,255
+dfp4_eco_sram,cell_area_um2,631732
+dfp4_eco_sram,core_area_um2,5.41785e+06
+dfp4_eco_sram,die_area_um2,5.51967e+06
+dfp4_eco_sram,eco_cells_spent,48
+dfp4_eco_sram,excepted_endpoints,5521
+dfp4_eco_sram,exceptions,14
+dfp4_eco_sram,hold_slack_ns,0.050122
+dfp4_eco_sram,max_delays_ns,12.5
+dfp4_eco_sram,period_ns,12.5
+dfp4_eco_sram,power_mw,201.499
+dfp4_eco_sram,setup_slack_ns,-4.72498
+dfp4_eco_sram,synth_cells,45179
+dfp4_eco_sram,timed_endpoints,46727
+dfp4_eco_sram,wire_length_um,3.42316e+06
+dfp4_sram,bench_accept_pct,100
+dfp4_sram,bench_accept_pct_single,100
+dfp4_sram,bench_accept_pct_steal,100
+dfp4_sram,bench_row_cycles,255
+dfp4_sram,cell_area_um2,632185
+dfp4_sram,core_area_um2,5.41785e+06
+dfp4_sram,die_area_um2,5.51967e+06
+dfp4_sram,eco_cells_spent,489
+dfp4_sram,excepted_endpoints,5521
+dfp4_sram,exceptions,14
+dfp4_sram,hold_slack_ns,0.026391
+dfp4_sram,max_delays_ns,12.5
+dfp4_sram,period_ns,13
+dfp4_sram,power_mw,200.692
+dfp4_sram,setup_slack_ns,-4.22559
+dfp4_sram,synth_cells,45179
+dfp4_sram,timed_endpoints,46727
+dfp4_sram,wire_length_um,3.52386e+06
 dfp_eco,bench_accept_pct,100
 dfp_eco,bench_accept_pct_single,100
 dfp_eco,bench_accept_pct_steal,100
@@ -86,6 +140,24 @@ dfp_eco,setup_slack_ns,-5.60753
 dfp_eco,synth_cells,39146
 dfp_eco,timed_endpoints,37365
 dfp_eco,wire_length_um,2.57703e+06
+dfp_eco_sram,bench_accept_pct,100
+dfp_eco_sram,bench_accept_pct_single,100
+dfp_eco_sram,bench_accept_pct_steal,100
+dfp_eco_sram,bench_row_cycles,255
+dfp_eco_sram,cell_area_um2,515651
+dfp_eco_sram,core_area_um2,3.5217e+06
+dfp_eco_sram,die_area_um2,3.60388e+06
+dfp_eco_sram,eco_cells_spent,19
+dfp_eco_sram,excepted_endpoints,5047
+dfp_eco_sram,exceptions,14
+dfp_eco_sram,hold_slack_ns,0.051551
+dfp_eco_sram,max_delays_ns,12.5
+dfp_eco_sram,period_ns,12.5
+dfp_eco_sram,power_mw,124.574
+dfp_eco_sram,setup_slack_ns,-5.18736
+dfp_eco_sram,synth_cells,39146
+dfp_eco_sram,timed_endpoints,37365
+dfp_eco_sram,wire_length_um,2.5774e+06
 dfp_rev11,bench_accept_pct,100
 dfp_rev11,bench_accept_pct_single,100
 dfp_rev11,bench_accept_pct_steal,100
@@ -103,3 +175,21 @@ dfp_rev11,setup_slack_ns,-5.61316
 dfp_rev11,synth_cells,39286
 dfp_rev11,timed_endpoints,37365
 dfp_rev11,wire_length_um,2.58311e+06
+dfp_sram,bench_accept_pct,100
+dfp_sram,bench_accept_pct_single,100
+dfp_sram,bench_accept_pct_steal,100
+dfp_sram,bench_row_cycles,255
+dfp_sram,cell_area_um2,515690
+dfp_sram,core_area_um2,3.5217e+06
+dfp_sram,die_area_um2,3.60388e+06
+dfp_sram,eco_cells_spent,300
+dfp_sram,excepted_endpoints,5047
+dfp_sram,exceptions,14
+dfp_sram,hold_slack_ns,0.053455
+dfp_sram,max_delays_ns,12.5
+dfp_sram,period_ns,13
+dfp_sram,power_mw,123.831
+dfp_sram,setup_slack_ns,-4.9333
+dfp_sram,synth_cells,39146
+dfp_sram,timed_endpoints,37365
+dfp_sram,wire_length_um,2.64842e+06
