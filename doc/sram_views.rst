@@ -127,19 +127,17 @@ and each table point is the worst bit at that slew. The single pins
 for the other. The search window is -0.75 to +1.25 ns, and three rounds of
 two runs narrow it to 74 ps; the views give the passing end.
 
-Minimum pulse width and period are not searched. The low phase is given the
-slowest read, which must end before the next rising edge; the high phase is
-given the half period that the read deck ran with (7.0, 5.0 and 4.0 ns), as
-no shorter one was simulated. Access energy is the supply charge of a write
-cycle and the added charge of a read, split evenly between the clock's
-edges. The supply current includes that of the cells that were never
+The clocks' least high and low phases and the least period are searched
+with decks of their own (section 11). Access energy is the supply charge of
+a write cycle and the added charge of a read, split evenly between the
+clock's edges. The supply current includes that of the cells that were never
 written (section 9), so each energy is an upper bound.
 
 5. Liberty views and checks
 ===========================
 
 ``char/write_liberty.py`` writes each corner's view from that corner's
-results alone. The views are committed in ``views/sram`` and rebuilt by
+characterisation and phase search alone. The views are committed in ``views/sram`` and rebuilt by
 ``make sram-views``. ``signoff/sram256x32.toml`` includes the locked limits,
 names the views by corner and compares the committed views with rebuilt
 ones. The sign-off configurations of the six released databases take the
@@ -494,3 +492,35 @@ period, so no high phase closes it. The macro must also work with such a
 high phase and with the low phase that is left. Its least high and low
 phases are not yet known, so whether it does is open for every entry. The
 block's clock stays at the specification's 50% duty.
+
+10.5 After the SRAM stage
+-------------------------
+
+The SRAM stage of each product (``doc/implementation.rst`` section 11)
+places read-data registers beside their pins where the clock tree allows.
+It moves the read of each SRAM whose registers moved by 0.5 to 1.8 ns, but
+each product's worst read stays with registers that could not move (the
+line buffers', clocked through the stall gate), so the periods change
+little. The table gives the stages' figures with the SRAM at 5%, each
+period and high phase checked by a timing run as above (run R022).
+
+.. table:: Read of the SRAM stages with the SRAM at 5%, ns and MHz (run R022)
+
+   ============= ======= ============ ============== ============== =============== ===============
+   Database      Period  Read slack,  Period, ss     Period, tt     Longest high,   Longest high,
+                         ss / tt                                    ss              tt
+   ============= ======= ============ ============== ============== =============== ===============
+   dfp_sram      13.0 ns -4.933 /     22.87, 43.7    13.64, 73.3    1.56            6.18
+                         -0.315
+   dfp_eco_sram  12.5 ns -5.187 /     22.88, 43.7    13.64, 73.3    1.06            5.68
+                         -0.569
+   dfp4_sram     13.0 ns -4.226 /     21.46, 46.6    12.84, 77.9    2.27            6.58
+                         +0.081
+   dfp4_eco_sram 12.5 ns -4.725 /     21.96, 45.5    13.03, 76.7    1.52            5.98
+                         -0.263
+   dfp100_sram   10.0 ns -6.767 /     23.54, 42.5    13.94, 71.7    none            3.03
+                         -1.966
+   ============= ======= ============ ============== ============== =============== ===============
+
+``dfp4_sram`` meets its read at the typical corner at 13.0 ns. At the slow
+corner no stage meets it, and the read stays the macro's.

@@ -93,3 +93,4 @@ Records
 * ``r019_dfp100_layout.rst``: the 100 MHz speed grade ``dfp100``: path classes before and after the RTL splits, the clock tree on the two-bank outline, an antenna fault on an SRAM net, the scan trace's ``bufinv``, and the sign-off.
 * ``r020_release_1_3.rst``: release 1.3 from a clean checkout: ``make signoff``, ``make signoff-dfp4`` (stopped twice by the out-of-memory killer and completed step by step), ``make signoff-dfp100``, ``make handoff`` and the release bars on all six configurations.
 * ``r021_release_1_4.rst``: release 1.4: the SRAM characterised at three corners, its views, every database re-timed on them by path class, the levers of each product, and the release run from a clean checkout.
+* ``r022_release_1_5.rst``: release 1.5: the SRAM stage on five databases (input hold, read-data registers beside their pins, clock branches), its trials, the macro's clock phases, each product's reach, hand-off views on the project's SRAM views, and the release run from a clean checkout.
