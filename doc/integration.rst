@@ -519,6 +519,35 @@ The periods and high phases above were timed on the final layouts as they
 stand. The lever figures are bounds on the timed paths, and none of those
 levers was laid out.
 
+Release 1.5 adds an SRAM stage to each product's chain, a new database
+beside the released one (``doc/implementation.rst`` section 11, run R022):
+``dfp_sram``, ``dfp_eco_sram``, ``dfp4_sram``, ``dfp4_eco_sram`` and
+``dfp100_sram``. Each meets SRAM input hold at the fast corner, and the base
+products' stages place the read-data registers beside their pins where the
+clock tree allows. The table gives their margins with the SRAM at the 5% of
+every other cell, from their sign-off runs, and the period at which their
+read closes at 50% duty, each checked by a timing run at that period.
+
+.. table:: SRAM margins and read-limited periods of the SRAM stages, SRAM at 5% (run R022)
+
+   ============= ======= ========== ========== ========== ============== ==============
+   Database      Period  Read setup Read setup Hold,      Read closes,   Read closes,
+                         slow       typical    every      slow           typical
+                                               class
+   ============= ======= ========== ========== ========== ============== ==============
+   dfp_sram      13.0 ns -4.933 ns  -0.315 ns  +0.053 ns  22.87 ns, 43.7 13.64 ns, 73.3
+   dfp_eco_sram  12.5 ns -5.187 ns  -0.569 ns  +0.052 ns  22.88 ns, 43.7 13.64 ns, 73.3
+   dfp4_sram     13.0 ns -4.226 ns  +0.081 ns  +0.026 ns  21.46 ns, 46.6 12.84 ns, 77.9
+   dfp4_eco_sram 12.5 ns -4.725 ns  -0.263 ns  +0.050 ns  21.96 ns, 45.5 13.03 ns, 76.7
+   dfp100_sram   10.0 ns -6.767 ns  -1.966 ns  +0.040 ns  23.54 ns, 42.5 13.94 ns, 71.7
+   ============= ======= ========== ========== ========== ============== ==============
+
+Frequencies are in MHz. The stages' clock trees keep the specification's
+3.5 ns of insertion delay and 0.6 ns of skew (3.205 to 3.422 ns and 0.374
+to 0.498 ns at the slow corner by the project's check) and their clock-pin
+slew at the typical corner. The chip team balances its tree to the
+stage's own hand-off clock figures, like a released database's.
+
 One write and one read a cycle take at most 6.95 mW at 13.0 ns and 9.03 mW
 at 10.0 ns at the typical corner, with the static current of the unwritten
 cells included, against the 8.0 mW and 10.4 mW that the limits take for
