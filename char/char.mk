@@ -42,9 +42,10 @@ $(CHAR)/results/%.json: $(CHAR)/results/inputs.txt char/sram_char.py $(foreach s
 # Least high and low phase of the clocks and the period that they make. One
 # phase deck takes 35 to 80 minutes, so each corner's step is the finest
 # whose search and period check fit in about four hours of runs. At the slow
-# corner the read deck's half period fails, so its search starts from ends of
-# its own (doc/sram_views.rst section 11)
-PHASE_ARGS_ss_100C_1v60 ?= --step 1.65 --passing 7.0 9.5 --failing 3.70 6.50
+# corner the read deck's half period fails, and the deck's read is later than
+# the view's arc, so that corner has ends of its own and is judged on its own
+# read (doc/sram_views.rst section 11)
+PHASE_ARGS_ss_100C_1v60 ?= --step 1.65 --passing 7.0 9.5 --failing 3.70 6.50 --own-window
 PHASE_ARGS_tt_025C_1v80 ?= --step 0.2
 PHASE_ARGS_ff_n40C_1v95 ?= --step 0.6
 PHASE_JOBS              ?= 2

@@ -11,8 +11,9 @@ bit different), then writes the other word of each row while port 1 reads it:
 word 1, word 255, word 1. Each read of port 1 follows a read of the opposite
 data on the same bitlines, and the next access of port 1 takes its data. A
 deck passes when every bit of every read holds its data over the window that
-the view's arcs give it, from read valid (5% later) after the falling edge to
-read lost (5% earlier) after the next rising edge.
+the view's arcs give it (or, with --own-window, the deck's own read at the
+passing ends), from read valid (5% later) after the falling edge to read lost
+(5% earlier) after the next rising edge.
 """
 
 import argparse
@@ -113,6 +114,23 @@ def judge(folder, info, reference):
     return {**found, "pass": not faults, "faults": faults[:6]}
 
 
+def own_delays(folder, info):
+    """Worst valid and least lost delay of the read of ones at edge 2, whatever the window."""
+    times, waves = sram_char.read_waves(folder / "phases.txt", 33)
+    times = [t * 1e9 for t in times]
+    rises, falls, vdd = info["rises"], info["falls"], info["vdd"]
+    valid, lost = [], []
+    for bit in range(32):
+        half = sram_char.crossings(times, waves[bit + 1], vdd / 2)
+        up = sram_char.first(half, falls[2], "rise", rises[4])
+        down = sram_char.first(half, max(rises[3], up or rises[3]), "fall", rises[4])
+        if up is None or down is None:
+            sys.exit(f"{folder}: dout1[{bit}] gives no read of 1 at edge 2, so the deck sets no window")
+        valid.append(up - falls[2])
+        lost.append(down - rises[3])
+    return {"valid": max(valid), "lost": min(lost)}
+
+
 # ----------------------------------------------------------------------------
 # Search
 # ----------------------------------------------------------------------------
@@ -135,15 +153,25 @@ class Search:
         self.lock = threading.Lock()
         self.out.mkdir(parents=True, exist_ok=True)
         self.path = self.out / f"search_{args.series.replace(',', '_')}.json"
-        self.found = {"corner": self.corner, "clock_slew": self.clock_slew, "load": self.load,
+        # The window is the view's arcs, or with --own-window this deck's own read at
+        # the passing ends, where the view's read-valid arc is short of the deck's
+        self.window = self.reference
+        if args.own_window:
+            folder, info, cost = self.run(self.passing["high"], self.passing["low"])
+            self.window = own_delays(folder, info)
+        self.found = {"window": self.window, "corner": self.corner, "clock_slew": self.clock_slew, "load": self.load,
                       "reference": self.reference, "characterised_phase": self.characterised,
                       "passing": self.passing, "step": args.step, "tolerance": TOLERANCE}
 
-    def probe(self, high, low):
+    def run(self, high, low):
         text, info = phase_deck(self.corner, self.netlist, high, low, self.clock_slew, self.load, self.reference)
         folder = self.out / f"high_{high:.2f}_low_{low:.2f}"
         cost = self.runs.submit(sram_char.run_deck, folder, text, 1).result()
-        verdict = {"high": high, "low": low, **judge(folder, info, self.reference), "run": cost,
+        return folder, info, cost
+
+    def probe(self, high, low):
+        folder, info, cost = self.run(high, low)
+        verdict = {"high": high, "low": low, **judge(folder, info, self.window), "run": cost,
                    "simulated_ns": round(info["stop"], 3), "folder": folder.name}
         timing = "reused" if cost["wall_s"] is None else f"{cost['wall_s']:.0f} s, {cost['peak_mb']:.0f} MB"
         print(f"{self.corner} high {high:.2f} low {low:.2f}: {'pass' if verdict['pass'] else 'fail'} ({timing})"
@@ -209,6 +237,8 @@ def main():
                         help="phases that pass, in place of the read deck's half period")
     parser.add_argument("--failing", type=float, nargs=2, metavar=("HIGH", "LOW"),
                         help="phases known to fail, in place of the lower ends")
+    parser.add_argument("--own-window", action="store_true",
+                        help="judge each read against the deck's own read at the passing ends, not the view's arcs")
     args = parser.parse_args()
     Path(args.out).mkdir(parents=True, exist_ok=True)
     search = Search(args)
@@ -233,7 +263,7 @@ def main():
         period = search.found["period"]
         # The corner's figures are written only once the period passes, for the views
         summary = {key: search.found[key] for key in ("corner", "clock_slew", "load", "reference", "step", "high",
-                                                     "low", "period", "characterised_phase", "passing")}
+                                                     "low", "period", "characterised_phase", "passing", "window")}
         summary["failing"] = lowest
         summary["probes"] = search.found["probes"]
         (Path(args.out) / f"{args.corner}.json").write_text(json.dumps(summary, indent=1, sort_keys=True))
