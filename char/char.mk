@@ -55,9 +55,9 @@ $(CHAR)/phases/%.json: $(CHAR)/results/%.json char/phase_search.py char/sram_cha
 	python3 char/phase_search.py $* $(CHAR)/netlist/extracted_$(call char_section,$*).spice --results $< \
 	    --out $(@D) $(PHASE_ARGS_$*) --jobs $(PHASE_JOBS)
 
-$(CHAR)/views/$(SRAM_NAME)_%.lib: $(CHAR)/results/%.json char/write_liberty.py
+$(CHAR)/views/$(SRAM_NAME)_%.lib: $(CHAR)/results/%.json $(CHAR)/phases/%.json char/write_liberty.py
 	mkdir -p $(@D)
-	python3 char/write_liberty.py $< -o $@
+	python3 char/write_liberty.py $< --phases $(CHAR)/phases/$*.json -o $@
 
 sram-char: $(foreach corner,$(CHAR_CORNERS),$(CHAR)/results/$(corner).json)
 
