@@ -304,7 +304,7 @@ own clock buffer. Pin capacitance is 4.9 to 6.0 fF on the clocks and 7.0 to
                                              -0.056 ns +0.361 ns
    clk1 pin capacitance                      6.9 fF    5.0 fF
    addr1 pin capacitance                     6.9 fF    11.3 fF
-   minimum period                            1.791 ns  10.498 ns
+   minimum period                            1.791 ns  6.900 ns
    ========================================= ========= ==========
 
 The setup and hold figures of the second table are at a clock slew of
@@ -524,3 +524,191 @@ period and high phase checked by a timing run as above (run R022).
 
 ``dfp4_sram`` meets its read at the typical corner at 13.0 ns. At the slow
 corner no stage meets it, and the read stays the macro's.
+
+11. Clock phases and period
+===========================
+
+The macro precharges its bitlines while its clock is high and reads while
+it is low, so each phase has a least length. ``char/phase_search.py``
+finds both at each corner with phase decks, in which every cycle has the
+phases under test on both clocks, and ``make sram-phases`` runs it. The
+table gives the cycles of a phase deck. Words 1 and 255 lie in column 1 of
+the first and the last row, so the row address changes in all seven bits
+between them, and words 0 and 254 are the other words of those rows.
+
+.. table:: Cycles of a phase deck
+
+   ===== ===================== ============ ==========================================
+   Edge  Port 0                Port 1       Judged
+   ===== ===================== ============ ==========================================
+   0     write zeros to 1      idle
+   1     write ones to 255     read 1       zeros
+   2     write zeros to 254    read 255     ones, during a write of the same row,
+                                            after zeros on the same bitlines
+   3     write ones to 0       read 1       zeros, during a write of the same row,
+                                            after ones on the same bitlines
+   4     idle                  idle
+   ===== ===================== ============ ==========================================
+
+The read of ones at edge 2 is the views' worst case (section 9). Each read
+follows one of the opposite data on its bitlines, which the precharge must
+undo in the high phase, and each is lost to the next access of port 1. The
+words read were written by port 0 in the same deck, so a write that the
+phases cut short is seen as well, and the figures hold for ``clk0`` as for
+``clk1``. All 32 outputs carry the view's largest load (0.03 pF at the
+slow corner, 0.06 pF at the others), and the clocks have the largest slew
+of the view's read tables (0.35 ns, and 0.05 ns at the fast corner).
+
+A deck passes when every bit of every read stays on the right side of half
+the supply over the window that the view's arcs give it. The window opens
+at the read-valid delay after the falling edge, taken 5% longer, and closes
+at the read-lost delay after the next rising edge, taken 5% shorter, both
+at the deck's slew and load, and it may lie after that rising edge. The
+outputs are not judged outside the window. Before it a read can show the
+previous data or a short pulse (seen at the typical corner), which a
+register timed on the views never takes.
+
+Each phase is found by bisection on a 0.05 ns grid, with the other phase
+held at its passing end. The passing ends are the read deck's half period
+(5.0 and 4.0 ns at the typical and fast corners). The failing ends are the
+clock's own ramp for the high phase, and for the low phase the view's
+valid delay less its lost delay, below which the slowest bit cannot reach
+half the supply before its data is lost. The period is then checked with
+both least phases in one deck. Were it to fail, both phases would be raised
+by one step.
+
+11.1 The slow corner
+--------------------
+
+At the slow corner no deck passed with the other phase at the read deck's
+half period, 7.0 ns. With a 7.0 ns low phase the read of ones at edge 2
+reached at most 0.27 of the supply before the next access took it, at high
+phases of 3.70, 5.35 and 6.20 ns, and with a 7.0 ns high phase low phases
+of 6.05 and 6.50 ns did no better. At 3.70 ns high the reads of zeros also
+gave ones. The search there was run again between its own ends: 7.0 ns
+high and 9.5 ns low, which let the read end before the next rising edge,
+and the decks that failed (3.70 ns high and 6.50 ns low).
+
+Those decks read the right data, but later than the view allows. The read
+of ones crossed half the supply 9.29 ns after the falling edge at 5.35 ns
+high and 9.5 ns low, and 9.48 ns at 7.0 ns high and 8.0 ns low, against the
+view's 8.74 ns at 0.03 pF and 0.35 ns. The read deck's same-row read at that
+point (section 9) followed a read of the other column, and its outputs
+carried four loads, while this read follows a read of zeros on its own
+bitlines with 0.03 pF on all 32 outputs. It is 6% to 9% slower, beyond the
+5% of the window, so on the view's arcs no phase passes at the slow corner
+and the view's read-valid arc there is short for this read (section 11.4).
+The slow corner's phases are therefore judged on the deck's own read at
+its passing ends, 7.0 ns high and 9.5 ns low (``--own-window``): the
+window opens at that read's valid delay, 9.31 ns, taken 5% longer, and
+closes at its lost delay, 6.57 ns, taken 5% shorter.
+
+11.2 Run time and step
+----------------------
+
+One phase deck was timed at each corner before the step was chosen. The
+table gives each, run on one core beside five others.
+
+.. table:: Timed phase decks
+
+   ============== =========== ========= ========= ===========
+   Corner         High / low  Simulated Run time  Peak memory
+   ============== =========== ========= ========= ===========
+   ss_100C_1v60   3.70 / 7.00 51.0 ns   2,084 s   0.92 GB
+   tt_025C_1v80   2.70 / 5.00 38.6 ns   1,924 s   0.92 GB
+   ff_n40C_1v95   2.05 / 4.00 30.3 ns   3,727 s   0.92 GB
+   ============== =========== ========= ========= ===========
+
+The fast corner takes about 120 s for each simulated nanosecond, against
+40 to 50 s at the others, and later decks took up to 40% longer as the
+machine filled. Six decks ran side by side, two for each corner, so each
+corner searched one high and one low phase at a time, and about four hours
+of runs were left for the search and the period's deck. The typical
+corner's step is 0.2 ns and the fast corner's 0.6 ns. The slow corner's
+search started again after two hours with time for one deck of each phase,
+so its step is 1.65 ns.
+
+11.3 Results
+------------
+
+The table gives the least phases and the least period at each corner, each
+phase with the probe below it that failed, and the deck that checked the
+period with both least phases (``make sram-phases``, decks in
+``build/char/phases``). The slow corner is judged on its deck's own read
+(section 11.1).
+
+.. table:: Least phases and period of ``clk0`` and ``clk1``
+
+   ============== ========== ======== ========== ======== ========== ===============
+   Corner         Least high Fails at Least low  Fails at Least      Period's deck,
+                                                          period     high / low
+   ============== ========== ======== ========== ======== ========== ===============
+   ss_100C_1v60   5.35 ns    3.70 ns  9.50 ns    8.00 ns  14.85 ns   5.35 / 9.50 ns
+   tt_025C_1v80   2.25 ns    2.10 ns  4.65 ns    4.45 ns  6.90 ns    2.25 / 4.65 ns
+   ff_n40C_1v95   1.55 ns    1.05 ns  3.50 ns    2.95 ns  not found  1.55 / 3.50 ns
+                                                                     failed
+   ============== ========== ======== ========== ======== ========== ===============
+
+The slow and typical views carry these figures on both clocks as
+``min_pulse_width_high``, ``min_pulse_width_low`` and ``min_period``, in
+place of the read deck's half period and the slowest read (7.00, 8.74 and
+15.74 ns at the slow corner, 5.00, 5.50 and 10.50 ns at the typical one).
+At the fast corner the period's deck with both least phases failed (a read
+of zeros at edge 1 held ones into its window), while 1.55 ns high with
+4.0 ns low passed. The deck one step up was not run, so the fast view keeps
+its derived 4.00, 3.85 and 7.85 ns. Half of every product's period (5.0 to
+6.5 ns) exceeds the typical corner's least phases and is short of the slow
+corner's least low phase, and every period is shorter than the slow
+corner's least period.
+
+The next table lists every phase deck with its simulated length and run
+time, each on one core beside up to five others, at 0.92 GB or less.
+
+.. table:: Phase decks (``build/char/phases``)
+
+   ============== ============= ========= ========= =======
+   Corner         High / low    Simulated Run time  Verdict
+   ============== ============= ========= ========= =======
+   ss_100C_1v60   3.70 / 7.00   51.0 ns   2,084 s   fail
+   ss_100C_1v60   5.35 / 7.00   57.6 ns   2,563 s   fail
+   ss_100C_1v60   6.20 / 7.00   61.0 ns   2,748 s   fail
+   ss_100C_1v60   7.00 / 6.05   60.4 ns   2,493 s   fail
+   ss_100C_1v60   7.00 / 6.50   62.2 ns   2,970 s   fail
+   ss_100C_1v60   7.00 / 8.00   68.2 ns   3,625 s   fail
+   ss_100C_1v60   5.35 / 8.00   61.6 ns   2,498 s   fail
+   ss_100C_1v60   5.35 / 9.50   67.6 ns   3,576 s   pass
+   ss_100C_1v60   7.00 / 9.50   74.2 ns   2,787 s   window
+   tt_025C_1v80   1.55 / 5.00   34.0 ns   1,912 s   fail
+   tt_025C_1v80   2.10 / 5.00   36.2 ns   2,270 s   fail
+   tt_025C_1v80   2.25 / 5.00   36.8 ns   2,490 s   pass
+   tt_025C_1v80   2.40 / 5.00   37.4 ns   2,206 s   pass
+   tt_025C_1v80   2.70 / 5.00   38.6 ns   1,924 s   pass
+   tt_025C_1v80   5.00 / 3.60   42.2 ns   2,145 s   fail
+   tt_025C_1v80   5.00 / 4.30   45.0 ns   2,499 s   fail
+   tt_025C_1v80   5.00 / 4.45   45.6 ns   2,876 s   fail
+   tt_025C_1v80   5.00 / 4.65   46.4 ns   2,537 s   pass
+   tt_025C_1v80   2.25 / 4.65   35.4 ns   1,856 s   pass
+   ff_n40C_1v95   1.05 / 4.00   26.3 ns   3,700 s   fail
+   ff_n40C_1v95   1.55 / 4.00   28.3 ns   4,258 s   pass
+   ff_n40C_1v95   2.05 / 4.00   30.3 ns   3,727 s   pass
+   ff_n40C_1v95   4.00 / 2.95   33.9 ns   4,717 s   fail
+   ff_n40C_1v95   4.00 / 3.50   36.1 ns   4,915 s   pass
+   ff_n40C_1v95   1.55 / 3.50   26.3 ns   3,479 s   fail
+   ============== ============= ========= ========= =======
+
+The slow corner's decks at 7.0 ns low failed on the view's arcs, and are
+listed as such. The deck at 7.0 ns high and 9.5 ns low sets that corner's
+window.
+
+11.4 Open items
+---------------
+
+The slow corner's read-valid arc at 0.03 pF (8.74 ns) is 6% to 9% short of
+the phase decks' read there, which follows a read of zeros on its own
+bitlines with 0.03 pF on every output. The re-simulation check runs the
+read deck's pattern at 0.02 pF and does not see it, and the
+characterisation was not run again with this pattern, so the arc stays as
+it is and the item is listed (pending row ``sram-phases``). The fast
+corner's period is not found, and the slow and fast corners' steps (1.65
+and 0.6 ns) are coarse. Each deck runs one pattern at the largest load and
+clock slew; other patterns and loads were not run.
