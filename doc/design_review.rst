@@ -302,3 +302,80 @@ any ECO work. Its five findings are F1 to F5. Figures are those of run R021.
    F5   the reachability bound leaves out the 10% derate, the     major    the bound is given both ways, and each product's    ``doc/sram_views.rst`` section
         read-data wire and clock OCV                                       levers are worked on its own paths                  10; sign-off ``slack``
    ==== ========================================================= ======== =================================================== ===============================
+
+9. Review of the block's side of the SRAM timing
+================================================
+
+Release 1.4 left the block's own side of the SRAM timing open. Nine
+findings, V1 to V9, came with section 14.1 of the plan, and each has its
+row below. The SRAM stage that answers V1 and V5 changed the plan, so the
+changed plan was reviewed by a fresh reader with only the requirements and
+that plan (section 14.1 and the stage's order of work in
+``doc/implementation.rst`` section 11). Its five findings are B1 to B5.
+Figures are those of run R022.
+
+.. table:: Review of the block's side of the SRAM timing
+
+   ==== ========================================================= ======== =================================================== ===============================
+   No.  Failing case                                              Severity Fix                                                 Covered by
+   ==== ========================================================= ======== =================================================== ===============================
+   V1   SRAM input hold at the fast corner is -0.058 ns on        major    the SRAM stage pads SRAM input hold to 0.05 ns at   stage figures of R022 section
+        ``dfp4`` and ``dfp4_eco`` and -0.002 ns on ``dfp100``,             the fast corner on every product, timed on the      2; the stage sign-off runs'
+        and a part with these misses fails at any clock                    project's views                                     hold items at every corner
+   V2   the lever table took the fast corner's hold margin as     minor    the levers are worked per SRAM clock net with each  ``make read-reach`` (R022);
+        the lead at the slow corner, while a tree's lead is                corner's own delays: the trees' stages are 3.1      ``doc/sram_views.rst`` section
+        about three times as long at ss as at ff                           times slower at ss than at ff; the lead is bound    10.2
+                                                                           by the 0.6 ns skew limit; every product stays
+                                                                           negative, ``dfp4`` nearest at -2.54 ns
+   V3   the SRAM's 10% derate gives a reason that is no longer    minor    ``constraints/sram/dfp_sram_derate.sdc`` gives the  the stage sign-off
+        true (a typical-only view)                                         SRAM the 5% of every other cell, read after the     configurations; R022: the read
+                                                                           mode's constraints by the stages and their          at ss moves by about 0.4 ns
+                                                                           sign-off; released constraints stay                 between the two
+   V4   minimum period and pulse width rest on the read deck's    major    phase decks (worst read, opposite data on the       ``make sram-phases``: ss 5.35 /
+        own phases; the high phase is a lever the bound left out           bitlines, same-row write, access after) search the  9.50 / 14.85 ns, tt 2.25 / 4.65
+                                                                           least high and low phases at each corner, a deck    / 6.90 ns, each period checked
+                                                                           at both checks the period, and the slow and         by its deck; ff open (R022;
+                                                                           typical views carry them; each product's longest    ``doc/sram_views.rst`` section
+                                                                           high phase at the block's pin is given              11); ``make read-reach``
+   V5   read-data registers sit 1.7 to 2.4 ns of wire from the    major    the stage places them beside their pins, on new     stage plans and figures (R022
+        read pins                                                          clock branches on the base products; registers      section 2); each register that
+                                                                           whose clock comes through a clock gate, and on the  stays has its reason in the
+                                                                           ECO products those farther than 80 um from their    stage's plan
+                                                                           clock buffer, stay, with their reason
+   V6   no product's reach is stated                              major    each product's read-limited period at ss and tt,    ``make read-reach`` with its
+                                                                           T - 2 x slack, checked by a timing run at that      check runs (R022);
+                                                                           period, with its frequency, before and after the    ``doc/integration.rst`` section
+                                                                           stage                                               8
+   V7   the stand-in re-simulation check did not pass             major    its short deck runs the read deck's same-row case   ``make sram-resim-check``
+                                                                           (port 1 reads while port 0 writes the other word    passes at every corner (read
+                                                                           of the row), then both ports access the macro at    valid -3.9% to +0.2%, lost
+                                                                           the next edge                                       -3.4% to +1.8%);
+                                                                                                                               ``sram-resim-check-fail`` fails
+                                                                                                                               at every corner (R022)
+   V8   the hand-off Liberty rests on the kit's SRAM view, about  major    the hand-off step builds every block's timing       ``make handoff``, with
+        5 ns optimistic through the SRAMs                                  views on the project's SRAM views by corner         ``handoff-views-fail-check``
+                                                                                                                               refusing the kit's view
+   V9   the release bars of ``dfp_eco``, ``dfp_rev11`` and        minor    run in the release run of R022                      R022 section 7
+        ``dfp4_eco`` were not run
+   B1   new clock branches can break the tree's skew and          major    a branch's arrival is held within the SRAM's own    ``make sram-stage-clock`` on
+        insertion limits, and the read still fails                         latest and the tree's spread; the stage stops at    each stage (insertion and skew
+                                                                           no branch that the trials showed over the limits;   within 3.5 and 0.6 ns); the
+                                                                           the read stays listed                               read rows of
+                                                                                                                               ``signoff/pending``
+   B2   on the ECO products the stage might pass the 3% budget    major    the budget counts added and moved cells against     the stage's budget line; the
+        and change the frozen tree                                         3% of the chain's logic cells, less earlier         stage configurations' goal
+                                                                           rounds (none); the ECO stages keep the tree and     ``eco_cells_spent`` and
+                                                                           move a register only within 80 um of its clock      ``[frozen]`` clock tree
+                                                                           buffer, judged at the typical corner's 150 ps
+   B3   the chip team's figures are not checked at the port, and  major    the high phase is given at the block's pin and      ``make read-reach`` check runs
+        twice the least high phase is left out                             checked by a timing run with that waveform; the     (R022)
+                                                                           read-limited period also takes twice the least
+                                                                           high phase at 50% duty
+   B4   the read nets drive the registers with 1.3 to 2.9 ns of   caution  listed as a weakness: the flops' and repeaters'     ``doc/sram_views.rst`` section
+        slew, past the cells' characterised range, so the read's           setup at such slews is extrapolated, before and     10 and ``signoff/pending``
+        setup is extrapolated                                              after the stage; the read stays listed
+   B5   hold is padded at the fast corner only, and the branches  caution  sign-off times hold at all three corners in both    stage sign-off runs (R022);
+        take hold slack from scan paths                                    modes; the stage repairs hold on the flow's         ``make sram-stage-shift-hold``
+                                                                           constraints, with scan enable free, so shift paths
+                                                                           are repaired too
+   ==== ========================================================= ======== =================================================== ===============================

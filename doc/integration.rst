@@ -433,7 +433,9 @@ SPEF and functional constraints, and reports the SRAM read's miss.
    read data transition           1.3-3.2 ns   1.6-1.9 ns   1.1-1.4 ns   0.002-0.016 ns
    address setup / hold           -0.08 /      -0.01 /      -0.01 /      0.103 /
                                   +0.58 ns     +0.44 ns     +0.29 ns     -0.056 ns
-   minimum period                 15.74 ns     10.50 ns     7.85 ns      1.791 ns
+   minimum period                 14.85 ns     6.90 ns      7.85 ns      1.791 ns
+   least high / low phase         5.35 /       2.25 /       derived      not given
+                                  9.50 ns      4.65 ns
    ============================== ============ ============ ============ ==============
 
 The table gives, for each database, the margins that the views leave on its
@@ -463,8 +465,9 @@ short at the slow corner by that bound (``doc/sram_views.rst`` section 10.2,
 run R022). The macro's minimum period and pulse width, and the 1.0 ns slew
 limit on its read outputs, are missed as well. These items stand open in
 ``signoff/pending``. A product that must run at its period needs a faster
-memory, a read taken over more than half a cycle, which this macro's
-unlatched outputs do not allow, or a shorter high phase of ``clk``.
+memory or a read taken over more than half a cycle, which this macro's
+unlatched outputs do not allow. A shorter high phase of ``clk`` does not
+serve at the slow corner, where the macro needs 5.35 ns of it.
 
 The block's clock stays at the specification's 50% duty, at 13.0 ns for
 ``dfp`` and ``dfp4``, 12.5 ns for ``dfp_eco``, ``dfp_rev11`` and
@@ -473,9 +476,10 @@ frequency at which each product's read closes at 50% duty, at the slow and
 typical corners, with the released constraints' 10% SRAM derate and with
 the 5% on-chip variation that the corner views allow (run R022). Each
 period was timed: a run on the final layout at that period gave the read
-a setup slack of +0.001 to +0.005 ns. The macro's least period and least
-low phase are not yet known, and either may lengthen the period, so each
-period is a lower bound and each frequency an upper bound.
+a setup slack of +0.001 to +0.005 ns. The macro's least period (14.85 ns
+slow, 6.90 ns typical) and twice its least low or high phase (19.0 and
+9.3 ns at most) are shorter on every product, so the read sets the
+period.
 
 .. table:: Period and frequency at which the SRAM read closes, run R022
 
@@ -497,9 +501,11 @@ edge. The next table gives the longest high phase of ``clk`` at the block's
 pin with which it closes, each timed by a run on the final layout at the
 product's period with that waveform, which gave the read a setup slack of
 +0.001 to +0.008 ns (run R022). The high phase at the SRAM clock pins is
-0.18 to 0.33 ns shorter at the slow corner. The macro's least high and low
-phases are not yet known, so whether it works with such a high phase, and
-with the low phase left, is open.
+0.18 to 0.33 ns shorter at the slow corner. The macro needs a high phase of
+at least 5.35 ns and a low phase of at least 9.50 ns at the slow corner,
+and 2.25 and 4.65 ns at the typical one, from the phase search, so no
+high phase lets a product's read close at the slow corner, while every
+entry at the typical corner leaves the macro the phases it needs.
 
 .. table:: Longest high phase of ``clk`` at the block's pin with which the SRAM read closes, run R022
 

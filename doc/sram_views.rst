@@ -425,13 +425,14 @@ row, -3.551 ns at the SRAM's 10% against the -2.838 ns of release 1.4).
 The read is a half-cycle path, so its slack grows by half of any increase
 of the period, and it closes at T - 2 x slack. The read-limited period is
 the largest of that figure, the macro's least period and twice its least
-low phase. The macro's least period and phases are not yet known (the
-views carry the slowest read as the low phase and the read deck's half
-period as the high phase, section 4), so the periods below are the read's
-alone. Each is a lower bound of the read-limited period, and each
-frequency an upper bound. The table gives them with the released 10% SRAM
-derate and with the 5%, at 50% duty, each period checked by a timing run
-at that period, whose read setup slack is given (run R022).
+low and high phases. The phase search (section 11) gives a least period of
+14.85 ns at the slow corner and 6.90 ns at the typical one, and least low
+and high phases of 9.50 and 5.35 ns (slow) and 4.65 and 2.25 ns (typical),
+so twice them is at most 19.0 and 9.3 ns. The read's own figure, T - 2 x
+slack, is the larger on every product at both corners, and it is the
+read-limited period. The table gives it with the released 10% SRAM derate
+and with the 5%, at 50% duty, each period checked by a timing run at that
+period, whose read setup slack is given (run R022).
 
 .. table:: Period at which the SRAM read closes, slack and check slack in ns (run R022)
 
@@ -489,9 +490,12 @@ typical one.
 
 The read of ``dfp100`` misses at the slow corner by more than half its
 period, so no high phase closes it. The macro must also work with such a
-high phase and with the low phase that is left. Its least high and low
-phases are not yet known, so whether it does is open for every entry. The
-block's clock stays at the specification's 50% duty.
+high phase and with the low phase that is left. At the slow corner its
+least high phase is 5.35 ns (section 11), longer than every high phase in
+the table, so no high phase of ``clk`` lets any product's read close at
+the slow corner. At the typical corner the least high phase (2.25 ns) and
+low phase (4.65 ns) leave every entry in the table usable. The block's
+clock stays at the specification's 50% duty.
 
 10.5 After the SRAM stage
 -------------------------

@@ -337,7 +337,59 @@ each bank SRAM's read edge, south of row A and north of row B.
 3. Clock phases and the stand-in check
 ======================================
 
-PHASES
+The stand-in check of the views, ``make sram-resim-check``, now runs the
+views' worst case: port 1 reads while port 0 writes the other word of the
+same row, and both ports access the macro at the next edge, so that the
+read data is lost. It passes at every corner within its 5%, and
+``make sram-resim-check-fail`` fails at every corner on a view whose read
+arc is 20% short (``doc/sram_views.rst`` section 8).
+
+.. table:: Stand-in check of the views, the view's figure against ngspice (clock slew 0.10 ns, 0.02 pF)
+
+   ============ =========== ========= =============== ================
+   Corner       Read valid  Read lost 20%-short view  Short read run
+   ============ =========== ========= =============== ================
+   ss_100C_1v60 +0.2%       -3.4%     -19.8%, fails   1,576 s, 918 MB
+   tt_025C_1v80 -3.9%       +1.8%     -23.1%, fails   1,352 s, 918 MB
+   ff_n40C_1v95 -0.4%       +0.6%     -20.3%, fails   2,540 s, 918 MB
+   ============ =========== ========= =============== ================
+
+The clocks' least phases were searched with phase decks (``make
+sram-phases``, ``char/phase_search.py``, ``doc/sram_views.rst`` section 11):
+the worst read with opposite data on the bitlines, a same-row write and an
+access after it. One deck a corner was timed first (2,084 s at ss, 1,924 s
+at tt and 3,727 s at ff, 918 MB each), which set the steps. Every address
+bit was taken at the views' setup and hold at all three corners.
+
+.. table:: Least clock phases of the macro
+
+   ============ ========== ========= ============ ========================
+   Corner       Least high Least low Least period Period deck
+   ============ ========== ========= ============ ========================
+   ss_100C_1v60 5.35 ns    9.50 ns   14.85 ns     5.35 / 9.50 ns, passes
+   tt_025C_1v80 2.25 ns    4.65 ns   6.90 ns      2.25 / 4.65 ns, passes
+   ff_n40C_1v95 1.55 ns    3.50 ns   open         1.55 / 3.50 ns, fails;
+                                                  1.55 / 4.00 ns passes
+   ============ ========== ========= ============ ========================
+
+The steps were 1.65 ns at ss, 0.2 ns at tt and 0.6 ns at ff (the failing
+ends: 3.70 and 8.00 ns at ss, 2.10 and 4.45 ns at tt, 1.05 and 2.95 ns at
+ff). At the slow corner no deck passed on the view's own read-valid arc:
+after a read of zeros on the same bitlines, the read at 0.03 pF crosses
+half the supply 9.29 to 9.48 ns after the falling edge, 6% to 9% later
+than the view's 8.74 ns, so that corner was judged on the deck's own read,
+and the slow view's read arc is short for that pattern (listed as open in
+``signoff/pending`` and ``doc/sram_views.rst`` section 11). The slow and
+typical views carry the searched phases and periods (commit 8391a9c); the
+fast view keeps its derived 4.00, 3.85 and 7.85 ns. ``signoff run
+signoff/sram256x32.toml --only lock,liberty,rebuilt`` ends SIGNOFF PARTIAL
+with lock, liberty and rebuilt passed: the committed views equal those
+rebuilt from the characterisation's results and the search by
+``char/write_liberty.py``.
+
+With these figures the read sets every product's read-limited period at
+both corners (section 4), and no high phase of ``clk`` lets a product's
+read close at the slow corner, where the macro needs 5.35 ns of it.
 
 4. Reach of each product
 ========================
@@ -398,13 +450,55 @@ with the run or check that covers it.
 7. Release run
 ==============
 
-RELEASE
+The release run was made in a clean clone of the repository with an empty
+``build/`` (a link to a new cache folder) and the shared lock beside it.
+The flows of all six released databases were built first, at commit
+d492d63, and came out byte for byte as in the development build (DEF
+SHA-256 0765786b, 8e5599f3, 14cc1e47, 9f0e6e25, e50a235f and bc22d982 for
+``dfp``, ``dfp_eco``, ``dfp_rev11``, ``dfp4``, ``dfp4_eco`` and ``dfp100``),
+no flow input having changed since release 1.4. The clone was then brought
+to later commits with ``git pull`` between steps: the stages and their own
+checks ran at d00269e, the hand-off at 981883c, and the release bars of the
+stages at 4043400, once their records were committed. The five stage DEFs
+came out byte for byte as in the development build, where their sign-off
+runs with ``--record`` were made (55cd2da2, d571be03, f99f6a36, bcd134c5
+and 1b9c6aee). Wall time and peak memory are those of
+``scripts/peak_memory.py`` around each step. At most two sign-off runs ran
+side by side, beside the phase search (four to six ngspice runs).
+
+.. table:: Steps of the release run
+
+   ================================================== ========= ======== =================================================
+   Step                                               Wall time Peak     Result
+   ================================================== ========= ======== =================================================
+   ``make final eco rev-synth rev11``                 306 s     1.2 GB   exit 0; three DEFs as released
+   ``make dfp4-final dfp4-eco``                       331 s     1.6 GB   exit 0; two DEFs as released
+   ``make dfp100-final``                              226 s     1.2 GB   exit 0; DEF as released
+   ``make stage-checks``                              355 s     1.7 GB   exit 0; proof EQUIVALENT, clock within limits,
+                                                                         shift-mode hold passes at both corners
+   ``make stage-checks STAGE_FROM=eco``               363 s     2.0 GB   exit 0; the same
+   ``make dfp4-stage-checks``                         314 s     2.3 GB   exit 0; the same
+   ``make dfp4-stage-checks STAGE_FROM=eco``          290 s     2.0 GB   exit 0; the same
+   ``make dfp100-stage-checks``                       296 s     1.6 GB   exit 0; the same
+   ``make handoff``                                   610 s     1.3 GB   exit 0; eleven databases read back, both
+                                                                         failing cases refused
+RELEASEROWS   ================================================== ========= ======== =================================================
+
+A first ``make handoff`` at d00269e (673 s, exit 0) wrote constraints that
+named the SRAM's cell in the kit's library; its commit 981883c names it in
+any library and carries the stages' 5%, and the hand-off was made again.
 
 8. Not run, and weaknesses
 ==========================
 
 * The SRAM views were not characterised again from ngspice in the release
-  run (2.8 hours on 15 cores in R021). VIEWSNOTE
+  run (2.8 hours on 15 cores in R021), and the phase search ran once, in
+  the development build. The slow and typical views were rebuilt there by
+  ``char/write_liberty.py`` from the characterisation's results and the
+  search, and sign-off's ``rebuilt`` check found them equal to the
+  committed ones. Every release bar ran on the views of
+  commit 4043400 or earlier, before the search's phases were written into them;
+  the views differ only in their pulse widths and periods.
 * ``make signoff``, ``make signoff-dfp4`` and ``make signoff-dfp100`` were
   not run as whole targets in the release run: their flows, stages, own
   checks and hand-off ran (section 7), and the stages' sign-off runs were

@@ -16,72 +16,78 @@ cycles later.
 
 ![dfp100 layout, 10.0 ns, release 1.3](runs/images/r019_dfp100_base.png)
 
-## Status: Release 1.4 (SRAM views at three corners; no product signed off at its period)
+## Status: Release 1.5 (the block's side of the SRAM timing; no product signed off at its period)
 
-Release 1.4 characterises the 256 x 32 SRAM with ngspice at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95, from the kit's layout extracted with
-capacitance, and times every product on the project's views in place of the
-kit's typical-only one (`doc/sram_views.rst`, record
-`runs/r021_release_1_4.rst`, run R021). The figures below come from R021,
-at commit cb8ae3b; the views are those of commit a58458b. The databases
-themselves are those of release 1.3: their flow inputs are unchanged, and a
-clean checkout rebuilt all six final DEFs byte for byte (cf91c60c,
-7190d196, 7b4f838b, 756c6102, 62050c20, a6f3f5ae) and the three views byte
-for byte. In that checkout `make signoff-databases`, `make signoff-dfp100`,
-`make signoff-dfp4` and `make handoff` ran to their end with every own check
-passing, and the six sign-off runs ended SIGNOFF OPEN (28 or 29 passed; open:
-slack and electrical, the items of `signoff/pending`). The release bars,
-run on `dfp`, `dfp4` and `dfp100`, end SIGNOFF FAIL on those open items;
-those of `dfp_eco`, `dfp_rev11` and `dfp4_eco` were not run for lack of
-time (R021 section 6 lists what ran).
+Release 1.5 closes what the block can close of the SRAM's timing and states
+the rest with figures (record `runs/r022_release_1_5.rst`, run R022). A
+scripted SRAM stage at the end of each chain (`eco/sram_stage.tcl`,
+`doc/implementation.rst` section 11) makes a new database of `dfp`,
+`dfp_eco`, `dfp4`, `dfp4_eco` and `dfp100` from the released one: it pads
+SRAM input hold at the fast corner and places the read-data registers beside
+their SRAM's read pins where the clock tree allows. The stages are timed on
+the project's SRAM views with the SRAM at the 5% on-chip variation of every
+other cell (`constraints/sram/dfp_sram_derate.sdc`). `dfp_rev11` stays
+metal-only. The figures below come from R022 at commit COMMIT. In a clean
+checkout with an empty `build/` the six released final DEFs and the five
+stage DEFs were rebuilt byte for byte, every stage passed its own checks
+(proof against the RTL, clock insertion and skew, shift-mode hold) and
+`make handoff` ran to its end on all eleven databases.
 
-The macro reads far slower than the kit's view says: 6.36 to 8.74 ns from
-the falling edge at the slow corner and 4.03 to 5.50 ns at the typical one,
-against 0.34 to 0.48 ns. The read has half a cycle, 5.0 to 6.5 ns, so **no
-product is signed off at its period with this macro**. No lever of the
-block meets the read: registers beside the pins and the earliest read clock
-that hold allows still leave -1.47 to -3.27 ns, and a read a cycle later
-gets the next word. Every miss is a row of `signoff/pending`, with its
-figure and cause, and the chip team is told in `doc/integration.rst`
-section 8.
+SRAM input hold is met on every product (+0.026 to +0.053 ns at the fast
+corner in sign-off). Of the read-data registers, 117 of 192 (`dfp`), 190 of
+320 (`dfp4`) and 82 of 192 (`dfp100`) moved beside their pins, on new clock
+branches from their SRAM's clock path, with the tree's insertion delay and
+skew within 3.5 and 0.6 ns and its clock-pin slew within 150 ps. The line
+buffers' registers stay, since their clock comes through the stall gate and
+every gate copy tried broke the tree's limits; on the ECO databases, whose
+tree is frozen, a register moves only within 80 um of its clock buffer (19
+of 192 and 32 of 320). Each SRAM whose registers moved reads 0.5 to 1.8 ns
+sooner at its registers, but each product's worst read stays with a line
+buffer or another register that stayed, so **no product is signed off at
+its period with this macro**: the macro reads in 6.4 to 8.7 ns from the
+falling edge at the slow corner, against half a period of 5.0 to 6.5 ns.
 
-| Target | Limit | `dfp` (13.0 / 12.5 ns) | `dfp4` (13.0 / 12.5 ns) | `dfp100` (10.0 ns) |
+| Target | Limit | `dfp` stage (13.0 / 12.5 ns) | `dfp4` stage (13.0 / 12.5 ns) | `dfp100` stage (10.0 ns) |
 |---|---|---|---|---|
-| SRAM read setup, ss_100C_1v60, project's views | >= 0 | -5.358 / -5.608 ns (rev. 1.1 -5.613) | -4.869 / -5.119 ns | -7.176 ns |
-| SRAM read setup, tt_025C_1v80 | >= 0 | -0.576 / -0.826 ns (rev. 1.1 -0.832) | -0.255 / -0.505 ns | -2.205 ns |
-| Read-data hold against the lost-data arc, ff_n40C_1v95 | >= 0 | +1.450 ns | +1.372 ns | +1.457 ns |
-| SRAM input hold, ff_n40C_1v95 | >= 0 | +0.052 ns (rev. 1.1 +0.045) | -0.058 ns | -0.002 ns |
-| SRAM minimum period, slow / typical | <= period | 15.74 / 10.50 ns: missed | missed | missed |
-| SRAM read-output slew | <= 1.0 ns | 1.35 (ff) to 2.90 ns (ss): missed | missed | missed |
-| Setup of every other path class, ss | >= 0 | as release 1.3 (+0.974 / +0.474 ns) | as release 1.3 (+1.165 / +0.665 ns) | as release 1.3 (+0.503 ns) |
-| SRAM views: OpenSTA and Yosys read them, pins and conditions agree | pass | pass, and the committed views equal those rebuilt in a clean checkout (`signoff run signoff/sram256x32.toml --only lock,liberty,rebuilt`) | | |
-| SRAM views against fresh runs (read valid and lost within 5%, address taken at the views' setup and hold) | pass | not passed: address 16 of 16 taken at all corners; the re-run read lacked the same-row write and a following access (views 1% to 13% longer, no lost-data edge); R021 section 6 | | |
+| SRAM read setup, ss_100C_1v60, SRAM at 5% | >= 0 | -4.933 / -5.187 ns | -4.226 / -4.725 ns | -6.767 ns |
+| SRAM read setup, tt_025C_1v80, SRAM at 5% | >= 0 | -0.315 / -0.569 ns | +0.081 / -0.263 ns | -1.966 ns |
+| Hold, every class, ff_n40C_1v95 (SRAM inputs included) | >= 0 | +0.053 / +0.052 ns | +0.026 / +0.050 ns | +0.040 ns |
+| Read-limited period at ss (T - 2 x slack), SRAM at 5% | -- | 22.87 ns (43.7 MHz) / 22.88 ns | 21.46 ns (46.6 MHz) / 21.96 ns | 23.54 ns (42.5 MHz) |
+| Read-limited period at tt, SRAM at 5% | -- | 13.64 ns (73.3 MHz) / 13.64 ns | 12.84 ns (77.9 MHz) / 13.03 ns | 13.94 ns (71.7 MHz) |
+| SRAM least period and phases (phase search), ss / tt | <= period, T/2 | 14.85 / 6.90 ns; high 5.35 / 2.25, low 9.50 / 4.65 ns: missed at ss | missed at ss | missed at ss |
+| SRAM read-output slew | <= 1.0 ns | 1.35 (ff) to 2.9 ns (ss): missed | missed | missed |
+| Clock insertion / skew, slow corner (project's check) | <= 3.5 / 0.6 ns | 3.278 / 0.490 ns; 3.205 / 0.399 ns | 3.422 / 0.458 ns; 3.397 / 0.374 ns | 3.388 / 0.498 ns |
+| Cells added or moved against the released DEF | <= 3% | 300 / 19 of 1,434 | 489 / 48 of 1,727 | 214 of 1,546 |
+| Sign-off (`--record` run of the stage) | PASS | OPEN / OPEN | OPEN / OPEN | FAIL (`rtl`, see below) |
 
-Closed in release 1.4: the lock; the macro characterised at three corners on
-its extracted layout, with the read-data-lost arc that times the hold of
-the registers that take the read, and constraint and read tables that span
-the layouts' slews and loads; a model form that ngspice can run on the
-127,368 transistors, shown equal to the kit's library; the sign-off
-configurations of all six databases on the views; every database re-timed
-by path class, before and after; the levers worked for each product; the
-review of the plan (M1 to M5, C1 to C3, F1 to F5 in
-`doc/design_review.rst` section 8); CI reads the views.
+Closed in release 1.5: SRAM input hold on every product; the read-data
+registers placed on the base products where the tree allows, each one left
+with its reason; the SRAM derate's reason (the 5% of every other cell on
+the corner views); the lever table worked with each corner's own delays
+(the trees' stages are 3.1 times slower at ss than at ff, and the 0.6 ns
+skew limit binds the lead); each product's read-limited period and the
+longest high phase of `clk` at its pin, each checked by a timing run
+(`doc/integration.rst` section 8); the hand-off views of every block built
+on the project's SRAM views, with a failing case; the review of the changed
+plan (V1 to V9 and B1 to B5 in `doc/design_review.rst` section 9).
 
-Open: the SRAM read, minimum period, pulse width and output slew on all six
-databases, and SRAM input hold at the fast corner on `dfp4`, `dfp4_eco`
-and `dfp100` (no ECO was made on databases that cannot close their read);
-the models check's `logic`, `arcs` and `reference`, whose simulations
-cannot finish on this machine (`tool:` rows), and the project's
-re-simulation check that stands in for them, which did not pass in this
-release (its deck is mended in part and was not run again); the views' setup and hold are judged by the
-input flip-flops only, their pulse width and period are not searched, and
-their leakage and energies include the current of unwritten cells (upper
-bounds). From release 1.3 still open: `dfp100`'s latest sink (12 ps over
-its aim with derates) and loop skew, `dfp4`'s tree aims, metal fill, the
-routed proofs' reset rounds, spare flops off scan. The hand-off Liberty
-views of each block are still built with the kit's SRAM view (a flow input
-of the released levels), and the power estimates (123.5 to 201.5 mW) take
-the views' upper-bound leakage and energies.
+Open: the SRAM read, minimum period, pulse width and read-output slew on
+every database (the macro's); the `rtl` check of `dfp100_sram`, which
+leaves 85 registers of the depth output stage and three line-buffer SRAM
+clock pins unproved while the project's proof of the same netlist is
+EQUIVALENT (a row of `signoff/pending`); the models check's `logic`, `arcs`
+and `reference` (`tool:` rows); the fast corner's least period, whose
+deck at both least phases failed; the slow view's read arc, which a phase
+deck read 6% to 9% later after zeros on the same bitlines. The release run did not rebuild
+the SRAM views from ngspice (2.8 hours on 15 cores); see R022 section 7 for
+what ran. From releases 1.3 and 1.4 still open: `dfp100`'s latest sink and
+loop skew, `dfp4`'s tree aims, metal fill, the routed proofs' reset rounds,
+spare flops off scan, the views' setup and hold judged at the input
+flip-flops only, and their leakage and energies as upper bounds.
+
+Release 1.4 stays at commit 1739dfa (record `runs/r021_release_1_4.rst`): it
+characterised the SRAM at three corners and re-timed all six databases on
+the project's views.
 
 Release 1.3 stays at commit abff942 (record `runs/r020_release_1_3.rst`): it
 added `dfp100`, signed off on the kit's typical-only SRAM view.
@@ -134,20 +140,23 @@ Python 3.11 are used as installed. Nothing is downloaded at build time apart fro
 | `make rev11` | revision 1.1 in metal on the timing ECO database, with the changed masks in `build/rev11/masks.txt` |
 | `make rev11-equiv`, `make rev11-equiv-old-rtl` | the patched netlist proved against the revision 1.1 RTL, and the same proof failing against release 1.0's |
 | `make spares` | the spare clusters of the base, used and left |
-| `make -j2 signoff` | `signoff-databases` (the final layouts, the project's own checks on them, and the whole sign-off runs of all three `dfp` databases; `SIGNOFF_JOBS` bounds each run's jobs) beside `signoff-views` |
-| `make signoff-views` | the SRAM views rebuilt (`make -j3 sram-views`, about 1.5 hours on 15 cores), the evaluated-model and re-simulation checks with their failing cases, and `signoff run signoff/sram256x32.toml --only lock,liberty,rebuilt` |
+| `make -j2 signoff` | `signoff-databases` (the final layouts, the project's own checks on them, and the whole sign-off runs of all three `dfp` databases and the two `dfp` stages; `SIGNOFF_JOBS` bounds each run's jobs) beside `signoff-views` |
+| `make signoff-views` | the SRAM views rebuilt (`make -j3 sram-views`: the characterisation, 2.8 hours on 15 cores in R021, and the phase search, about an hour a deck), the evaluated-model and re-simulation checks with their failing cases, and `signoff run signoff/sram256x32.toml --only lock,liberty,rebuilt` |
 | `make sram-views`, `make sram-plain` | the characterisation of the SRAM at the three corners into `build/char`, and the plain netlist's read beside it |
 | `make sram-resim-check`, `make sram-fast-check` | the committed views against fresh runs at a point between the grid's, and the evaluated models against the kit's library |
 | `make retime-signoff`, `make retime-classes` | sign-off's timing of a released database (`RETIME_CONFIG`) and its worst slack by path class, setup and hold, on the kit's or the project's SRAM views |
+| `make read-reach` | the SRAM read's period, longest high phase and levers of one database (`RETIME_CONFIG`), each figure checked by a timing run |
+| `make sram-phases` | the search of the macro's least clock phases and period at each corner (about an hour a deck) |
+| `make sram-stage`, `make stage-checks`, `make signoff-stage` | the SRAM stage on a released database (`STAGE_FROM=base` or `eco`; `dfp4-` and `dfp100-` prefixes for the other products), its own checks (GDS, clock figures, proof, shift-mode hold, picture), and its sign-off run |
 | `make dfp4-TARGET` | any target above for `dfp4`, into `build/dfp4` |
-| `make signoff-dfp4` | the same for the two `dfp4` databases |
+| `make signoff-dfp4` | the same for the two `dfp4` databases and their stages |
 | `make dfp100-TARGET` | any target above for the speed grade `dfp100`, into `build/dfp100` |
-| `make signoff-dfp100` | `dfp`'s final layout, then `dfp100`'s layout, own checks and sign-off run |
+| `make signoff-dfp100` | `dfp`'s final layout, then `dfp100`'s layout, own checks and sign-off run, and its stage |
 | `make dfp100-path-classes` | worst setup slack of each path class at the slow corner (`CLASS_STAGE`, `CLASS_SPEF` for a routed stage) |
 | `make latency-figures` | the least delay from a row end to a depth transfer for each product, failing unless `dfp100` is two cycles behind `dfp` |
 | `make layout-figures`, `make eco-layout-figures`, `make eco-clock-final` | utilization and static IR drop of the final databases, and the timing ECO's clock figures |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and clock figures of all six databases, read back, with `dfp100`'s abstract held to `dfp`'s outline and pins |
-| `signoff run signoff/dfp.toml --release` | the release bars (likewise `dfp_eco`, `dfp_rev11`, `dfp4`, `dfp4_eco` and `dfp100`, each with its own `--out`) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and clock figures of all eleven databases on the project's SRAM views, read back, with `dfp100`'s abstracts held to `dfp`'s outline and pins |
+| `signoff run signoff/dfp.toml --release` | the release bars (likewise `dfp_eco`, `dfp_rev11`, `dfp4`, `dfp4_eco`, `dfp100` and the stages `dfp_sram`, `dfp_eco_sram`, `dfp4_sram`, `dfp4_eco_sram` and `dfp100_sram`, each with its own `--out`) |
 | `make mutant-proofs`, `tests/unit/run_mutant_kills.sh` | proofs of the surviving control mutants against the RTL (none decided, see `doc/verification.rst`), and the unit tests that kill each |
 | `make revision-bench-check` | the revision 1.1 bench, which must fail on the release 1.0 RTL and pass on revision 1.1 |
 
@@ -155,7 +164,7 @@ Each of the project's own checks has a `-fail-check` target that shows it
 failing on a bad input: `equiv`, `final-equiv`, `scan-sim`, `xprop-sim`,
 `shift-hold`, `handoff-readback`, `spares`, `layout-figures`, `rev11-masks` (the mask
 comparison), `latency-figures`, and `check-floorplan-fail`, `check-flow-fail` and
-`dfp100-reference-fail` for the flow checks, `mutant-proofs-fail-check`, `retime-classes-fail-check`, `sram-fast-check-fail` and `sram-resim-check-fail`; `make handoff-dfp100` fails its
+`dfp100-reference-fail` for the flow checks, `mutant-proofs-fail-check`, `retime-classes-fail-check`, `read-reach-fail-check`, `handoff-views-fail-check`, `sram-fast-check-fail` and `sram-resim-check-fail`; `make handoff-dfp100` fails its
 abstract comparison on a copy with one pin moved. `make rev11-equiv-old-rtl` shows the proof of revision 1.1 failing
 against the release 1.0 RTL.
 
