@@ -60,8 +60,16 @@ as the flow reports it.
    R021   cb8ae3b   dfp4, views      13.0   -4.869   --       -0.058       --            --    unchanged (timing only)
    R021   cb8ae3b   dfp4 ECO, views  12.5   -5.119   --       -0.058       --            --    unchanged (timing only)
    R021   cb8ae3b   dfp100, views    10.0   -7.176   -1033.6  -0.002       --            --    unchanged (timing only)
+   R022   4043400   dfp SRAM stage   13.0   -4.933   -571.0   +0.053       --            0     515,690 (300 cells)
+   R022   4043400   dfp_eco stage    12.5   -5.187   -725.9   +0.052       --            0     515,651 (19 moved)
+   R022   4043400   dfp4 SRAM stage  13.0   -4.226   -845.3   +0.026       --            0     632,185 (489 cells)
+   R022   4043400   dfp4_eco stage   12.5   -4.725   -1086.0  +0.050       --            0     631,732 (48 cells)
+   R022   4043400   dfp100 stage     10.0   -6.767   -891.7   +0.040       --            0     545,254 (214 cells)
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
+R022's rows are the SRAM stages' sign-off runs, with the SRAM at the 5% of
+every other cell; the area column gives the cells added or moved against
+the released database.
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
 and 354493d,
 with the unit reset stages but without the held ``scan_mode``.

@@ -482,7 +482,26 @@ side by side, beside the phase search (four to six ngspice runs).
    ``make dfp100-stage-checks``                       296 s     1.6 GB   exit 0; the same
    ``make handoff``                                   610 s     1.3 GB   exit 0; eleven databases read back, both
                                                                          failing cases refused
-RELEASEROWS   ================================================== ========= ======== =================================================
+   ``dfp_eco --release``                              1,597 s   18.4 GB  SIGNOFF FAIL, 29 passed; failed: slack, electrical
+   ``dfp_rev11 --release``                            1,460 s   16.1 GB  SIGNOFF FAIL, 29 passed; failed: slack, electrical
+   ``dfp4_eco --release``                             1,784 s   20.8 GB  SIGNOFF FAIL, 29 passed; failed: slack, electrical
+   ``dfp_sram --release``                             1,438 s   17.4 GB  SIGNOFF FAIL, 29 passed; failed: slack, electrical
+   ``dfp_eco_sram --release``                         1,397 s   16.5 GB  SIGNOFF FAIL, 29 passed; failed: slack, electrical
+   ``dfp4_sram --release``                            1,745 s   19.9 GB  SIGNOFF FAIL, 29 passed; failed: slack, electrical
+   ``dfp4_eco_sram --release``                        D4ET      D4EP     D4EV
+   ``dfp100_sram --release``                          1,859 s   18.8 GB  SIGNOFF FAIL, 28 passed; failed: rtl, slack,
+                                                                         electrical
+   ================================================== ========= ======== =================================================
+
+The release bars are ``signoff run signoff/NAME.toml --release`` of each
+configuration, each with its own ``--out``; at most two ran side by side.
+Every bar fails only on the open items of ``signoff/pending`` (the read,
+the macro's pulse width and period, its read-output slew, and on
+``dfp100_sram`` the ``rtl`` check), which the release bars do not accept;
+``record`` passed on each. The bars of ``dfp``, ``dfp4`` and ``dfp100``
+were run in R021 on the same DEFs and were not run again. The project's CI
+(``.ci/run``) was run once in a clean clone at commit ab140ff with an empty
+``HOME``: 35 steps passed, none failed, in 19 min 10 s.
 
 A first ``make handoff`` at d00269e (673 s, exit 0) wrote constraints that
 named the SRAM's cell in the kit's library; its commit 981883c names it in

@@ -27,7 +27,8 @@ SRAM input hold at the fast corner and places the read-data registers beside
 their SRAM's read pins where the clock tree allows. The stages are timed on
 the project's SRAM views with the SRAM at the 5% on-chip variation of every
 other cell (`constraints/sram/dfp_sram_derate.sdc`). `dfp_rev11` stays
-metal-only. The figures below come from R022 at commit COMMIT. In a clean
+metal-only. The figures below come from R022, with the stages and their
+sign-off records at commit 4043400 and the views at commit 8391a9c. In a clean
 checkout with an empty `build/` the six released final DEFs and the five
 stage DEFs were rebuilt byte for byte, every stage passed its own checks
 (proof against the RTL, clock insertion and skew, shift-mode hold) and
