@@ -488,7 +488,7 @@ side by side, beside the phase search (four to six ngspice runs).
    ``dfp_sram --release``                             1,438 s   17.4 GB  SIGNOFF FAIL, 29 passed; failed: slack, electrical
    ``dfp_eco_sram --release``                         1,397 s   16.5 GB  SIGNOFF FAIL, 29 passed; failed: slack, electrical
    ``dfp4_sram --release``                            1,745 s   19.9 GB  SIGNOFF FAIL, 29 passed; failed: slack, electrical
-   ``dfp4_eco_sram --release``                        D4ET      D4EP     D4EV
+   ``dfp4_eco_sram --release``                        1,885 s   19.9 GB  SIGNOFF FAIL, 29 passed; failed: slack, electrical
    ``dfp100_sram --release``                          1,859 s   18.8 GB  SIGNOFF FAIL, 28 passed; failed: rtl, slack,
                                                                          electrical
    ================================================== ========= ======== =================================================

@@ -32,7 +32,11 @@ sign-off records at commit 4043400 and the views at commit 8391a9c. In a clean
 checkout with an empty `build/` the six released final DEFs and the five
 stage DEFs were rebuilt byte for byte, every stage passed its own checks
 (proof against the RTL, clock insertion and skew, shift-mode hold) and
-`make handoff` ran to its end on all eleven databases.
+`make handoff` ran to its end on all eleven databases. The release bars of
+`dfp_eco`, `dfp_rev11`, `dfp4_eco` and the five stages end SIGNOFF FAIL on
+the open items of `signoff/pending` only (28 or 29 passed); those of `dfp`,
+`dfp4` and `dfp100` stand from R021, on the same DEFs. The SRAM views were
+not characterised again in the release run (R022 section 8).
 
 SRAM input hold is met on every product (+0.026 to +0.053 ns at the fast
 corner in sign-off). Of the read-data registers, 117 of 192 (`dfp`), 190 of
@@ -79,9 +83,7 @@ clock pins unproved while the project's proof of the same netlist is
 EQUIVALENT (a row of `signoff/pending`); the models check's `logic`, `arcs`
 and `reference` (`tool:` rows); the fast corner's least period, whose
 deck at both least phases failed; the slow view's read arc, which a phase
-deck read 6% to 9% later after zeros on the same bitlines. The release run did not rebuild
-the SRAM views from ngspice (2.8 hours on 15 cores); see R022 section 7 for
-what ran. From releases 1.3 and 1.4 still open: `dfp100`'s latest sink and
+deck read 6% to 9% later after zeros on the same bitlines. From releases 1.3 and 1.4 still open: `dfp100`'s latest sink and
 loop skew, `dfp4`'s tree aims, metal fill, the routed proofs' reset rounds,
 spare flops off scan, the views' setup and hold judged at the input
 flip-flops only, and their leakage and energies as upper bounds.
