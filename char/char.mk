@@ -11,7 +11,7 @@ CHAR_ROUNDS  ?= 3
 SRAM_VIEWS   := $(foreach corner,$(CHAR_CORNERS),views/sram/$(SRAM_NAME)_$(corner).lib)
 char_section  = $(firstword $(subst _, ,$(1)))
 
-.PHONY: sram-views sram-char sram-phases sram-plain sram-fast-check sram-fast-check-fail signoff-views signoff-databases
+.PHONY: sram-views sram-char sram-phases sram-history sram-history-control sram-plain sram-fast-check sram-fast-check-fail signoff-views signoff-databases
 
 $(CHAR)/netlist/flat.gds: char/flatten_layout.py $(SRAM_KIT)/gds/$(SRAM_NAME).gds
 	mkdir -p $(@D)
@@ -44,7 +44,9 @@ $(CHAR)/results/%.json: $(CHAR)/results/inputs.txt char/sram_char.py $(foreach s
 # whose search and period check fit in about four hours of runs. At the slow
 # corner the read deck's half period fails, and the deck's read is later than
 # the view's arc, so that corner has ends of its own and is judged on its own
-# read (doc/sram_views.rst section 11)
+# read (doc/sram_views.rst section 11). Where the deck with both least phases
+# fails, as at the fast corner, the low phase is searched again with the high
+# phase at its least
 PHASE_ARGS_ss_100C_1v60 ?= --step 1.65 --passing 7.0 9.5 --failing 3.70 6.50 --own-window
 PHASE_ARGS_tt_025C_1v80 ?= --step 0.2
 PHASE_ARGS_ff_n40C_1v95 ?= --step 0.6
@@ -55,9 +57,34 @@ $(CHAR)/phases/%.json: $(CHAR)/results/%.json char/phase_search.py char/sram_cha
 	python3 char/phase_search.py $* $(CHAR)/netlist/extracted_$(call char_section,$*).spice --results $< \
 	    --out $(@D) $(PHASE_ARGS_$*) --jobs $(PHASE_JOBS)
 
-$(CHAR)/views/$(SRAM_NAME)_%.lib: $(CHAR)/results/%.json $(CHAR)/phases/%.json char/write_liberty.py
+# The read of ones after zeros on its own bitlines, at the least low phase and
+# at the read deck's half period and a longer high phase, since a longer high
+# phase gave a later read in the phase decks; the views take the worse of it
+# and the read deck at each table point (doc/sram_views.rst section 12). The
+# control decks differ in the first read alone, which is in the other column
+HISTORY_ARGS_ss_100C_1v60 ?= --highs 7.0 14.0
+HISTORY_ARGS_tt_025C_1v80 ?= --highs 5.0 10.0
+HISTORY_ARGS_ff_n40C_1v95 ?= --highs 4.0 8.0
+HISTORY_JOBS              ?= 4
+
+$(CHAR)/history/%.json: $(CHAR)/results/%.json $(CHAR)/phases/%.json char/read_history.py char/sram_char.py
 	mkdir -p $(@D)
-	python3 char/write_liberty.py $< --phases $(CHAR)/phases/$*.json -o $@
+	python3 char/read_history.py $* $(CHAR)/netlist/extracted_$(call char_section,$*).spice --results $< \
+	    --phases $(CHAR)/phases/$*.json --out $(@D) $(HISTORY_ARGS_$*) --jobs $(HISTORY_JOBS)
+
+$(CHAR)/history/%_control.json: $(CHAR)/results/%.json $(CHAR)/phases/%.json char/read_history.py char/sram_char.py
+	mkdir -p $(@D)
+	python3 char/read_history.py $* $(CHAR)/netlist/extracted_$(call char_section,$*).spice --results $< \
+	    --phases $(CHAR)/phases/$*.json --out $(@D) --highs $(word 2,$(HISTORY_ARGS_$*)) --clock-slews 0.35 \
+	    --first-word 0 --jobs 1
+
+sram-history: $(foreach corner,$(CHAR_CORNERS),$(CHAR)/history/$(corner).json)
+
+sram-history-control: $(foreach corner,ss_100C_1v60 tt_025C_1v80,$(CHAR)/history/$(corner)_control.json)
+
+$(CHAR)/views/$(SRAM_NAME)_%.lib: $(CHAR)/results/%.json $(CHAR)/phases/%.json $(CHAR)/history/%.json char/write_liberty.py
+	mkdir -p $(@D)
+	python3 char/write_liberty.py $< --phases $(CHAR)/phases/$*.json --history $(CHAR)/history/$*.json -o $@
 
 sram-char: $(foreach corner,$(CHAR_CORNERS),$(CHAR)/results/$(corner).json)
 

@@ -210,17 +210,40 @@ class Search:
         return passing
 
     def period(self, high, low):
-        """Both least phases in one deck; each phase is raised a step until it passes."""
-        for attempt in range(3):
+        """Both least phases in one deck. Where that fails, the low phase is searched
+        again with the high phase held at its least, between the least low phase and
+        the low phase at which the high series passed; where no such search is
+        left, both phases are raised a step until a deck passes."""
+        verdict = self.probe(high, low)
+        self.record_period(high, low, verdict)
+        if verdict["pass"]:
+            return True
+        if self.passing["low"] > low and "high" in self.found:
+            passing, failing = self.passing["low"], low
+            while passing - failing > self.args.step + 1e-9:
+                middle = round((passing + failing) / 2 / GRID) * GRID
+                if self.probe(high, middle)["pass"]:
+                    passing = middle
+                else:
+                    failing = middle
+            # The high series' deck at this high phase and the passing low phase
+            verdict = self.probe(high, passing)
+            self.record_period(high, passing, verdict)
+            return verdict["pass"]
+        for attempt in range(2):
+            high, low = high + self.args.step, low + self.args.step
             verdict = self.probe(high, low)
-            with self.lock:
-                self.found["period"] = {"high": high, "low": low, "least": high + low, "pass": verdict["pass"],
-                                        "folder": verdict["folder"]}
-                self.save()
+            self.record_period(high, low, verdict)
             if verdict["pass"]:
                 return True
-            high, low = high + self.args.step, low + self.args.step
         return False
+
+    def record_period(self, high, low, verdict):
+        with self.lock:
+            self.found["period"] = {"high": high, "low": low, "least": high + low, "pass": verdict["pass"],
+                                    "folder": verdict["folder"]}
+            self.found.setdefault("period_probes", []).append(verdict["folder"])
+            self.save()
 
 
 def main():

@@ -6,9 +6,12 @@
 between the view's grid points, and compare them with the view.
 
   read data valid   clock slew 0.10 ns, load 0.02 pF, worst bit of a read of
-                    port 1 while port 0 writes the other word of its row:
+                    port 1 while port 0 writes the other word of its row,
+                    with idle bitlines (the read deck's pattern) and after a
+                    read of zeros on the same bitlines at the view's least low
+                    phase (the history decks' pattern), the later of both:
                     within 5%
-  read data lost    the same read, least bit, lost to the next access of
+  read data lost    the same reads, least bit, lost to the next access of
                     port 1: within 5%
   address setup     the macro takes every address bit given exactly the
   and hold          view's setup and hold
@@ -24,6 +27,7 @@ import sys
 from pathlib import Path
 
 import liberty_tables
+import read_history
 import sram_char
 
 CLOCK_SLEW = 0.10
@@ -88,14 +92,41 @@ def measure_short(folder, info):
     return {"valid": max(valid), "lost": min(lost)}
 
 
+def history_read(corner, netlist, low, out, threads):
+    """Read of ones after zeros on the same bitlines, at the read deck's high phase
+    and the given low phase. The deck's length follows the phases, not the view,
+    so that every view is judged against the same run."""
+    high = sram_char.CORNERS[corner]["period"] / 2
+    span = {"valid": 1.3 * low, "lost": high / 2}
+    text, info = read_history.history_deck(corner, netlist, high, low, CLOCK_SLEW, [LOAD], read_history.WORD_ZEROS,
+                                           span)
+    folder = out / "history"
+    cost = sram_char.run_deck(folder, text, threads)
+    times, waves = sram_char.read_waves(folder / "history.txt", 33)
+    times = [t * 1e9 for t in times]
+    rises, falls, vdd = info["rises"], info["falls"], info["vdd"]
+    valid, lost = [], []
+    for bit in range(32):
+        half = sram_char.crossings(times, waves[bit + 1], vdd / 2)
+        up = sram_char.first(half, falls[2], "rise", rises[3] + high)
+        down = sram_char.first(half, max(rises[3], up or rises[3]), "fall", times[-1] + 1.0)
+        if up is None or down is None:
+            sys.exit(f"{folder}: dout1[{bit}] gives no read of 1 that is lost before {times[-1]:.1f} ns")
+        valid.append(up - falls[2])
+        lost.append(down - rises[3])
+    return {"valid": max(valid), "lost": min(lost), "high": high, "low": low}, cost
+
+
 def simulate(corner, netlist, out, view, threads, inputs_file):
     found = {}
 
-    # Read at one point between the grid's, beside the capture run
+    # Reads at one point between the grid's, beside the capture run
     text, info_read = short_read_deck(corner, netlist, CLOCK_SLEW, LOAD)
     folder = out / "read"
     pool = concurrent.futures.ThreadPoolExecutor(2)
     read_job = pool.submit(sram_char.run_deck, folder, text, threads)
+    low = view.attribute("clk1", "min_pulse_width_low")
+    history_job = pool.submit(history_read, corner, netlist, low, out, threads)
 
     # Address bits at the view's setup and hold, the other inputs with room
     outputs = {}
@@ -119,7 +150,10 @@ def simulate(corner, netlist, out, view, threads, inputs_file):
     folder = out / "capture"
     found["capture_run"] = sram_char.run_deck(folder, text, threads)
     found["read_run"] = read_job.result()
-    found["read"] = {"1": measure_short(out / "read", info_read)}
+    short = measure_short(out / "read", info_read)
+    history, found["history_run"] = history_job.result()
+    found["read_patterns"] = {"short": short, "history": history}
+    found["read"] = {"1": {"valid": max(short["valid"], history["valid"]), "lost": min(short["lost"], history["lost"])}}
     rows = [list(map(float, line.split())) for line in (folder / "q.txt").read_text().splitlines() if line.strip()]
     times = [row[0] * 1e9 for row in rows]
     rises, vdd = info["rises"], info["vdd"]
@@ -150,9 +184,12 @@ def main():
     view = liberty_tables.View(args.view)
     found = simulate(args.corner, str(Path(args.netlist).resolve()), out, view, args.threads, args.outputs)
 
-    run = found["read_run"]
-    if run["wall_s"] is not None:
-        print(f"{args.corner} short read: {run['wall_s']:.0f} s, {run['peak_mb']:.0f} MB")
+    for name in ("read", "history"):
+        run = found[f"{name}_run"]
+        if run["wall_s"] is not None:
+            print(f"{args.corner} {name} deck: {run['wall_s']:.0f} s, {run['peak_mb']:.0f} MB")
+    for name, read in found["read_patterns"].items():
+        print(f"{args.corner} {name} read: valid {read['valid']:.3f} ns, lost {read['lost']:.3f} ns")
     failed = 0
     for port in (1,):
         for arc, timing_type, table in (("valid", "falling_edge", "cell_rise"), ("lost", "rising_edge", "cell_fall")):

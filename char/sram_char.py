@@ -237,6 +237,37 @@ def read_waves(path, columns):
     return times, [[row[2 * k + 1] for row in rows] for k in range(columns)]
 
 
+def read_arcs(times, values, vdd, fall, rise_next, horizon, tail, name):
+    """Valid and lost delay and slew of a read of 1 that starts at a falling edge.
+
+    The sense amplifiers drive on past the next rising edge until the precharge
+    reaches them, so a slow read may complete in the high phase: the valid
+    crossing is searched until horizon after the next rising edge, the lost one
+    after the valid one, and the fall's 10% point until tail after that edge.
+    Returns None where no read of 1 reaches half the supply.
+    """
+    half = crossings(times, values, vdd / 2)
+    low = crossings(times, values, 0.1 * vdd)
+    top = crossings(times, values, 0.9 * vdd)
+    valid = first(half, fall, "rise", rise_next + horizon)
+    lost = first(half, max(rise_next, valid or rise_next), "fall", rise_next + horizon)
+    if valid is None or lost is None:
+        return None
+    t10, t90 = first(low, fall, "rise", lost), first(top, fall, "rise", lost)
+    f90, f10 = first(top, rise_next, "fall", rise_next + tail), first(low, lost, "fall", rise_next + tail)
+    # An output that the precharge pulls down before it reaches 90% gets its
+    # slew from its 10% to 50% time, as of a straight ramp
+    incomplete = t90 is None
+    if incomplete and t10 is not None:
+        t90 = t10 + 2 * (valid - t10)
+    if incomplete and f10 is not None:
+        f90 = f10 - 2 * (f10 - lost)
+    if None in (t10, t90, f90, f10):
+        sys.exit(f"{name} does not reach both rails")
+    return {"valid": valid - fall, "lost": lost - rise_next, "valid_slew": t90 - t10, "lost_slew": f10 - f90,
+            "incomplete": incomplete}
+
+
 def measure_read(folder, info):
     rises, period, vdd = info["rises"], info["period"], info["vdd"]
     names = ["clk1", "idd"] + [f"dout{p}[{b}]" for p in (0, 1) for b in range(32)]
@@ -251,39 +282,21 @@ def measure_read(folder, info):
     for port, edges in reads.items():
         for bit in range(32):
             values = wave[f"dout{port}[{bit}]"]
-            half = crossings(times, values, vdd / 2)
-            low = crossings(times, values, 0.1 * vdd)
-            top = crossings(times, values, 0.9 * vdd)
+            load = info["loads"][bit % len(info["loads"])]
             for edge in edges:
-                # The sense amplifiers drive on past the next rising edge until the
-                # precharge reaches them, so a slow read may complete in the high phase
-                fall, rise_next = falls[edge], rises[edge + 1]
-                valid = first(half, fall, "rise", rise_next + period / 2)
-                lost = first(half, max(rise_next, valid or rise_next), "fall", rise_next + period / 2)
-                if valid is None or lost is None:
+                arcs = read_arcs(times, values, vdd, falls[edge], rises[edge + 1], period / 2, period,
+                                 f"{folder}: dout{port}[{bit}] after edge {edge}")
+                if arcs is None:
                     # No read of 1 reaches half the supply before the precharge: the
                     # load is beyond what the macro drives at this corner
-                    results.setdefault("failed", []).append({"port": port, "bit": bit, "edge": edge,
-                                                              "load": info["loads"][bit % len(info["loads"])]})
+                    results.setdefault("failed", []).append({"port": port, "bit": bit, "edge": edge, "load": load})
                     continue
-                t10, t90 = first(low, fall, "rise", lost), first(top, fall, "rise", lost)
-                f90, f10 = first(top, rise_next, "fall", rise_next + period), first(low, lost, "fall", rise_next + period)
-                # An output that the precharge pulls down before it reaches 90% gets its
-                # slew from its 10% to 50% time, as of a straight ramp
-                incomplete = t90 is None
-                if incomplete and t10 is not None:
-                    t90 = t10 + 2 * (valid - t10)
-                if incomplete and f10 is not None:
-                    f90 = f10 - 2 * (f10 - lost)
-                if None in (t10, t90, f90, f10):
-                    sys.exit(f"{folder}: dout{port}[{bit}] does not reach both rails after edge {edge}")
                 results.setdefault("incomplete", 0)
-                results["incomplete"] += incomplete
-                load = info["loads"][bit % len(info["loads"])]
+                results["incomplete"] += arcs["incomplete"]
                 results["valid"].append({"port": port, "bit": bit, "edge": edge, "load": load,
-                                         "delay": valid - fall, "slew": t90 - t10})
+                                         "delay": arcs["valid"], "slew": arcs["valid_slew"]})
                 results["lost"].append({"port": port, "bit": bit, "edge": edge, "load": load,
-                                        "delay": lost - rise_next, "slew": f10 - f90})
+                                        "delay": arcs["lost"], "slew": arcs["lost_slew"]})
     # Port 1 reads ones at edge 2 and zeros at edge 3: dout1 at the two edges after
     # the first read, and the highest level while the zeros are read
     results["zeros_peak"] = 0.0

@@ -5,10 +5,12 @@
 """Write one corner's Liberty view of sky130_sram_1kbyte_1rw1r_32x256_8.
 
 Every figure comes from CORNER.json, written by sram_char.py, but for the
-clocks' least phases and period, which come from phase_search.py. The
+clocks' least phases and period, which come from phase_search.py, and the
+read after the opposite data on the same bitlines, from read_history.py. The
 read-data outputs carry two arcs: data valid after the falling edge of their
 clock, and data lost after the next rising edge, whose least delay times the
-hold of the registers that take the data.
+hold of the registers that take the data. Each point of both arcs is the
+worse of the read deck and the history decks.
 """
 
 import argparse
@@ -50,16 +52,26 @@ def grid_of(entries, key_a, key_b):
     return a, b
 
 
-def read_tables(result, port):
-    """Valid and lost tables of one port: {name: rows over clock slew by load}."""
-    slews = sorted(float(s) for s in result["read"])
+def read_tables(result, port, history=None):
+    """Valid and lost tables of one port: {name: rows over clock slew by load}.
+
+    With history (read_history.py), each point is the worse of both decks."""
+    reads = {slew: {key: list(entries) for key, entries in measured.items() if key in ("valid", "lost", "failed")}
+             for slew, measured in result["read"].items()}
+    if history is not None:
+        if sorted(history["read"], key=float) != sorted(reads, key=float):
+            sys.exit("the history decks and the read deck have different clock slews")
+        for slew, measured in history["read"].items():
+            for key in ("valid", "lost", "failed"):
+                reads[slew].setdefault(key, []).extend(measured.get(key, []))
+    slews = sorted(float(s) for s in reads)
     # Loads at which some bit gave no read at this corner are left out of the tables,
     # and the largest load kept is the outputs' max_capacitance
-    failed = {e["load"] for s in result["read"].values() for e in s.get("failed", [])}
-    loads = sorted({e["load"] for s in result["read"].values() for e in s["valid"]} - failed)
+    failed = {e["load"] for s in reads.values() for e in s.get("failed", [])}
+    loads = sorted({e["load"] for s in reads.values() for e in s["valid"]} - failed)
     tables = {key: [] for key in ("valid", "valid_slew", "lost", "lost_slew")}
     for slew in slews:
-        measured = result["read"][str(slew)]
+        measured = reads[str(slew)]
         rows = {key: [] for key in tables}
         for load in loads:
             valid = [e for e in measured["valid"] if e["port"] == port and e["load"] == load]
@@ -113,6 +125,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("results")
     parser.add_argument("--phases", required=True, help="CORNER.json of phase_search.py")
+    parser.add_argument("--history", required=True, help="CORNER.json of read_history.py")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     result = json.loads(Path(args.results).read_text())
@@ -121,6 +134,9 @@ def main():
             sys.exit(f"{args.results} has no {part} results")
     corner = result["corner"]
     phases = json.loads(Path(args.phases).read_text())
+    history = json.loads(Path(args.history).read_text())
+    if history["corner"] != corner or history["first_word"] != 1:
+        sys.exit(f"{args.history} holds no read after the opposite data at {corner}")
     if phases["corner"] != corner or not phases["period"]["pass"]:
         sys.exit(f"{args.phases} holds no period that passed at {corner}")
     vdd, temp = result["vdd"], result["temp"]
@@ -150,7 +166,7 @@ def main():
     w("    default_inout_pin_cap : 0.0 ;\n    default_output_pin_cap : 0.0 ;\n")
     w(f"    voltage_map (vccd1, {vdd}) ;\n    voltage_map (vssd1, 0.0) ;\n")
 
-    slews, loads, _ = read_tables(result, 1)
+    slews, loads, _ = read_tables(result, 1, history)
     clocks, datas, _, _ = constraint_tables(result, ["addr1[0]"])
     w("    lu_table_template (read_table) {\n        variable_1 : input_net_transition ;\n")
     w("        variable_2 : total_output_net_capacitance ;\n")
@@ -198,7 +214,7 @@ def main():
         w("        }\n")
 
     def output_bus(port):
-        slews, loads, t = read_tables(result, 1)
+        slews, loads, t = read_tables(result, 1, history)
         clock = f"clk{port}"
         w(f"        bus (dout{port}) {{\n            bus_type : data ;\n            direction : output ;\n")
         w(f"            max_capacitance : {loads[-1]:.4f} ;\n")
