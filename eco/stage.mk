@@ -30,8 +30,12 @@ STAGE_CLOCK         := $(STAGE_CLOCK_$(STAGE_FROM))
 STAGE_DERATE        := constraints/sram/dfp_sram_derate.sdc
 STAGE_REPAIR_HOOK   := $(TOOLS_DIR)/stage_repair.tcl
 STAGE_KEEP          := $(wildcard eco/sram_keep_$(LEVEL)_$(STAGE_FROM).txt)
-STAGE_SLOW_LIBS     := $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(CURDIR)/views/sram/$(SRAM_NAME)_ss_100C_1v60.lib
-STAGE_FAST_LIBS     := $(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(CURDIR)/views/sram/$(SRAM_NAME)_ff_n40C_1v95.lib
+# The stages were laid out on the SRAM views of release 1.5, kept in
+# views/sram/stage so that their layouts rebuild unchanged; their sign-off,
+# hand-off and reach take the current views
+STAGE_VIEWS         := views/sram/stage
+STAGE_SLOW_LIBS     := $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(CURDIR)/$(STAGE_VIEWS)/$(SRAM_NAME)_ss_100C_1v60.lib
+STAGE_FAST_LIBS     := $(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(CURDIR)/$(STAGE_VIEWS)/$(SRAM_NAME)_ff_n40C_1v95.lib
 
 stage_hashed = $(foreach file,$(1),$(STAGE_HASH)$(abspath $(file)).sha256)
 
@@ -47,7 +51,7 @@ $(STAGE)/settings/%.txt: FORCE
 	@echo '$(SETTINGS_$*)' | cmp -s - $@ || echo '$(SETTINGS_$*)' > $@
 
 STAGE_INPUTS = $(STAGE_START) eco/sram_stage.tcl $(STAGE_REPAIR_HOOK) $(STAGE_KEEP) $(wildcard constraints/*.sdc) $(STAGE_DERATE) \
-    views/sram/$(SRAM_NAME)_ss_100C_1v60.lib views/sram/$(SRAM_NAME)_ff_n40C_1v95.lib \
+    $(STAGE_VIEWS)/$(SRAM_NAME)_ss_100C_1v60.lib $(STAGE_VIEWS)/$(SRAM_NAME)_ff_n40C_1v95.lib \
     flow/tie_padding.tcl flow/detail_route_setup.tcl flow/detail_route_finish.tcl
 
 $(STAGE_RESULTS)/6_final.odb: $(call stage_hashed,$(STAGE_INPUTS)) $(STAGE)/settings/stage.txt
