@@ -659,6 +659,19 @@ signoff-level: signoff-base
 # them side by side
 signoff: signoff-databases signoff-views
 
+# Every result from the checkout: the SRAM views, every database with its
+# checks and sign-off, and the hand-off views. The views' characterisation
+# and phase search take most of a day on 15 cores
+.PHONY: release
+
+release:
+	$(MAKE) -j2 signoff
+	$(MAKE) signoff-dfp4
+	$(MAKE) signoff-dfp100
+	$(MAKE) handoff
+	$(MAKE) handoff-dfp4
+	$(MAKE) handoff-dfp100
+
 signoff-databases: signoff-level
 	$(MAKE) rev-synth
 	$(MAKE) rev11
