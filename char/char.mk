@@ -80,7 +80,14 @@ $(CHAR)/history/%_control.json: $(CHAR)/results/%.json $(CHAR)/phases/%.json cha
 
 sram-history: $(foreach corner,$(CHAR_CORNERS),$(CHAR)/history/$(corner).json)
 
-sram-history-control: $(foreach corner,ss_100C_1v60 tt_025C_1v80,$(CHAR)/history/$(corner)_control.json)
+$(CHAR)/history/%_read_control.json: $(CHAR)/results/%.json $(CHAR)/phases/%.json char/read_history.py char/sram_char.py
+	mkdir -p $(@D)
+	python3 char/read_history.py $* $(CHAR)/netlist/extracted_$(call char_section,$*).spice --results $< \
+	    --phases $(CHAR)/phases/$*.json --out $(@D) --highs $(word 2,$(HISTORY_ARGS_$*)) --clock-slews 0.35 \
+	    --read-deck --jobs 1
+
+sram-history-control: $(foreach corner,ss_100C_1v60 tt_025C_1v80,$(CHAR)/history/$(corner)_control.json) \
+    $(CHAR)/history/ss_100C_1v60_read_control.json
 
 $(CHAR)/views/$(SRAM_NAME)_%.lib: $(CHAR)/results/%.json $(CHAR)/phases/%.json $(CHAR)/history/%.json char/write_liberty.py
 	mkdir -p $(@D)

@@ -19,7 +19,9 @@ after word 1, and ones to word 0 while port 1 reads word 1 again. The read of
 ones at edge 2 is timed on every bit: valid after the falling edge, lost after
 the next rising edge, as in the read deck. A control deck (--first-word 0)
 reads word 0, in the other column, at edge 1, so that the bitlines of word 255
-were last precharged without a read, and differs in that alone.
+were last precharged without a read, and differs in that alone. A second
+control (--read-deck) runs the read deck's own sequence at the history
+deck's phases.
 
 The results have the read deck's form, so that write_liberty.py takes the
 worst of both for each table point.
@@ -111,6 +113,8 @@ def main():
     parser.add_argument("--highs", type=float, nargs="+", required=True, help="high phases, ns")
     parser.add_argument("--clock-slews", type=float, nargs="*", help="clock slews, in place of the read deck's")
     parser.add_argument("--first-word", type=int, default=WORD_ZEROS, choices=(0, WORD_ZEROS))
+    parser.add_argument("--read-deck", action="store_true",
+                        help="run the read deck's own sequence at these phases, as a control")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -133,15 +137,20 @@ def main():
     jobs = {}
     for high in args.highs:
         for slew in clock_slews:
-            text, info = history_deck(args.corner, netlist, high, low, slew, grid_loads, args.first_word, reference)
-            folder = out / f"word_{args.first_word}_high_{high:.2f}_low_{low:.2f}_slew_{slew}"
+            if args.read_deck:
+                text, info = sram_char.read_deck(args.corner, netlist, "sram_flat", slew, phases=(high, low))
+                folder = out / f"read_high_{high:.2f}_low_{low:.2f}_slew_{slew}"
+            else:
+                text, info = history_deck(args.corner, netlist, high, low, slew, grid_loads, args.first_word,
+                                          reference)
+                folder = out / f"word_{args.first_word}_high_{high:.2f}_low_{low:.2f}_slew_{slew}"
             jobs[(high, slew)] = (pool.submit(sram_char.run_deck, folder, text, 1), folder, info)
 
     runs = []
     merged = {}
     for (high, slew), (job, folder, info) in jobs.items():
         cost = job.result()
-        found = measure(folder, info)
+        found = sram_char.measure_read(folder, info) if args.read_deck else measure(folder, info)
         entry = merged.setdefault(str(slew), {"valid": [], "lost": []})
         for key in ("valid", "lost"):
             entry[key] += [{**e, "high": high} for e in found[key]]
@@ -155,7 +164,9 @@ def main():
               f"{worst if worst is None else round(worst, 3)} ns ({timing})", flush=True)
     summary = {"corner": args.corner, "first_word": args.first_word, "low": low, "highs": args.highs,
                "reference": reference, "read": merged, "runs": runs}
-    path = Path(args.out) / f"{args.corner}{'' if args.first_word == WORD_ZEROS else '_control'}.json"
+    kind = "_read_control" if args.read_deck else "" if args.first_word == WORD_ZEROS else "_control"
+    summary["read_deck"] = args.read_deck
+    path = Path(args.out) / f"{args.corner}{kind}.json"
     path.write_text(json.dumps(summary, indent=1, sort_keys=True))
     print(f"{path} written")
 

@@ -122,17 +122,22 @@ class Deck:
 # Read: writes, then reads on both ports, back to back
 # ----------------------------------------------------------------------------
 
-def read_deck(corner, netlist, top, clock_slew, loads=LOADS):
-    deck = Deck(f"read, {corner}, clock slew {clock_slew} ns", corner, netlist, top)
+def read_deck(corner, netlist, top, clock_slew, loads=LOADS, phases=None):
+    """phases: (high, low) in place of the corner's half period each."""
+    title = f"read, {corner}, clock slew {clock_slew} ns"
+    if phases:
+        title += f", high {phases[0]:.2f} ns, low {phases[1]:.2f} ns"
+    deck = Deck(title, corner, netlist, top)
     vdd, period = deck.vdd, deck.corner["period"]
-    rises = [SETTLE + period / 2 + k * period for k in range(5)]
-    high = period / 2
+    high, low = phases or (period / 2, period / 2)
+    period = high + low
+    rises = [SETTLE + low + k * period for k in range(5)]
     deck.clock("clk0", rises, high, clock_slew)
     deck.clock("clk1", rises, high, clock_slew)
 
-    # Inputs change at falling edges, half a cycle from either edge
+    # Inputs change at falling edges
     def at(edge):
-        return rises[edge] - period / 2
+        return rises[edge] - low
 
     # Port 0 writes ones to 0 and 255, then zeros to 254 (the row of 255) while
     # port 1 reads 255, then reads 255 itself. Port 1 reads 0, 255 and 254.
@@ -159,7 +164,8 @@ def read_deck(corner, netlist, top, clock_slew, loads=LOADS):
     vectors = " ".join(["v(clk1)", "i(vdd)"] + [f"v(dout{p}_{b})" for p in (0, 1) for b in range(32)])
     control = [f"wrdata waves.txt {vectors}"]
     stop = rises[4] + min(3.0, period / 2)
-    return deck.finish(stop, 0.05, control), {"rises": rises, "period": period, "vdd": vdd, "loads": list(loads)}
+    return deck.finish(stop, 0.05, control), {"rises": rises, "period": period, "high": high, "vdd": vdd,
+                                               "loads": list(loads)}
 
 
 def rows_deck(corner, netlist, top):
@@ -262,6 +268,10 @@ def read_arcs(times, values, vdd, fall, rise_next, horizon, tail, name):
         t90 = t10 + 2 * (valid - t10)
     if incomplete and f10 is not None:
         f90 = f10 - 2 * (f10 - lost)
+    # A fall that the run ends before its 10% point takes its slew from its 90%
+    # to 50% time, in the same way
+    if f10 is None and f90 is not None:
+        f10 = lost + (lost - f90)
     if None in (t10, t90, f90, f10):
         sys.exit(f"{name} does not reach both rails")
     return {"valid": valid - fall, "lost": lost - rise_next, "valid_slew": t90 - t10, "lost_slew": f10 - f90,
@@ -274,7 +284,7 @@ def measure_read(folder, info):
     times, waves = read_waves(folder / "waves.txt", len(names))
     times = [t * 1e9 for t in times]
     wave = dict(zip(names, waves))
-    falls = [r + period / 2 for r in rises]
+    falls = [r + info.get("high", period / 2) for r in rises]
     results = {"valid": [], "lost": [], "stale": {}}
     # Reads of ones on port 1, at edges 1 and 2. Port 0 is read once, at edge 3,
     # after writes, and only its supply charge is used: the block never reads it
