@@ -59,11 +59,13 @@ $(CHAR)/phases/%.json: $(CHAR)/results/%.json char/phase_search.py char/sram_cha
 
 # The read of ones after zeros on its own bitlines, at the least low phase and
 # at the read deck's half period and a longer high phase, since a longer high
-# phase gave a later read in the phase decks; the views take the worse of it
-# and the read deck at each table point (doc/sram_views.rst section 12). The
-# control decks differ in the first read alone, which is in the other column
+# phase gave a later read in the phase decks; at the typical corner the read
+# outlasts the least low phase, so a long low phase is run too. The views take
+# the worse of these decks and the read deck at each table point
+# (doc/sram_views.rst section 12). The controls differ in the first read
+# alone, which is in the other column, or run the read deck's sequence
 HISTORY_ARGS_ss_100C_1v60 ?= --highs 7.0 14.0
-HISTORY_ARGS_tt_025C_1v80 ?= --highs 5.0 10.0
+HISTORY_ARGS_tt_025C_1v80 ?= --highs 5.0 10.0 --lows 4.65 10.0
 HISTORY_ARGS_ff_n40C_1v95 ?= --highs 4.0 8.0
 HISTORY_JOBS              ?= 4
 

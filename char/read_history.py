@@ -10,14 +10,18 @@ after zeros on the same bitlines, and at the slow corner that read is 6% to 9%
 later than the read deck's (doc/sram_views.rst section 11). A history deck runs
 the phase decks' sequence with the read deck's grid: the outputs carry the
 grid's loads in turn, the clocks take one slew of the grid, and the phases are
-ones that the view allows (its least low phase, and the read deck's half
-period or a longer high phase, since a longer high phase gave a later read).
+ones that the view allows: its least low phase, and a longer one where the
+read outlasts the least low phase, with the read deck's half period and a
+longer high phase, since a longer high phase gave a later read.
 
 Port 0 writes zeros to word 1 and ones to word 255 (both in column 1, with
 every row bit different), then zeros to word 254 while port 1 reads word 255
 after word 1, and ones to word 0 while port 1 reads word 1 again. The read of
 ones at edge 2 is timed on every bit: valid after the falling edge, lost after
-the next rising edge, as in the read deck. A control deck (--first-word 0)
+the next rising edge, as in the read deck, except that an output that dips
+below half the supply after the next rising edge and rises again is valid
+only from its last rise (seen at the typical corner, where the read outlasts
+the least low phase). A control deck (--first-word 0)
 reads word 0, in the other column, at edge 1, so that the bitlines of word 255
 were last precharged without a read, and differs in that alone. A second
 control (--read-deck) runs the read deck's own sequence at the history
@@ -93,7 +97,7 @@ def measure(folder, info):
         load = info["loads"][bit % len(info["loads"])]
         # The valid crossing may come after the next rising edge, within the high phase
         arcs = sram_char.read_arcs(times, waves[bit + 1], vdd, falls[2], rises[3], info["high"],
-                                   times[-1] - rises[3], f"{folder}: dout1[{bit}]")
+                                   times[-1] - rises[3], f"{folder}: dout1[{bit}]", settled=True)
         if arcs is None:
             found.setdefault("failed", []).append({"port": 1, "bit": bit, "edge": 2, "load": load})
             continue
@@ -111,10 +115,14 @@ def main():
     parser.add_argument("--results", required=True, help="CORNER.json of sram_char.py, for the deck's length")
     parser.add_argument("--phases", required=True, help="CORNER.json of phase_search.py, for the least low phase")
     parser.add_argument("--highs", type=float, nargs="+", required=True, help="high phases, ns")
+    parser.add_argument("--lows", type=float, nargs="+",
+                        help="low phases, ns, in place of the least low phase of the phase search")
     parser.add_argument("--clock-slews", type=float, nargs="*", help="clock slews, in place of the read deck's")
     parser.add_argument("--first-word", type=int, default=WORD_ZEROS, choices=(0, WORD_ZEROS))
     parser.add_argument("--read-deck", action="store_true",
                         help="run the read deck's own sequence at these phases, as a control")
+    parser.add_argument("--inputs-after", type=float, nargs="+",
+                        help="with --read-deck, the inputs change this long after each falling edge, ns")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -123,7 +131,9 @@ def main():
     phases = json.loads(Path(args.phases).read_text())
     if phases["corner"] != args.corner or not phases["period"]["pass"]:
         sys.exit(f"{args.phases} holds no period that passed at {args.corner}")
-    low = phases["period"]["low"]
+    lows = args.lows or [phases["period"]["low"]]
+    if min(lows) < phases["period"]["low"]:
+        sys.exit(f"a low phase of {min(lows)} ns is shorter than the view allows")
     slews, loads, tables = write_liberty.read_tables(result, 1)
     reference = {"valid": tables["valid"][-1][-1], "lost": tables["lost"][-1][-1]}
     netlist = str(Path(args.netlist).resolve())
@@ -135,36 +145,41 @@ def main():
     # gave no read there, which the view leaves out all the same
     grid_loads = sorted({e["load"] for s in result["read"].values() for e in s["valid"] + s.get("failed", [])})
     jobs = {}
-    for high in args.highs:
+    offsets = args.inputs_after or [None]
+    for high, low, offset in [(high, low, offset) for high in args.highs for low in lows for offset in offsets]:
         for slew in clock_slews:
             if args.read_deck:
-                text, info = sram_char.read_deck(args.corner, netlist, "sram_flat", slew, phases=(high, low))
-                folder = out / f"read_high_{high:.2f}_low_{low:.2f}_slew_{slew}"
+                text, info = sram_char.read_deck(args.corner, netlist, "sram_flat", slew, phases=(high, low),
+                                                 inputs_after=offset)
+                inputs = "" if offset is None else f"_inputs_{offset:.2f}"
+                folder = out / f"read_high_{high:.2f}_low_{low:.2f}{inputs}_slew_{slew}"
             else:
                 text, info = history_deck(args.corner, netlist, high, low, slew, grid_loads, args.first_word,
                                           reference)
                 folder = out / f"word_{args.first_word}_high_{high:.2f}_low_{low:.2f}_slew_{slew}"
-            jobs[(high, slew)] = (pool.submit(sram_char.run_deck, folder, text, 1), folder, info)
+            jobs[(high, low, offset, slew)] = (pool.submit(sram_char.run_deck, folder, text, 1), folder, info)
 
     runs = []
     merged = {}
-    for (high, slew), (job, folder, info) in jobs.items():
+    for (high, low, offset, slew), (job, folder, info) in jobs.items():
         cost = job.result()
         found = sram_char.measure_read(folder, info) if args.read_deck else measure(folder, info)
         entry = merged.setdefault(str(slew), {"valid": [], "lost": []})
         for key in ("valid", "lost"):
-            entry[key] += [{**e, "high": high} for e in found[key]]
+            entry[key] += [{**e, "high": high, "low": low, "inputs_after": offset} for e in found[key]]
         if found.get("failed"):
-            entry.setdefault("failed", []).extend({**e, "high": high} for e in found["failed"])
+            entry.setdefault("failed", []).extend({**e, "high": high, "low": low} for e in found["failed"])
         worst = max((e["delay"] for e in found["valid"] if e["load"] == reference_load(found)), default=None)
         runs.append({"folder": folder.name, "high": high, "low": low, "clock_slew": slew,
                      "simulated_ns": round(info["stop"], 3), "run": cost, "failed": len(found.get("failed", []))})
         timing = "reused" if cost["wall_s"] is None else f"{cost['wall_s']:.0f} s, {cost['peak_mb']:.0f} MB"
         print(f"{args.corner} {folder.name}: {len(found['valid'])} reads, worst valid at the largest load read "
               f"{worst if worst is None else round(worst, 3)} ns ({timing})", flush=True)
-    summary = {"corner": args.corner, "first_word": args.first_word, "low": low, "highs": args.highs,
+    summary = {"corner": args.corner, "first_word": args.first_word, "lows": lows, "highs": args.highs,
                "reference": reference, "read": merged, "runs": runs}
     kind = "_read_control" if args.read_deck else "" if args.first_word == WORD_ZEROS else "_control"
+    if args.inputs_after:
+        kind = "_inputs"
     summary["read_deck"] = args.read_deck
     path = Path(args.out) / f"{args.corner}{kind}.json"
     path.write_text(json.dumps(summary, indent=1, sort_keys=True))

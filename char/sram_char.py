@@ -122,11 +122,14 @@ class Deck:
 # Read: writes, then reads on both ports, back to back
 # ----------------------------------------------------------------------------
 
-def read_deck(corner, netlist, top, clock_slew, loads=LOADS, phases=None):
-    """phases: (high, low) in place of the corner's half period each."""
+def read_deck(corner, netlist, top, clock_slew, loads=LOADS, phases=None, inputs_after=None):
+    """phases: (high, low) in place of the corner's half period each;
+    inputs_after: the inputs change this long after each falling edge, not at it."""
     title = f"read, {corner}, clock slew {clock_slew} ns"
     if phases:
         title += f", high {phases[0]:.2f} ns, low {phases[1]:.2f} ns"
+    if inputs_after is not None:
+        title += f", inputs {inputs_after:.2f} ns after the falling edge"
     deck = Deck(title, corner, netlist, top)
     vdd, period = deck.vdd, deck.corner["period"]
     high, low = phases or (period / 2, period / 2)
@@ -137,7 +140,7 @@ def read_deck(corner, netlist, top, clock_slew, loads=LOADS, phases=None):
 
     # Inputs change at falling edges
     def at(edge):
-        return rises[edge] - low
+        return rises[edge] - low + (inputs_after or 0.0)
 
     # Port 0 writes ones to 0 and 255, then zeros to 254 (the row of 255) while
     # port 1 reads 255, then reads 255 itself. Port 1 reads 0, 255 and 254.
@@ -165,7 +168,7 @@ def read_deck(corner, netlist, top, clock_slew, loads=LOADS, phases=None):
     control = [f"wrdata waves.txt {vectors}"]
     stop = rises[4] + min(3.0, period / 2)
     return deck.finish(stop, 0.05, control), {"rises": rises, "period": period, "high": high, "vdd": vdd,
-                                               "loads": list(loads)}
+                                               "loads": list(loads), "stop": stop}
 
 
 def rows_deck(corner, netlist, top):
@@ -243,20 +246,28 @@ def read_waves(path, columns):
     return times, [[row[2 * k + 1] for row in rows] for k in range(columns)]
 
 
-def read_arcs(times, values, vdd, fall, rise_next, horizon, tail, name):
+def read_arcs(times, values, vdd, fall, rise_next, horizon, tail, name, settled=False):
     """Valid and lost delay and slew of a read of 1 that starts at a falling edge.
 
     The sense amplifiers drive on past the next rising edge until the precharge
     reaches them, so a slow read may complete in the high phase: the valid
     crossing is searched until horizon after the next rising edge, the lost one
     after the valid one, and the fall's 10% point until tail after that edge.
-    Returns None where no read of 1 reaches half the supply.
+    With settled, an output that dips below half the supply and rises again
+    before the horizon is valid only from its last rise. Returns None where no
+    read of 1 reaches half the supply.
     """
     half = crossings(times, values, vdd / 2)
     low = crossings(times, values, 0.1 * vdd)
     top = crossings(times, values, 0.9 * vdd)
     valid = first(half, fall, "rise", rise_next + horizon)
     lost = first(half, max(rise_next, valid or rise_next), "fall", rise_next + horizon)
+    while settled and lost is not None:
+        again = first(half, lost, "rise", rise_next + horizon)
+        if again is None:
+            break
+        valid = again
+        lost = first(half, max(rise_next, valid), "fall", rise_next + horizon)
     if valid is None or lost is None:
         return None
     t10, t90 = first(low, fall, "rise", lost), first(top, fall, "rise", lost)
