@@ -43,9 +43,12 @@ import write_liberty
 WORD_ZEROS, WORD_ONES = 1, 255
 
 
-def history_deck(corner, netlist, high, low, clock_slew, loads, first_word, reference):
-    deck = sram_char.Deck(f"history, {corner}, high {high:.2f} ns, low {low:.2f} ns, clock slew {clock_slew} ns, "
-                          f"first read of word {first_word}", corner, netlist, "sram_flat")
+def history_deck(corner, netlist, high, low, clock_slew, loads, first_word, reference, first_ones=False):
+    title = f"history, {corner}, high {high:.2f} ns, low {low:.2f} ns, clock slew {clock_slew} ns, " \
+            f"first read of word {first_word}"
+    if first_ones:
+        title += ", written with ones"
+    deck = sram_char.Deck(title, corner, netlist, "sram_flat")
     vdd = deck.vdd
     period = high + low
     rises = [sram_char.SETTLE + 1.0 + k * period for k in range(5)]
@@ -61,7 +64,8 @@ def history_deck(corner, netlist, high, low, clock_slew, loads, first_word, refe
             deck.level(f"addr{port}[{bit}]", levels[0], list(zip(at[1:], levels[1:])), 0.05)
 
     # Port 0: writes only, the last two to the other word of the row being read
-    port0 = [(WORD_ZEROS, 0.0), (WORD_ONES, vdd), (WORD_ONES - 1, 0.0), (WORD_ZEROS - 1, vdd), None]
+    first = (first_word, vdd) if first_ones else (WORD_ZEROS, 0.0)
+    port0 = [first, (WORD_ONES, vdd), (WORD_ONES - 1, 0.0), (WORD_ZEROS - 1, vdd), None]
     deck.level("csb0", 0.0, [(at[4], vdd)], 0.05)
     deck.level("web0", 0.0, [], 0.05)
     word_levels(0, [(access or port0[3])[0] for access in port0])
@@ -119,6 +123,8 @@ def main():
                         help="low phases, ns, in place of the least low phase of the phase search")
     parser.add_argument("--clock-slews", type=float, nargs="*", help="clock slews, in place of the read deck's")
     parser.add_argument("--first-word", type=int, default=WORD_ZEROS, choices=(0, WORD_ZEROS))
+    parser.add_argument("--first-ones", action="store_true",
+                        help="with --first-word 0, port 0 first writes ones to word 0, so that the first read gives ones")
     parser.add_argument("--read-deck", action="store_true",
                         help="run the read deck's own sequence at these phases, as a control")
     parser.add_argument("--inputs-after", type=float, nargs="+",
@@ -155,8 +161,9 @@ def main():
                 folder = out / f"read_high_{high:.2f}_low_{low:.2f}{inputs}_slew_{slew}"
             else:
                 text, info = history_deck(args.corner, netlist, high, low, slew, grid_loads, args.first_word,
-                                          reference)
-                folder = out / f"word_{args.first_word}_high_{high:.2f}_low_{low:.2f}_slew_{slew}"
+                                          reference, args.first_ones)
+                ones = "_ones" if args.first_ones else ""
+                folder = out / f"word_{args.first_word}{ones}_high_{high:.2f}_low_{low:.2f}_slew_{slew}"
             jobs[(high, low, offset, slew)] = (pool.submit(sram_char.run_deck, folder, text, 1), folder, info)
 
     runs = []
@@ -180,6 +187,9 @@ def main():
     kind = "_read_control" if args.read_deck else "" if args.first_word == WORD_ZEROS else "_control"
     if args.inputs_after:
         kind = "_inputs"
+    if args.first_ones:
+        kind = "_ones_control"
+    summary["first_ones"] = args.first_ones
     summary["read_deck"] = args.read_deck
     path = Path(args.out) / f"{args.corner}{kind}.json"
     path.write_text(json.dumps(summary, indent=1, sort_keys=True))

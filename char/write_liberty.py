@@ -135,7 +135,8 @@ def main():
     corner = result["corner"]
     phases = json.loads(Path(args.phases).read_text())
     history = json.loads(Path(args.history).read_text())
-    if history["corner"] != corner or history["first_word"] != 1 or history.get("read_deck"):
+    if history["corner"] != corner or history["first_word"] != 1 or history.get("read_deck") or \
+            history.get("first_ones") or "inputs_after" in json.dumps(history.get("runs", [])):
         sys.exit(f"{args.history} holds no read after the opposite data at {corner}")
     if phases["corner"] != corner or not phases["period"]["pass"]:
         sys.exit(f"{args.phases} holds no period that passed at {corner}")
