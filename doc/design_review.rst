@@ -379,3 +379,66 @@ Figures are those of run R022.
                                                                            constraints, with scan enable free, so shift paths
                                                                            are repaired too
    ==== ========================================================= ======== =================================================== ===============================
+
+10. Review of the hand-off of release 1.5
+=========================================
+
+Release 1.5 left seven items that a chip team would not accept in the
+hand-off, W1 to W7. Each has its row below with the run or check that
+covers it. The views' characterisation changed, not the plan, so no fresh
+review of the plan was run. Figures are those of run R023.
+
+.. table:: Review of the hand-off of release 1.5
+
+   ==== ========================================================= ======== =================================================== ===============================
+   No.  Failing case                                              Severity Fix                                                 Covered by
+   ==== ========================================================= ======== =================================================== ===============================
+   W1   the slow view's read arc is 6% to 9% short of the phase   major    runs that change one thing at a time (sequence,     ``doc/sram_views.rst`` section
+        decks' read, and every read figure rests on it; whether            clock, input timing, data on the bitlines) trace    12; ``make sram-history``;
+        the bitlines' data or the shorter high phase causes it             the late read to the sequence: neither the          ``make sram-resim-check``
+        is not known                                                       bitlines' data (under 0.01 ns), the high phase      passes at every corner with
+                                                                           (under 0.1 ns), the low phase (under 0.07 ns) nor   the history read (-0.2%, 0.0%,
+                                                                           when the inputs change (under 0.01 ns) causes it;   -0.2%) and now fails the views
+                                                                           it comes from the port's previous read: a read of   of release 1.5 (-10.1%, -5.5%);
+                                                                           ones after a read of zeros takes 0.6 to 1.2 ns
+                                                                           longer at ss; history decks run the phase decks'
+                                                                           sequence on the views' grid at clocks they allow,   every database re-timed (R023
+                                                                           and the views take the later read at each point     sections 3 and 7)
+                                                                           (slow +0.57 to +1.26 ns, typical +0.06 to +0.81,
+                                                                           fast +0.02 to +0.03)
+   W2   the fast view keeps its derived 7.85 ns period, as the    minor    where both least phases fail together, the search   ``make sram-phases`` (R023,
+        deck at the least phases failed and the next step was              searches the low phase again at the least high      no new deck); the fast view's
+        not run                                                            phase; 1.55 ns high with 4.00 ns low passed in the  ``min_period``; pending row
+                                                                           high series, so the fast corner takes 1.55 /        ``sram-phases-step``
+                                                                           4.00 / 5.55 ns
+   W3   ``dfp100_sram`` ends SIGNOFF FAIL on ``rtl`` with "cause  major    the stage's DEF passes every item of ``rtl``: in    R023 section 4; the rows
+        not found", while an earlier trial passed                          the release bar of R022 and in a run of ``rtl``     ``dfp100_sram:rtl:*`` are
+                                                                           alone (14 min); the failing run, beside other       removed from
+                                                                           sign-off and ngspice runs, had read the RTL in a    ``signoff/pending``; the
+                                                                           reduced form that split three arrays and left       check's behaviour under load
+                                                                           1,513 registers without partner, and the stale      is listed as a weakness
+                                                                           rows were what failed the R022 release bar
+   W4   the phase search's open items stand as a comment line     minor    each is a row with its figure under a key without   ``signoff/pending``:
+        in ``signoff/pending``                                             a colon, as a project's own item: the search's      ``sram-phases-step``,
+                                                                           steps and window, the read patterns, the read       ``sram-phases-window``,
+                                                                           deck's clock at the slow corner, and the            ``sram-history-patterns``,
+                                                                           sign-off's skew figure of ``dfp_sram``              ``sram-read-deck-clock``,
+                                                                                                                               ``dfp_sram-clock-skew``
+   W5   sign-off reports 0.611 ns of skew on ``dfp_sram`` and     minor    the difference is traced with timing runs on the    ``doc/integration.rst``
+        0.572 ns on ``dfp``, the project's check 0.490 ns, and             stage's DEF: the sign-off times each register at    section 3.3; the figure over
+        no document says why                                               its own active edge, so the three scan lockup       0.6 ns by the sign-off's
+                                                                           latches count at the falling edge, at nominal       definition is listed in
+                                                                           delays and without SRAM clock pins; one latch sets  ``signoff/pending``
+                                                                           the earliest sink; by the rising edge the skew is
+                                                                           0.454 ns nominal
+   W6   the README is 14 KB of release narratives and commands    minor    a short README: the design, one picture, targets    ``README.md``;
+                                                                           against each product's figures with run and         ``doc/releases.rst`` and
+                                                                           commit, closed and open items; the narratives and   ``doc/commands.rst``
+                                                                           the command table move to documents of their own
+   W7   the release run left the whole sign-off targets, the      major    in clean checkouts the release run (R023 section    R023 section 7; the read decks
+        characterisation and three release bars out                        7) runs the three whole targets, the release bars   re-run from ngspice reproduce
+                                                                           of dfp, dfp4 and dfp100 and the re-timing of every  release 1.4's results within
+                                                                           other database on the new views; the read decks     1e-8 and the views byte for
+                                                                           run again from ngspice; ``make release`` rebuilds   byte; capture, static and
+                                                                           every result                                        phase decks were not run again
+   ==== ========================================================= ======== =================================================== ===============================

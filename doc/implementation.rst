@@ -275,7 +275,9 @@ not changed. ``dfp_rev11`` stays metal-only and has no stage. The stage is
 timed with the project's SRAM views at ss_100C_1v60 and ff_n40C_1v95 and
 with ``constraints/sram/dfp_sram_derate.sdc``, which gives the SRAM the same
 5% on-chip variation as every other cell (``doc/sram_views.rst`` section
-10). Outline, pins, ports, SRAM places and logic stay as released. The
+10). It reads the views of release 1.5, on which it was laid out, from
+``views/sram/stage``, so that its layouts rebuild unchanged when the views
+change; its sign-off and hand-off take the current views. Outline, pins, ports, SRAM places and logic stay as released. The
 stage's sign-off configurations are ``signoff/LEVEL_sram.toml`` and
 ``signoff/LEVEL_eco_sram.toml``, each with the product's locked limits and a
 ``[frozen]`` table against the released DEF.

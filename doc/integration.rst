@@ -171,7 +171,53 @@ the fast corner the latest is a flop of the first accumulator bank. The three
 databases measure the same, since neither the timing ECO nor revision 1.1
 changed the tree or its wires.
 
-3.3 Crossings
+3.3 Skew by definition
+----------------------
+
+The sign-off reports a clock skew of 0.611 ns on ``dfp_sram`` and 0.572 ns
+on ``dfp`` (runs R022 and R021), while the project's clock check reads
+0.490 and 0.402 ns on the same layouts. Both are the spread of the clock's
+arrival over its sinks at the slow corner, but they differ in three ways.
+The sign-off times each register at its own active edge, so the three scan
+lockup latches (``scan_lockup_*``, open while the clock is low) count at the
+falling edge. It takes the derates off, and it leaves the SRAM clock pins
+and the clock-gate pins out. The project's check takes the rising edge at
+every register and SRAM clock pin, with the 5% on-chip-variation derate of
+the constraints, on the SPEF that the stage extracts itself.
+
+The table walks from one figure to the other on ``dfp_sram`` at
+ss_100C_1v60, one change at a time, with the sinks that set each end
+(runs of OpenSTA on the stage's DEF and the sign-off's SPEF, release 1.6).
+
+.. table:: Clock skew of ``dfp_sram`` at ss_100C_1v60 by definition
+
+   ==== ============================================== ========= ==================================
+   Step Definition                                     Skew (ns) Earliest sink
+   ==== ============================================== ========= ==================================
+   0    project's check: rising edge, derated, every   0.490     a flop of event lane 3
+        register and SRAM clock pin, the stage's SPEF
+   1    the sign-off's SPEF                            0.477     a flop of event lane 3
+   2    nominal delays                                 0.454     a flop of event lane 3
+   3    latches at their falling edge, SRAM clock pins 0.611     ``scan_lockup_5_2``
+        left out (the sign-off's figure)
+   \-   as step 3 with the derates                     0.641     ``scan_lockup_5_2``
+   ==== ============================================== ========= ==================================
+
+The latest sink is the read-data register ``read_data[21]`` of
+``u_bank[0].u_accum.u_sram_period1`` in every row, which the SRAM stage
+moved beside its SRAM (3.233 ns nominal). At the slow corner the tree passes
+a falling edge 0.17 to 0.35 ns sooner than a rising one, so the lockup latch
+``scan_lockup_5_2`` opens 0.157 ns before the earliest flop takes its rising
+edge. That latch only passes shift data between two chains, and its timing
+is judged in the ``shift`` mode and by ``make shift-hold``. By the rising
+edge, as the tree builder balances it, ``dfp_sram`` has 0.454 ns nominal and
+0.490 ns derated. Without ``scan_lockup_5_2`` the sign-off's figure would
+be 0.554 ns. On ``dfp`` the same steps give 0.402, 0.412, 0.393 and 0.572
+ns. The sign-off's figure of every other database lies between 0.550 and
+0.590 ns (R022). With the clock-gate pins counted as sinks the spread of
+``dfp_sram`` is 0.750 ns, as the gates sit one stage above the registers.
+
+3.4 Crossings
 -------------
 
 ``pclk`` and ``clk`` are asynchronous in functional mode. Only single-bit
@@ -333,7 +379,7 @@ The depth stream leaves two cycles later than that of ``dfp`` for the same
 inputs, at the same rate (interface specification, section 4.1). The port
 budgets of section 3.1 stand in nanoseconds: 5.0 ns outside at the TDC
 inputs, 6.0 ns at ``depth_ready`` and the depth outputs, and 18 ns at the
-APB ports, whose clock is unchanged. The crossings of section 3.3 are
+APB ports, whose clock is unchanged. The crossings of section 3.4 are
 bounded at 10.0 ns in both modes.
 
 7.2 Timing, clock and power
@@ -426,22 +472,24 @@ SPEF and functional constraints, and reports the SRAM read's miss.
    ============================== ============ ============ ============ ==============
    Figure                         ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95 Kit, typical
    ============================== ============ ============ ============ ==============
-   read valid after the falling   6.36-8.74 ns 4.03-5.50 ns 3.10-3.85 ns 0.34-0.48 ns
+   read valid after the falling   8.51-9.31 ns 5.28-5.57 ns 3.69-3.87 ns 0.34-0.48 ns
    edge (0.002 to 0.03 pF)
    read data lost after the next  3.08-4.78 ns 2.53-4.03 ns 1.64-2.44 ns not given
    rising edge
    read data transition           1.3-3.2 ns   1.6-1.9 ns   1.1-1.4 ns   0.002-0.016 ns
    address setup / hold           -0.08 /      -0.01 /      -0.01 /      0.103 /
                                   +0.58 ns     +0.44 ns     +0.29 ns     -0.056 ns
-   minimum period                 14.85 ns     6.90 ns      7.85 ns      1.791 ns
-   least high / low phase         5.35 /       2.25 /       derived      not given
-                                  9.50 ns      4.65 ns
+   minimum period                 14.85 ns     6.90 ns      5.55 ns      1.791 ns
+   least high / low phase         5.35 /       2.25 /       1.55 /       not given
+                                  9.50 ns      4.65 ns      4.00 ns
    ============================== ============ ============ ============ ==============
 
 The table gives, for each database, the margins that the views leave on its
-final layout (run R021): the read at the slow and typical corners, the hold
-of the read-data registers against the lost-data arc at the fast corner, and
-the hold of the SRAM inputs at the fast corner.
+final layout with the released constraints: the read at the slow and
+typical corners on the views of release 1.6 (run R023, ``make
+read-reach`` on the sign-off parasitics), and the hold of the read-data
+registers against the lost-data arc and of the SRAM inputs at the fast
+corner, whose arcs release 1.6 left as they were (run R021).
 
 .. table:: SRAM margins of each database on the project's views
 
@@ -449,20 +497,20 @@ the hold of the SRAM inputs at the fast corner.
    Database    Period  Read setup,   Read setup,   Read-data      SRAM input
                        slow          typical       hold, fast     hold, fast
    =========== ======= ============= ============= ============== ===============
-   dfp         13.0 ns -5.358 ns     -0.576 ns     +1.450 ns      +0.052 ns
-   dfp_eco     12.5 ns -5.608 ns     -0.826 ns     +1.450 ns      +0.052 ns
-   dfp_rev11   12.5 ns -5.613 ns     -0.832 ns     +1.449 ns      +0.045 ns
-   dfp4        13.0 ns -4.869 ns     -0.255 ns     +1.372 ns      -0.058 ns
-   dfp4_eco    12.5 ns -5.119 ns     -0.505 ns     +1.372 ns      -0.058 ns
-   dfp100      10.0 ns -7.176 ns     -2.205 ns     +1.457 ns      -0.002 ns
+   dfp         13.0 ns -6.521 ns     -1.008 ns     +1.450 ns      +0.052 ns
+   dfp_eco     12.5 ns -6.771 ns     -1.258 ns     +1.450 ns      +0.052 ns
+   dfp_rev11   12.5 ns -6.783 ns     -1.266 ns     +1.449 ns      +0.045 ns
+   dfp4        13.0 ns -6.200 ns     -0.785 ns     +1.372 ns      -0.058 ns
+   dfp4_eco    12.5 ns -6.450 ns     -1.035 ns     +1.372 ns      -0.058 ns
+   dfp100      10.0 ns -8.436 ns     -2.809 ns     +1.457 ns      -0.002 ns
    =========== ======= ============= ============= ============== ===============
 
 No product meets the read at its period with this macro: the slow read is
 longer than half of every period, and no lever of the block (registers
 beside the pins, an earlier read clock within the specification's 0.6 ns
-skew) closes it. With the SRAM at 5% the nearest, ``dfp4``, stays 2.54 ns
+skew) closes it. With the SRAM at 5% the nearest, ``dfp4``, stays 3.69 ns
 short at the slow corner by that bound (``doc/sram_views.rst`` section 10.2,
-run R022). The macro's minimum period and pulse width, and the 1.0 ns slew
+run R023). The macro's minimum period and pulse width, and the 1.0 ns slew
 limit on its read outputs, are missed as well. These items stand open in
 ``signoff/pending``. A product that must run at its period needs a faster
 memory or a read taken over more than half a cycle, which this macro's
@@ -474,25 +522,25 @@ The block's clock stays at the specification's 50% duty, at 13.0 ns for
 ``dfp4_eco``, and 10.0 ns for ``dfp100``. The table gives the period and
 frequency at which each product's read closes at 50% duty, at the slow and
 typical corners, with the released constraints' 10% SRAM derate and with
-the 5% on-chip variation that the corner views allow (run R022). Each
+the 5% on-chip variation that the corner views allow (run R023). Each
 period was timed: a run on the final layout at that period gave the read
 a setup slack of +0.001 to +0.005 ns. The macro's least period (14.85 ns
 slow, 6.90 ns typical) and twice its least low or high phase (19.0 and
 9.3 ns at most) are shorter on every product, so the read sets the
 period.
 
-.. table:: Period and frequency at which the SRAM read closes, run R022
+.. table:: Period and frequency at which the SRAM read closes, run R023
 
    =========== ======= ================ ================ ================ ================
    Database    Period  ss_100C_1v60,    ss_100C_1v60,    tt_025C_1v80,    tt_025C_1v80,
                        SRAM at 10%      SRAM at 5%       SRAM at 10%      SRAM at 5%
    =========== ======= ================ ================ ================ ================
-   dfp         13.0 ns 23.72 ns, 42.2   22.88 ns, 43.7   14.16 ns, 70.6   13.64 ns, 73.3
-   dfp_eco     12.5 ns 23.72 ns, 42.2   22.88 ns, 43.7   14.16 ns, 70.6   13.64 ns, 73.3
-   dfp_rev11   12.5 ns 23.73 ns, 42.1   22.89 ns, 43.7   14.17 ns, 70.6   13.66 ns, 73.2
-   dfp4        13.0 ns 22.74 ns, 44.0   21.96 ns, 45.5   13.52 ns, 74.0   13.01 ns, 76.9
-   dfp4_eco    12.5 ns 22.74 ns, 44.0   21.96 ns, 45.5   13.52 ns, 74.0   13.01 ns, 76.9
-   dfp100      10.0 ns 24.36 ns, 41.1   23.55 ns, 42.5   14.42 ns, 69.3   13.94 ns, 71.7
+   dfp         13.0 ns 26.05 ns, 38.4   25.14 ns, 39.8   15.02 ns, 66.6   14.49 ns, 69.0
+   dfp_eco     12.5 ns 26.05 ns, 38.4   25.14 ns, 39.8   15.02 ns, 66.6   14.49 ns, 69.0
+   dfp_rev11   12.5 ns 26.07 ns, 38.4   25.16 ns, 39.8   15.04 ns, 66.5   14.51 ns, 68.9
+   dfp4        13.0 ns 25.41 ns, 39.4   24.49 ns, 40.8   14.58 ns, 68.6   14.04 ns, 71.2
+   dfp4_eco    12.5 ns 25.41 ns, 39.4   24.49 ns, 40.8   14.58 ns, 68.6   14.04 ns, 71.2
+   dfp100      10.0 ns 26.88 ns, 37.2   25.97 ns, 38.5   15.62 ns, 64.0   15.09 ns, 66.3
    =========== ======= ================ ================ ================ ================
 
 Frequencies are in MHz. At the product's own period the read would close
@@ -500,25 +548,26 @@ with a shorter high phase of ``clk``, since it is launched by the falling
 edge. The next table gives the longest high phase of ``clk`` at the block's
 pin with which it closes, each timed by a run on the final layout at the
 product's period with that waveform, which gave the read a setup slack of
-+0.001 to +0.008 ns (run R022). The high phase at the SRAM clock pins is
++0.001 to +0.010 ns (run R023). The high phase at the SRAM clock pins is
 0.18 to 0.33 ns shorter at the slow corner. The macro needs a high phase of
 at least 5.35 ns and a low phase of at least 9.50 ns at the slow corner,
 and 2.25 and 4.65 ns at the typical one, from the phase search, so no
 high phase lets a product's read close at the slow corner, while every
-entry at the typical corner leaves the macro the phases it needs.
+entry at the typical corner but ``dfp100``'s with the SRAM at 10% (2.19 ns)
+leaves the macro the phases it needs.
 
-.. table:: Longest high phase of ``clk`` at the block's pin with which the SRAM read closes, run R022
+.. table:: Longest high phase of ``clk`` at the block's pin with which the SRAM read closes, run R023
 
    =========== ======= ============ ============ ============ ============
    Database    Period  ss_100C_1v60 ss_100C_1v60 tt_025C_1v80 tt_025C_1v80
                        SRAM at 10%  SRAM at 5%   SRAM at 10%  SRAM at 5%
    =========== ======= ============ ============ ============ ============
-   dfp         13.0 ns 1.14 ns      1.56 ns      5.92 ns      6.18 ns
-   dfp_eco     12.5 ns 0.64 ns      1.06 ns      5.42 ns      5.68 ns
-   dfp_rev11   12.5 ns 0.63 ns      1.05 ns      5.41 ns      5.67 ns
-   dfp4        13.0 ns 1.63 ns      2.02 ns      6.24 ns      6.49 ns
-   dfp4_eco    12.5 ns 1.13 ns      1.52 ns      5.74 ns      5.99 ns
-   dfp100      10.0 ns none         none         2.79 ns      3.03 ns
+   dfp         13.0 ns none ns      0.43 ns      5.49 ns      5.75 ns
+   dfp_eco     12.5 ns none ns      none ns      4.99 ns      5.25 ns
+   dfp_rev11   12.5 ns none ns      none ns      4.98 ns      5.24 ns
+   dfp4        13.0 ns 0.29 ns      0.75 ns      5.71 ns      5.98 ns
+   dfp4_eco    12.5 ns none ns      0.25 ns      5.21 ns      5.48 ns
+   dfp100      10.0 ns none ns      none ns      2.19 ns      2.45 ns
    =========== ======= ============ ============ ============ ============
 
 The periods and high phases above were timed on the final layouts as they
@@ -531,21 +580,22 @@ beside the released one (``doc/implementation.rst`` section 11, run R022):
 ``dfp100_sram``. Each meets SRAM input hold at the fast corner, and the base
 products' stages place the read-data registers beside their pins where the
 clock tree allows. The table gives their margins with the SRAM at the 5% of
-every other cell, from their sign-off runs, and the period at which their
-read closes at 50% duty, each checked by a timing run at that period.
+every other cell on the views of release 1.6, from their sign-off runs, and
+the period at which their read closes at 50% duty, each checked by a timing
+run at that period.
 
-.. table:: SRAM margins and read-limited periods of the SRAM stages, SRAM at 5% (run R022)
+.. table:: SRAM margins and read-limited periods of the SRAM stages, SRAM at 5% (run R023)
 
    ============= ======= ========== ========== ========== ============== ==============
    Database      Period  Read setup Read setup Hold,      Read closes,   Read closes,
                          slow       typical    every      slow           typical
                                                class
    ============= ======= ========== ========== ========== ============== ==============
-   dfp_sram      13.0 ns -4.933 ns  -0.315 ns  +0.053 ns  22.87 ns, 43.7 13.64 ns, 73.3
-   dfp_eco_sram  12.5 ns -5.187 ns  -0.569 ns  +0.052 ns  22.88 ns, 43.7 13.64 ns, 73.3
-   dfp4_sram     13.0 ns -4.226 ns  +0.081 ns  +0.026 ns  21.46 ns, 46.6 12.84 ns, 77.9
-   dfp4_eco_sram 12.5 ns -4.725 ns  -0.263 ns  +0.050 ns  21.96 ns, 45.5 13.03 ns, 76.7
-   dfp100_sram   10.0 ns -6.767 ns  -1.966 ns  +0.040 ns  23.54 ns, 42.5 13.94 ns, 71.7
+   dfp_sram      13.0 ns -6.061 ns  -0.737 ns  +0.053 ns  25.13 ns, 39.8 14.48 ns, 69.1
+   dfp_eco_sram  12.5 ns -6.315 ns  -0.991 ns  +0.052 ns  25.14 ns, 39.8 14.49 ns, 69.0
+   dfp4_sram     13.0 ns -5.382 ns  -0.353 ns  +0.026 ns  23.77 ns, 42.1 13.71 ns, 72.9
+   dfp4_eco_sram 12.5 ns -5.994 ns  -0.769 ns  +0.050 ns  24.49 ns, 40.8 14.04 ns, 71.2
+   dfp100_sram   10.0 ns -7.982 ns  -2.541 ns  +0.040 ns  25.97 ns, 38.5 15.09 ns, 66.3
    ============= ======= ========== ========== ========== ============== ==============
 
 Frequencies are in MHz. The stages' clock trees keep the specification's

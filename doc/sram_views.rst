@@ -104,6 +104,10 @@ small circuit both ways and fails on a card that differs.
               edge and back after the next, each at its      bisection, seven rounds
               own offset
    static     every input ramps once with clocks low         pin capacitance, leakage
+   history    write zeros to 1 and ones to 255; read 1, 255  valid and lost delay and slew of each
+              (during a write of 254) and 1 on port 1, at    output at four loads, in the phase
+              phases that the views allow, the inputs        decks' sequence (section 12)
+              changing in the middle of each low phase
    ========== ============================================== =====================================
 
 Addresses 0 and 255 are the first and last rows with both column selects,
@@ -137,7 +141,9 @@ written (section 9), so each energy is an upper bound.
 ===========================
 
 ``char/write_liberty.py`` writes each corner's view from that corner's
-characterisation and phase search alone. The views are committed in ``views/sram`` and rebuilt by
+characterisation, history decks and phase search alone. Each point of the
+read-valid table is the later of the read deck and the history decks, and
+each point of the read-lost table the earlier. The views are committed in ``views/sram`` and rebuilt by
 ``make sram-views``. ``signoff/sram256x32.toml`` includes the locked limits,
 names the views by corner and compares the committed views with rebuilt
 ones. The sign-off configurations of the six released databases take the
@@ -219,12 +225,13 @@ figures are therefore given for the read of ones only.
                                       with the evaluated models; ``sram-fast-check-fail`` fails on a
                                       card whose threshold is 10% high
    ``make sram-resim-check``          at each corner, at a clock slew of 0.10 ns and a load of 0.02
-                                      pF (between the grid's points), a fresh run of the views'
-                                      worst read gives their read valid and read lost delays
-                                      within 5%, and the macro takes every address bit given
-                                      exactly the views' setup and hold; ``sram-resim-check-fail``
-                                      fails at every corner on a view whose read-valid arc is 20%
-                                      short
+                                      pF (between the grid's points), fresh runs of the read
+                                      deck's worst read and of the history decks' read give the
+                                      views' read valid (the later of both) and read lost (the
+                                      earlier) within 5%, and the macro takes every address bit
+                                      given exactly the views' setup and hold;
+                                      ``sram-resim-check-fail`` fails at every corner on a view
+                                      whose read-valid arc is 20% short
    ``signoff run`` ``--only``         OpenSTA and Yosys read the views, their conditions and pins
    ``lock,liberty,rebuilt``           agree with the corners and the other views, and the committed
                                       views equal those rebuilt by ``make sram-views``
@@ -240,32 +247,43 @@ word 255, then zeros to word 254 while port 1 reads 255, and both ports
 access the macro at the next edge, which takes the read data. The capture
 runs of release 1.4 were reused, as their decks are unchanged.
 
-The table gives the check's figures at each corner, as the view's delay
-against the simulated one (``make sram-resim-check``, runs in
-``build/char/resim``). The error is the view's, relative to ngspice. Each
-short read ran on one core beside five other runs and held 0.92 GB.
+Since release 1.6 the check also runs the history decks' read (section
+12) at the read deck's high phase and the view's least low phase, with the
+inputs changing in the middle of the low phase, and takes the later valid
+and the earlier lost delay of the two reads. The table gives the check's
+figures at each corner, as the view's delay against the simulated one
+(``make sram-resim-check``, runs in ``build/char/resim``, run R023). The
+error is the view's, relative to ngspice. Each run held 0.92 GB on one
+core beside up to fourteen others.
 
-.. table:: Re-simulation check, clock slew 0.10 ns, load 0.02 pF
+.. table:: Re-simulation check, clock slew 0.10 ns, load 0.02 pF (run R023)
 
-   ============== ========== ========== ====== ========== ========== ====== ==========
-   Corner         Valid,     Valid,     Error  Lost,      Lost,      Error  Short read
-                  view       ngspice           view       ngspice           run
-   ============== ========== ========== ====== ========== ========== ====== ==========
-   ss_100C_1v60   8.261 ns   8.243 ns   +0.2%  3.509 ns   3.631 ns   -3.4%  1,576 s
-   tt_025C_1v80   5.073 ns   5.277 ns   -3.9%  2.914 ns   2.862 ns   +1.8%  1,352 s
-   ff_n40C_1v95   3.723 ns   3.737 ns   -0.4%  1.798 ns   1.787 ns   +0.6%  2,540 s
-   ============== ========== ========== ====== ========== ========== ====== ==========
+   ============== ========= ========= ========== ====== ========== ========== ====== ===========
+   Corner         Valid,    Valid,    Valid,     Error  Lost,      Lost,      Error  History
+                  short     history   view                view       ngspice           read run
+                  read      read
+   ============== ========= ========= ========== ====== ========== ========== ====== ===========
+   ss_100C_1v60   8.243 ns  9.192 ns  9.176 ns   -0.2%  3.509 ns   3.631 ns   -3.4%  2,829 s
+   tt_025C_1v80   5.277 ns  5.370 ns  5.368 ns   -0.0%  2.914 ns   2.862 ns   +1.8%  2,140 s
+   ff_n40C_1v95   3.737 ns  3.755 ns  3.748 ns   -0.2%  1.798 ns   1.787 ns   +0.6%  4,446 s
+   ============== ========= ========= ========== ====== ========== ========== ====== ===========
 
-Every address bit was taken at the views' setup and hold at all three
-corners, so the check passes. With the read-valid arc 20% short,
-``make sram-resim-check-fail`` fails at every corner (-19.8%, -23.1% and
--20.3%).
+The short read's lost delay is the earlier at every corner (the history
+read's is 6.113, 3.230 and 2.158 ns). Every address bit was taken at the
+views' setup and hold at all three corners, so the check passes. With the
+read-valid arc 20% short, ``make sram-resim-check-fail`` fails at every
+corner (-20.1%, -20.0% and -20.2%). Run on the views of release 1.5, which
+the check of release 1.5 (the short read alone) passed at +0.2%, -3.9% and
+-0.4%, the check now fails at the slow corner (-10.1%) and the typical one
+(-5.5%). At the fast corner the old view's least low phase (3.85 ns) asks
+for a history deck of its own, which was not run.
 
 9. Results
 ==========
 
 The table gives the characterised figures of port 1 and the inputs at each
-corner (run R021). The read-valid range spans loads of 0.002 to 0.03 pF (to
+corner (run R021, and for read valid run R023 with the history decks of
+section 12). The read-valid range spans loads of 0.002 to 0.03 pF (to
 0.06 pF at the typical and fast corners) and both rows, the read lost range
 the same. Setup and hold are the worst of each group.
 
@@ -276,14 +294,15 @@ the same. Setup and hold are the worst of each group.
                                                                               hold          write enable
                                                                                             hold
    ============== ============== ============== ============== ============== ============= =============
-   ss_100C_1v60   6.36-8.74 ns   3.08-4.78 ns   -0.083 ns      +0.583 ns      +0.583 ns     +0.583 ns
-   tt_025C_1v80   4.03-5.50 ns   2.53-4.03 ns   -0.009 ns      +0.435 ns      +0.435 ns     +0.435 ns
-   ff_n40C_1v95   3.10-3.85 ns   1.64-2.44 ns   -0.009 ns      +0.287 ns      +0.287 ns     +0.287 ns
+   ss_100C_1v60   8.51-9.31 ns   3.08-4.78 ns   -0.083 ns      +0.583 ns      +0.583 ns     +0.583 ns
+   tt_025C_1v80   5.28-5.57 ns   2.53-4.03 ns   -0.009 ns      +0.435 ns      +0.435 ns     +0.435 ns
+   ff_n40C_1v95   3.69-3.87 ns   1.64-2.44 ns   -0.009 ns      +0.287 ns      +0.287 ns     +0.287 ns
    ============== ============== ============== ============== ============== ============= =============
 
 The row that port 1 reads while port 0 writes the other word of the same
 row reads about 1 ns slower at the slow corner (7.41 against 6.41 ns at
-0.002 pF), and it is the views' figure. The outputs' transition is 1.3 to
+0.002 pF), and it was the views' figure until release 1.5. Since release
+1.6 the history decks' read sets every read-valid point (section 12). The outputs' transition is 1.3 to
 3.2 ns at the slow corner and 1.1 to 1.4 ns at the fast one. Setup is
 negative and hold positive, because the macro takes its inputs behind its
 own clock buffer. Pin capacitance is 4.9 to 6.0 fF on the clocks and 7.0 to
@@ -333,10 +352,14 @@ after that edge, so at each corner it has a window of
 T - t_high + t_lost - t_valid, where ``t_high`` is the high phase of the
 clock at the SRAM pins. Setup is timed at the slow and typical corners and
 the hold of the read-data registers at the fast corner. The figures of this
-section are from run R022, in which ``make read-reach`` timed each final
-layout as it stands with ``scripts/retime_classes.tcl``, on sign-off's own
-parasitics in func mode, and checked every period and high phase that it
-gives by a timing run at that clock. No layout was changed.
+section are from run R023, in which ``make read-reach`` timed each final
+layout as it stands on the views of release 1.6 with
+``scripts/retime_classes.tcl``, on sign-off's own parasitics in func mode,
+and checked every period and high phase that it gives by a timing run at
+that clock. No layout was changed. Release 1.5's figures (run R022) rested
+on a slow view whose read-valid arc was 0.57 to 1.26 ns short (section 12);
+every slack below is 1.1 to 1.3 ns worse at the slow corner and 0.4 to 0.6
+ns worse at the typical one than there.
 
 10.1 SRAM derate
 ----------------
@@ -380,7 +403,7 @@ used below.
 
 The next table works the levers on each product's SRAM clock net with the
 least bound, at the slow corner with the 5% SRAM derate and with hold at
-the fast corner (run R022). "At the pins" is the worst read slack with each
+the fast corner (run R023). "At the pins" is the worst read slack with each
 register's wire and buffers taken off. "Hold left" is the least hold slack
 of that net's read-data registers at ff, less their own wire at ff. The
 lead is the least of the ratio times the hold left, the setup slack of the
@@ -388,18 +411,18 @@ SRAM inputs on the same clock net, and the specification's skew limit of
 0.6 ns, since the SRAM clock pins are clock sinks (integration notes
 section 3.2).
 
-.. table:: Read levers at ss_100C_1v60 with the SRAM at 5%, hold at ff_n40C_1v95, ns (run R022)
+.. table:: Read levers at ss_100C_1v60 with the SRAM at 5%, hold at ff_n40C_1v95, ns (run R023)
 
    ========= ==== ========== ======= ========= ============ ===== ====== ==============
    Database  T/2  Read slack At the  Hold left Lead allowed Lead  Bound  Bound, SRAM at
                              pins    at ff     by that hold               10%
    ========= ==== ========== ======= ========= ============ ===== ====== ==============
-   dfp       6.50 -4.937     -3.249  +1.505    +4.72        +0.60 -2.649 -3.038
-   dfp_eco   6.25 -5.187     -3.499  +1.505    +4.72        +0.60 -2.899 -3.288
-   dfp_rev11 6.25 -5.193     -3.495  +1.504    +4.72        +0.60 -2.895 -3.284
-   dfp4      6.50 -4.475     -3.140  +1.455    +4.53        +0.60 -2.540 -2.951
-   dfp4_eco  6.25 -4.725     -3.390  +1.455    +4.53        +0.60 -2.790 -3.201
-   dfp100    5.00 -6.770     -4.698  +1.493    +4.69        +0.60 -4.098 -4.500
+   dfp       6.50 -6.065     -4.484  +1.531    +4.80        +0.60 -3.884 -4.339
+   dfp_eco   6.25 -6.315     -4.734  +1.531    +4.80        +0.60 -4.134 -4.589
+   dfp_rev11 6.25 -6.327     -4.734  +1.531    +4.80        +0.60 -4.134 -4.589
+   dfp4      6.50 -5.744     -4.285  +1.455    +4.53        +0.60 -3.685 -4.142
+   dfp4_eco  6.25 -5.994     -4.535  +1.455    +4.53        +0.60 -3.935 -4.392
+   dfp100    5.00 -7.984     -5.835  +1.493    +4.69        +0.60 -5.235 -5.693
    ========= ==== ========== ======= ========= ============ ===== ====== ==============
 
 At the measured ratio the fast corner's hold no longer limits the lead. It
@@ -407,7 +430,7 @@ would allow 4.5 to 4.7 ns at the slow corner, more than the whole insertion
 delay that the specification allows (3.5 ns), and the skew limit binds on
 every product. Every bound is negative, so no change to the block meets the
 read at the product's period with this macro. The nearest is ``dfp4``,
-2.54 ns short. The 12.5 ns databases keep their clock tree in every stage,
+3.69 ns short (2.54 ns on the views of release 1.5). The 12.5 ns databases keep their clock tree in every stage,
 so they get no lead, and their bound is the "at the pins" figure. The
 figures are bounds on the timed paths, and no lever was laid out. A read
 taken a cycle later gets the next word (finding M1), so it is no lever.
@@ -432,33 +455,34 @@ so twice them is at most 19.0 and 9.3 ns. The read's own figure, T - 2 x
 slack, is the larger on every product at both corners, and it is the
 read-limited period. The table gives it with the released 10% SRAM derate
 and with the 5%, at 50% duty, each period checked by a timing run at that
-period, whose read setup slack is given (run R022).
+period, whose read setup slack is given (run R023).
 
-.. table:: Period at which the SRAM read closes, slack and check slack in ns (run R022)
+.. table:: Period at which the SRAM read closes, slack and check slack in ns (run R023)
 
    ========= ====== ============ ====== ======= ==== ====== ====== ======= ==== ======
    Database  T (ns) Corner       Slack, Period, MHz, Check, Slack, Period, MHz, Check,
                                  10%    10%     10%  10%    5%     5%      5%   5%
    ========= ====== ============ ====== ======= ==== ====== ====== ======= ==== ======
-   dfp       13.0   ss_100C_1v60 -5.358 23.72   42.2 +0.002 -4.937 22.88   43.7 +0.003
-   dfp       13.0   tt_025C_1v80 -0.576 14.16   70.6 +0.004 -0.319 13.64   73.3 +0.001
-   dfp_eco   12.5   ss_100C_1v60 -5.608 23.72   42.2 +0.002 -5.187 22.88   43.7 +0.003
-   dfp_eco   12.5   tt_025C_1v80 -0.826 14.16   70.6 +0.004 -0.569 13.64   73.3 +0.001
-   dfp_rev11 12.5   ss_100C_1v60 -5.613 23.73   42.1 +0.002 -5.193 22.89   43.7 +0.002
-   dfp_rev11 12.5   tt_025C_1v80 -0.832 14.17   70.6 +0.003 -0.575 13.66   73.2 +0.005
-   dfp4      13.0   ss_100C_1v60 -4.869 22.74   44.0 +0.001 -4.475 21.96   45.5 +0.005
-   dfp4      13.0   tt_025C_1v80 -0.255 13.52   74.0 +0.005 -0.004 13.01   76.9 +0.001
-   dfp4_eco  12.5   ss_100C_1v60 -5.119 22.74   44.0 +0.001 -4.725 21.96   45.5 +0.005
-   dfp4_eco  12.5   tt_025C_1v80 -0.505 13.52   74.0 +0.005 -0.254 13.01   76.9 +0.001
-   dfp100    10.0   ss_100C_1v60 -7.176 24.36   41.1 +0.004 -6.770 23.55   42.5 +0.005
-   dfp100    10.0   tt_025C_1v80 -2.205 14.42   69.3 +0.005 -1.967 13.94   71.7 +0.003
+   dfp       13.0   ss_100C_1v60 -6.521 26.05   38.4 +0.004 -6.065 25.14   39.8 +0.005
+   dfp       13.0   tt_025C_1v80 -1.008 15.02   66.6 +0.002 -0.741 14.49   69.0 +0.004
+   dfp_eco   12.5   ss_100C_1v60 -6.771 26.05   38.4 +0.004 -6.315 25.14   39.8 +0.005
+   dfp_eco   12.5   tt_025C_1v80 -1.258 15.02   66.6 +0.002 -0.991 14.49   69.0 +0.004
+   dfp_rev11 12.5   ss_100C_1v60 -6.783 26.07   38.4 +0.002 -6.327 25.16   39.8 +0.003
+   dfp_rev11 12.5   tt_025C_1v80 -1.266 15.04   66.5 +0.004 -1.000 14.51   68.9 +0.005
+   dfp4      13.0   ss_100C_1v60 -6.200 25.41   39.4 +0.005 -5.744 24.49   40.8 +0.001
+   dfp4      13.0   tt_025C_1v80 -0.785 14.58   68.6 +0.005 -0.519 14.04   71.2 +0.001
+   dfp4_eco  12.5   ss_100C_1v60 -6.450 25.41   39.4 +0.005 -5.994 24.49   40.8 +0.001
+   dfp4_eco  12.5   tt_025C_1v80 -1.035 14.58   68.6 +0.005 -0.769 14.04   71.2 +0.001
+   dfp100    10.0   ss_100C_1v60 -8.436 26.88   37.2 +0.004 -7.984 25.97   38.5 +0.001
+   dfp100    10.0   tt_025C_1v80 -2.809 15.62   64.0 +0.001 -2.543 15.09   66.3 +0.002
    ========= ====== ============ ====== ======= ==== ====== ====== ======= ==== ======
 
-The 5% takes 0.78 to 0.84 ns off each period at the slow corner and 0.48 to
-0.52 ns at the typical one. The timing ECO and revision 1.1 left the read
+The 5% takes 0.91 to 0.92 ns off each period at the slow corner and 0.53 to
+0.54 ns at the typical one. The timing ECO and revision 1.1 left the read
 paths nearly as they were, so each later database reaches the period of its
-base within 0.02 ns. With the 5%, the read of ``dfp4`` at the typical corner
-closes within 0.01 ns of its 13.0 ns period.
+base within 0.02 ns. No product's read closes at its own period at either
+corner. The nearest, ``dfp4`` with the 5%, needs 14.04 ns at the typical
+corner (13.01 ns on the views of release 1.5).
 
 10.4 Longest high phase of the clock
 ------------------------------------
@@ -469,32 +493,33 @@ exactly what the high phase loses. The table gives the longest high phase
 of ``clk`` at the block's pin with which the read closes, T/2 + slack, each
 checked by a timing run at the product's period with that waveform
 (``create_clock -waveform {0 t_high}``), whose read setup slack was +0.001
-to +0.008 ns (run R022). The trees pass a falling edge faster than a rising
+to +0.010 ns (run R023). The trees pass a falling edge faster than a rising
 one, so the high phase at the SRAM clock pins is 0.18 to 0.33 ns shorter
 than at the block's pin at the slow corner, and 0.10 to 0.17 ns at the
 typical one.
 
-.. table:: Longest high phase of ``clk`` at the block's pin with which the read closes, ns (run R022)
+.. table:: Longest high phase of ``clk`` at the block's pin with which the read closes, ns (run R023)
 
    ========= ======= ============ ============ ============ ============
    Database  Period  ss_100C_1v60 ss_100C_1v60 tt_025C_1v80 tt_025C_1v80
                      SRAM at 10%  SRAM at 5%   SRAM at 10%  SRAM at 5%
    ========= ======= ============ ============ ============ ============
-   dfp       13.0 ns 1.14         1.56         5.92         6.18
-   dfp_eco   12.5 ns 0.64         1.06         5.42         5.68
-   dfp_rev11 12.5 ns 0.63         1.05         5.41         5.67
-   dfp4      13.0 ns 1.63         2.02         6.24         6.49
-   dfp4_eco  12.5 ns 1.13         1.52         5.74         5.99
-   dfp100    10.0 ns none         none         2.79         3.03
+   dfp       13.0 ns none         0.43         5.49         5.75
+   dfp_eco   12.5 ns none         none         4.99         5.25
+   dfp_rev11 12.5 ns none         none         4.98         5.24
+   dfp4      13.0 ns 0.29         0.75         5.71         5.98
+   dfp4_eco  12.5 ns none         0.25         5.21         5.48
+   dfp100    10.0 ns none         none         2.19         2.45
    ========= ======= ============ ============ ============ ============
 
-The read of ``dfp100`` misses at the slow corner by more than half its
-period, so no high phase closes it. The macro must also work with such a
-high phase and with the low phase that is left. At the slow corner its
-least high phase is 5.35 ns (section 11), longer than every high phase in
-the table, so no high phase of ``clk`` lets any product's read close at
-the slow corner. At the typical corner the least high phase (2.25 ns) and
-low phase (4.65 ns) leave every entry in the table usable. The block's
+Where a read misses at the slow corner by more than half the period, no
+high phase closes it ("none"). The macro must also work with such a high
+phase and with the low phase that is left. At the slow corner its least
+high phase is 5.35 ns (section 11), longer than every high phase in the
+table, so no high phase of ``clk`` lets any product's read close at the
+slow corner. At the typical corner the least high phase (2.25 ns) and low
+phase (4.65 ns) leave every entry usable but ``dfp100``'s with the SRAM at
+10% (2.19 ns). The block's
 clock stays at the specification's 50% duty.
 
 10.5 After the SRAM stage
@@ -502,32 +527,34 @@ clock stays at the specification's 50% duty.
 
 The SRAM stage of each product (``doc/implementation.rst`` section 11)
 places read-data registers beside their pins where the clock tree allows.
-It moves the read of each SRAM whose registers moved by 0.5 to 1.8 ns, but
-each product's worst read stays with registers that could not move (the
-line buffers', clocked through the stall gate), so the periods change
-little. The table gives the stages' figures with the SRAM at 5%, each
-period and high phase checked by a timing run as above (run R022).
+It moved the read of each SRAM whose registers moved by 0.5 to 1.8 ns (run
+R022), but each product's worst read stays with registers that could not
+move (the line buffers', clocked through the stall gate), so the periods
+change little. The table gives the stages' figures with the SRAM at 5% on
+the views of release 1.6, each period and high phase checked by a timing
+run as above (run R023).
 
-.. table:: Read of the SRAM stages with the SRAM at 5%, ns and MHz (run R022)
+.. table:: Read of the SRAM stages with the SRAM at 5%, ns and MHz (run R023)
 
    ============= ======= ============ ============== ============== =============== ===============
    Database      Period  Read slack,  Period, ss     Period, tt     Longest high,   Longest high,
                          ss / tt                                    ss              tt
    ============= ======= ============ ============== ============== =============== ===============
-   dfp_sram      13.0 ns -4.933 /     22.87, 43.7    13.64, 73.3    1.56            6.18
-                         -0.315
-   dfp_eco_sram  12.5 ns -5.187 /     22.88, 43.7    13.64, 73.3    1.06            5.68
-                         -0.569
-   dfp4_sram     13.0 ns -4.226 /     21.46, 46.6    12.84, 77.9    2.27            6.58
-                         +0.081
-   dfp4_eco_sram 12.5 ns -4.725 /     21.96, 45.5    13.03, 76.7    1.52            5.98
-                         -0.263
-   dfp100_sram   10.0 ns -6.767 /     23.54, 42.5    13.94, 71.7    none            3.03
-                         -1.966
+   dfp_sram      13.0 ns -6.061 /     25.13, 39.8    14.48, 69.1    0.43            5.76
+                         -0.737
+   dfp_eco_sram  12.5 ns -6.315 /     25.14, 39.8    14.49, 69.0    none            5.25
+                         -0.991
+   dfp4_sram     13.0 ns -5.382 /     23.77, 42.1    13.71, 72.9    1.11            6.14
+                         -0.353
+   dfp4_eco_sram 12.5 ns -5.994 /     24.49, 40.8    14.04, 71.2    0.25            5.48
+                         -0.769
+   dfp100_sram   10.0 ns -7.982 /     25.97, 38.5    15.09, 66.3    none            2.45
+                         -2.541
    ============= ======= ============ ============== ============== =============== ===============
 
-``dfp4_sram`` meets its read at the typical corner at 13.0 ns. At the slow
-corner no stage meets it, and the read stays the macro's.
+No stage meets its read at either corner. ``dfp4_sram``, which met it at
+the typical corner on the views of release 1.5 (+0.081 ns), misses by
+0.353 ns on those of release 1.6. The read stays the macro's.
 
 11. Clock phases and period
 ===========================
@@ -578,8 +605,10 @@ held at its passing end. The passing ends are the read deck's half period
 clock's own ramp for the high phase, and for the low phase the view's
 valid delay less its lost delay, below which the slowest bit cannot reach
 half the supply before its data is lost. The period is then checked with
-both least phases in one deck. Were it to fail, both phases would be raised
-by one step.
+both least phases in one deck. Where it fails, the low phase is searched
+again with the high phase held at its least, between the least low phase
+and the low phase at which the high series passed, and the period is that
+of the deck that passes there.
 
 11.1 The slow corner
 --------------------
@@ -596,12 +625,10 @@ and the decks that failed (3.70 ns high and 6.50 ns low).
 Those decks read the right data, but later than the view allows. The read
 of ones crossed half the supply 9.29 ns after the falling edge at 5.35 ns
 high and 9.5 ns low, and 9.48 ns at 7.0 ns high and 8.0 ns low, against the
-view's 8.74 ns at 0.03 pF and 0.35 ns. The read deck's same-row read at that
-point (section 9) followed a read of the other column, and its outputs
-carried four loads, while this read follows a read of zeros on its own
-bitlines with 0.03 pF on all 32 outputs. It is 6% to 9% slower, beyond the
-5% of the window, so on the view's arcs no phase passes at the slow corner
-and the view's read-valid arc there is short for this read (section 11.4).
+view's 8.74 ns at 0.03 pF and 0.35 ns of release 1.5. It is 6% to 9%
+slower, beyond the 5% of the window, so on those arcs no phase passed at
+the slow corner. Section 12 traces the difference, and the views of
+release 1.6 carry this read (9.31 ns at that point).
 The slow corner's phases are therefore judged on the deck's own read at
 its passing ends, 7.0 ns high and 9.5 ns low (``--own-window``): the
 window opens at that read's valid delay, 9.31 ns, taken 5% longer, and
@@ -649,21 +676,26 @@ period with both least phases (``make sram-phases``, decks in
    ============== ========== ======== ========== ======== ========== ===============
    ss_100C_1v60   5.35 ns    3.70 ns  9.50 ns    8.00 ns  14.85 ns   5.35 / 9.50 ns
    tt_025C_1v80   2.25 ns    2.10 ns  4.65 ns    4.45 ns  6.90 ns    2.25 / 4.65 ns
-   ff_n40C_1v95   1.55 ns    1.05 ns  3.50 ns    2.95 ns  not found  1.55 / 3.50 ns
-                                                                     failed
+   ff_n40C_1v95   1.55 ns    1.05 ns  4.00 ns    3.50 ns  5.55 ns    1.55 / 4.00 ns
    ============== ========== ======== ========== ======== ========== ===============
 
-The slow and typical views carry these figures on both clocks as
-``min_pulse_width_high``, ``min_pulse_width_low`` and ``min_period``, in
-place of the read deck's half period and the slowest read (7.00, 8.74 and
-15.74 ns at the slow corner, 5.00, 5.50 and 10.50 ns at the typical one).
-At the fast corner the period's deck with both least phases failed (a read
-of zeros at edge 1 held ones into its window), while 1.55 ns high with
-4.0 ns low passed. The deck one step up was not run, so the fast view keeps
-its derived 4.00, 3.85 and 7.85 ns. Half of every product's period (5.0 to
-6.5 ns) exceeds the typical corner's least phases and is short of the slow
-corner's least low phase, and every period is shorter than the slow
-corner's least period.
+The views carry these figures on both clocks as ``min_pulse_width_high``,
+``min_pulse_width_low`` and ``min_period``, in place of the read deck's
+half period and the slowest read (7.00, 8.74 and 15.74 ns at the slow
+corner, 5.00, 5.50 and 10.50 ns at the typical one, and 4.00, 3.85 and
+7.85 ns at the fast one). At the fast corner the deck with both least
+phases (1.55 and 3.50 ns) failed, as a read of zeros at edge 1 held ones
+into its window. The low series had found 3.50 ns with the high phase at
+4.00 ns, and the high series had passed 1.55 ns high with 4.00 ns low, so
+the low phase searched again at 1.55 ns high lies between 3.50 and 4.00 ns,
+less than a step apart. The deck at 1.55 and 4.00 ns, run in the high
+series, therefore sets the fast corner's phases and its 5.55 ns period
+(release 1.6, no new deck). The fast view's least low phase is the
+4.00 ns of that deck, not the 3.50 ns found with a 4.00 ns high phase,
+since the two together failed. Half of every product's period (5.0 to
+6.5 ns) exceeds the typical and fast corners' least phases and is short of
+the slow corner's least low phase, and every period is shorter than the
+slow corner's least period.
 
 The next table lists every phase deck with its simulated length and run
 time, each on one core beside up to five others, at 0.92 GB or less.
@@ -707,12 +739,122 @@ window.
 11.4 Open items
 ---------------
 
-The slow corner's read-valid arc at 0.03 pF (8.74 ns) is 6% to 9% short of
-the phase decks' read there, which follows a read of zeros on its own
-bitlines with 0.03 pF on every output. The re-simulation check runs the
-read deck's pattern at 0.02 pF and does not see it, and the
-characterisation was not run again with this pattern, so the arc stays as
-it is and the item is listed (pending row ``sram-phases``). The fast
-corner's period is not found, and the slow and fast corners' steps (1.65
-and 0.6 ns) are coarse. Each deck runs one pattern at the largest load and
-clock slew; other patterns and loads were not run.
+The slow and fast corners' steps (1.65 and 0.6 ns) are coarse, so the
+least phases may lie up to a step below the figures. Each deck runs one
+sequence at the largest load and clock slew of its corner. The decks were
+not run again on the views of release 1.6: their length and, at the
+typical and fast corners, their window follow the read deck's arcs, which
+the history decks only made later, so each window opened earlier than the
+new views' would and the verdicts stand on the stricter side. These items
+are listed in ``signoff/pending`` under ``sram-phases``.
+
+12. Read at the clocks and inputs that the views allow
+======================================================
+
+12.1 Cause of the late read
+---------------------------
+
+The phase decks at the slow corner read later than the read deck (section
+11.1). The decks differ in the data on the bitlines before the read, in
+the clock's phases and in when the other inputs change: the read deck
+changes every input at the falling edge, where the read starts, and the
+phase decks change them in the middle of the low phase, while the read
+senses. Runs at ss_100C_1v60 with a clock slew of 0.35 ns separate the
+three. The table gives the worst bit's read-valid delay of the read of ones
+at edge 2 at each load (run R023).
+
+.. table:: Read valid at the slow corner by sequence, clock and input timing, ns (run R023)
+
+   ======================================== =========== ====== ======== ======== ========
+   Deck                                     High / low  Inputs 0.002 pF 0.01 pF  0.03 pF
+   ======================================== =========== ====== ======== ======== ========
+   read deck (R021)                         7.00 / 7.00 fall   7.500    7.933    8.736
+   read deck's sequence                     7.00 / 9.50 fall   7.433    7.863    8.674
+   phase sequence, first read in the other  7.00 / 9.50 middle 8.589    9.187    9.307
+   column (no opposite data)
+   phase sequence (history deck)            7.00 / 9.50 middle 8.595    9.187    9.307
+   phase sequence (history deck)            14.00 /     middle 8.526    9.179    9.301
+                                            9.50
+   phase sequence, first read of ones in    7.00 / 9.50 middle 7.463    7.894    8.710
+   the other column
+   ======================================== =========== ====== ======== ======== ========
+
+The opposite data on the same bitlines moves the read by less than 0.01 ns, and
+the high phase (5.35, 7.0 or 14.0 ns, with the phase decks of section 11)
+by less than 0.1 ns. The read deck's own low phase, 7.0 ns, is shorter than
+the views allow at this corner (9.50 ns), yet running its sequence at 9.5 ns
+moves the read by less than 0.07 ns. The 0.63 to 1.32 ns that remain come
+with the phase sequence, in which 46 inputs (the next cycle's addresses
+of both ports and port 0's write data) switch 4.75 ns into the read, where
+the read deck switches three inputs at its start. The read deck's sequence
+with its inputs moved to 2.0, 3.5, 4.75, 6.0, 7.5 and 9.0 ns after the
+falling edge reads at 0.03 pF within 0.002 ns of 8.674 ns in every deck,
+so the instant of the change does not cause it either. The phase sequence with word 0 written with ones beforehand, so that the
+port's first read gives ones and the read of 255 follows a read of ones,
+reads at 7.463, 7.894 and 8.710 ns, within 0.04 ns of the read deck. The
+late read therefore comes from the data of the port's previous read: each
+bit's sense amplifier and output driver serve both columns, and a read of
+ones that follows a read of zeros on the same port takes 0.6 to 1.2 ns
+longer than one that follows a read of ones. The read deck's measured reads
+of ones followed a read of ones or an idle cycle, and the phase decks' a
+read of zeros.
+
+12.2 History decks
+------------------
+
+``char/read_history.py`` runs the phase decks' sequence with the read
+deck's grid (``make sram-history``): the outputs carry the four loads in
+turn, the clocks each slew of the grid, and the phases are ones that the
+views allow. Every corner runs at its least low phase with the read deck's
+half period and twice it as the high phase. At the typical corner the read
+(5.5 ns) outlasts the least low phase (4.65 ns), so a low phase of 10 ns is
+run too. Where the read outlasts the low phase, an output can cross half
+the supply, dip below it as the next rising edge reaches the macro, and
+rise again; such an output is valid only from its last rise. The views
+take, at each point, the later read valid and the earlier read lost of the
+read deck and the history decks.
+
+.. table:: History decks (run R023, ``build/char/history``)
+
+   ============== ========================== =========== ============== ================
+   Corner         High / low (ns)            Clock slews Simulated (ns) Run time (s)
+   ============== ========================== =========== ============== ================
+   ss_100C_1v60   7.0 and 14.0 / 9.5         0.05, 0.35  60.2, 81.2     3,981 to 4,574
+   tt_025C_1v80   5.0 and 10.0 / 4.65 and 10 0.05, 0.35  39.1 to 70.1   3,223 to 3,648
+   ff_n40C_1v95   4.0 and 8.0 / 4.0          0.05        31.5, 43.5     4,544 and 4,787
+   ============== ========================== =========== ============== ================
+
+Each run held 0.92 GB on one core beside up to sixteen other processes.
+The history decks set every read-valid point of the three views, and the
+read-lost points stay the read deck's. The table compares the views at
+the largest load and clock slew.
+
+.. table:: Read valid of the views at the largest load and clock slew, ns
+
+   ============== ======= =========== =========== ======
+   Corner         Load    Release 1.5 Release 1.6 Change
+   ============== ======= =========== =========== ======
+   ss_100C_1v60   0.03 pF 8.736       9.307       +6.5%
+   tt_025C_1v80   0.06 pF 5.498       5.568       +1.3%
+   ff_n40C_1v95   0.06 pF 3.851       3.869       +0.5%
+   ============== ======= =========== =========== ======
+
+Across the grid the slow view's read valid grew by 0.57 to 1.26 ns (6.5% to
+16.0%), the typical one's by 0.06 to 0.81 ns and the fast one's by 0.02 to
+0.03 ns, most at the smallest load, where the read deck's read was
+fastest. At the slow corner the read with 0.06 pF completes at 9.5 ns low
+(9.45 ns at 14.0 ns high), but the read deck at its 7.0 ns low phase loses
+it, so the slow view still stops at 0.03 pF.
+
+12.3 Open items
+---------------
+
+The history decks change the other inputs in the middle of each low phase,
+and the sweep of that instant was run at the slow corner with the read
+deck's sequence alone. The read deck still runs the slow corner at 7.0 ns
+low, which the slow view does not allow, and it loses the read at 0.06 pF
+there, so the slow view stops at 0.03 pF although the history decks read
+0.06 pF (9.45 ns at 14.0 ns high). The capture and static decks and the
+phase search were not run again in release 1.6; the read decks were, and
+gave release 1.4's results within 1e-8 and the committed views byte for
+byte (run R023). These items are rows of ``signoff/pending``.

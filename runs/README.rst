@@ -65,11 +65,24 @@ as the flow reports it.
    R022   4043400   dfp4 SRAM stage  13.0   -4.226   -845.3   +0.026       --            0     632,185 (489 cells)
    R022   4043400   dfp4_eco stage   12.5   -4.725   -1086.0  +0.050       --            0     631,732 (48 cells)
    R022   4043400   dfp100 stage     10.0   -6.767   -891.7   +0.040       --            0     545,254 (214 cells)
+   R023   179c852   dfp re-timed     13.0   -6.521   -1006    +0.052       --            --    unchanged
+   R023   179c852   dfp_eco re-timed 12.5   -6.771   -1054    +0.052       --            --    unchanged
+   R023   179c852   dfp_rev11 retime  12.5   -6.783   -1055    +0.045       --            --    unchanged
+   R023   179c852   dfp4 re-timed    13.0   -6.200   -1557    -0.058       --            --    unchanged
+   R023   179c852   dfp4_eco retime  12.5   -6.450   -1637    -0.058       --            --    unchanged
+   R023   179c852   dfp100 re-timed  10.0   -8.436   -1281    -0.002       --            --    unchanged
+   R023   179c852   dfp SRAM stage   13.0   -6.061   -804.5   +0.053       --            --    unchanged
+   R023   179c852   dfp_eco stage    12.5   -6.315   -962.5   +0.052       --            --    unchanged
+   R023   179c852   dfp4 SRAM stage  13.0   -5.382   -1234    +0.026       --            --    unchanged
+   R023   179c852   dfp4_eco stage   12.5   -5.994   -1479    +0.050       --            --    unchanged
+   R023   179c852   dfp100 stage     10.0   -7.981   -1126    +0.040       --            --    unchanged
    ====== ========= ================ ====== ======== ======== ============ ============= ===== ======================
 
 R022's rows are the SRAM stages' sign-off runs, with the SRAM at the 5% of
 every other cell; the area column gives the cells added or moved against
-the released database.
+the released database. R023's rows are sign-off's slack check of the same
+layouts on the SRAM views of release 1.6 (``--only slack,electrical
+--record``), with each database's own SRAM derate.
 R004 and R005, marked (tree), ran on the working tree between commits 9b5fea7
 and 354493d,
 with the unit reset stages but without the held ``scan_mode``.
@@ -102,3 +115,4 @@ Records
 * ``r020_release_1_3.rst``: release 1.3 from a clean checkout: ``make signoff``, ``make signoff-dfp4`` (stopped twice by the out-of-memory killer and completed step by step), ``make signoff-dfp100``, ``make handoff`` and the release bars on all six configurations.
 * ``r021_release_1_4.rst``: release 1.4: the SRAM characterised at three corners, its views, every database re-timed on them by path class, the levers of each product, and the release run from a clean checkout.
 * ``r022_release_1_5.rst``: release 1.5: the SRAM stage on five databases (input hold, read-data registers beside their pins, clock branches), its trials, the macro's clock phases, each product's reach, hand-off views on the project's SRAM views, and the release run from a clean checkout.
+* ``r023_release_1_6.rst``: release 1.6: the slow SRAM read traced to the port's previous data, history decks and new views, the fast corner's period, every database re-timed, the ``rtl`` failure of ``dfp100_sram`` and the two skew figures explained, and the release run in clean checkouts.
