@@ -38,9 +38,25 @@ The figures of this section come from R023, with the views at commit
 1.1 Release run
 ---------------
 
-The release run (R023 section 7) rebuilt every final DEF byte for byte in
-clean checkouts and ran the three whole sign-off targets. Its release bars
-are listed in R023.
+In clean checkouts with empty build folders, every final DEF was rebuilt
+byte for byte, and ``make signoff-databases`` and ``make signoff-dfp4`` ran
+whole (exit 0). ``make signoff-dfp100`` stopped twice, once at the
+out-of-memory killer and once at the ``record`` check, whose figures were
+still release 1.5's, and its remaining steps ran one by one after the
+record was renewed (R023 section 7). Sign-off's slack check timed all
+eleven databases on the new views. The release bars below ran on the new
+views; those of the other eight databases stand from R022. Every bar fails
+on the open items of ``signoff/pending`` only.
+
+.. table:: Release bars of release 1.6
+
+   ================= =========== ======================================== ====
+   Database          Period (ns) Release bar                              Run
+   ================= =========== ======================================== ====
+   ``dfp``           13.0        SIGNOFF FAIL, 28 passed                  R023
+   ``dfp4``          13.0        SIGNOFF FAIL, 28 passed                  R023
+   ``dfp100``        10.0        SIGNOFF FAIL, 29 passed                  R023
+   ================= =========== ======================================== ====
 
 1.2 Read on the new views
 -------------------------

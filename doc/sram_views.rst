@@ -792,10 +792,11 @@ falling edge reads at 0.03 pF within 0.002 ns of 8.674 ns in every deck,
 so the instant of the change does not cause it either. The phase sequence with word 0 written with ones beforehand, so that the
 port's first read gives ones and the read of 255 follows a read of ones,
 reads at 7.463, 7.894 and 8.710 ns, within 0.04 ns of the read deck. The
-late read therefore comes from the data of the port's previous read: each
-bit's sense amplifier and output driver serve both columns, and a read of
-ones that follows a read of zeros on the same port takes 0.6 to 1.2 ns
-longer than one that follows a read of ones. The read deck's measured reads
+late read therefore comes from the data of the port's previous read: a
+read of ones that follows a read of zeros on the same port, from either
+column, takes 0.6 to 1.2 ns longer than one that follows a read of ones, so
+the delay lies in the part of the read path that both columns of a bit
+share. The netlist was not inspected to name the node. The read deck's measured reads
 of ones followed a read of ones or an idle cycle, and the phase decks' a
 read of zeros.
 

@@ -4,10 +4,11 @@ The depth fusion processor turns photon events from the TDC array of a
 128 x 96 SPAD flash depth sensor into a depth image, sent as a 32-bit
 valid/ready stream at one pixel every two cycles, with an APB3 port for the
 constants. It is one flat hard macro in sky130hd. `dfp` (two banks, six
-256 x 32 SRAMs) runs at 13.0 ns, at 12.5 ns after its timing ECO, and as
+256 x 32 SRAMs) targets 13.0 ns, and 12.5 ns after its timing ECO and as
 revision 1.1 (`dfp_rev11`) in metal on that ECO. `dfp4` (four banks, ten
-SRAMs) runs at the same periods, and `dfp100` at 10.0 ns on the outline of
-`dfp`.
+SRAMs) targets the same periods, and `dfp100` 10.0 ns on the outline of
+`dfp`. With the kit's SRAM macro no product meets its period at the slow
+corner (see Open).
 
 <img src="runs/images/r022_dfp4_sram.png" width="400" alt="dfp4_sram layout">
 
