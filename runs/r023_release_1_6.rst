@@ -246,7 +246,9 @@ slack and electrical items were timed again on the new views as above, and
 their other checks are independent of the SRAM's timing views.
 
 ``make handoff``, ``make handoff-dfp4`` and ``make handoff-dfp100`` wrote
-the hand-off views of all eleven databases on the new SRAM views (``make handoff`` 984 s and ``make handoff-dfp4`` 284 s, exit 0; ``make handoff-dfp100`` in the third checkout is given below). The read-back times each netlist on the new slow view: -6.416 ns on ``dfp`` and -5.957 ns on ``dfp_sram`` (-5.275 and -4.853 ns in R022).
+the hand-off views of all eleven databases on the new SRAM views (``make handoff`` 984 s and ``make handoff-dfp4`` 284 s, exit 0; in the third checkout ``make handoff`` 1,232 s and ``make
+handoff-dfp100`` 95 s, exit 0, its abstracts matching those of ``dfp``). The read-back times each netlist on the new slow view: -6.416 ns on ``dfp``, -5.957 ns on ``dfp_sram`` and -8.451 ns on
+``dfp100`` (-5.275 and -4.853 ns on the first two in R022).
 The local CI run (``.ci/run`` in a clean clone of commit 48e66e0 with an
 empty HOME) passed 35 steps in 1,462 s; a first attempt was stopped and
 its clone deleted to free the full disk.
