@@ -182,27 +182,27 @@ release 1.5 from ``views/sram/stage``.
 
 .. table:: Whole targets of the release run
 
-   ================================ ======= ======== ====== ===================================================
-   Target                           Commit  Run time Peak   Result
-   ================================ ======= ======== ====== ===================================================
-   ``make signoff-databases``       8073455 12,404 s 20.4 GB exit 0; ``dfp`` 28 passed, ``dfp_eco``,
-                                                             ``dfp_sram``, ``dfp_eco_sram``, ``dfp_rev11`` 29
-                                                             passed, each SIGNOFF OPEN on the views of release
-                                                             1.5
-   ``make signoff-dfp4``            431b0dd 11,759 s 21.6 GB exit 0; ``dfp4`` 28 passed, ``dfp4_eco``,
-                                                             ``dfp4_sram``, ``dfp4_eco_sram`` 29 passed, each
-                                                             SIGNOFF OPEN on the views of release 1.5
-   ``make signoff-dfp100``          179c852 1,867 s  15.5 GB stopped: the out-of-memory killer ended the
-                                                             sign-off run of ``dfp100``, beside two other
-                                                             sign-off runs and a retried models check
-   ``make signoff-dfp100``, again   179c852 1,829 s  17.4 GB stopped: ``dfp100`` SIGNOFF FAIL on ``record``
-                                                             alone (28 passed), whose figures were release
-                                                             1.5's (setup -8.4363 against -7.1763 ns)
-   the rest of the target, step by  791f8f7 1,847 s  --     exit 0; spares, their failing case and the moved
-   step                                                      SRAM's floorplan check pass; ``dfp100_sram``
-                                                             stage checks pass and its sign-off is SIGNOFF
-                                                             OPEN, 29 passed, on the new views
-   ================================ ======= ======== ====== ===================================================
+   ================================ ======= ======== ======= ===================================================
+   Target                           Commit  Run time Peak    Result
+   ================================ ======= ======== ======= ===================================================
+   ``make signoff-databases``       8073455 12,404 s 20.4 GB  exit 0; ``dfp`` 28 passed, ``dfp_eco``,
+                                                              ``dfp_sram``, ``dfp_eco_sram``, ``dfp_rev11`` 29
+                                                              passed, each SIGNOFF OPEN on the views of release
+                                                              1.5
+   ``make signoff-dfp4``            431b0dd 11,759 s 21.6 GB  exit 0; ``dfp4`` 28 passed, ``dfp4_eco``,
+                                                              ``dfp4_sram``, ``dfp4_eco_sram`` 29 passed, each
+                                                              SIGNOFF OPEN on the views of release 1.5
+   ``make signoff-dfp100``          179c852 1,867 s  15.5 GB  stopped: the out-of-memory killer ended the
+                                                              sign-off run of ``dfp100``, beside two other
+                                                              sign-off runs and a retried models check
+   ``make signoff-dfp100``, again   179c852 1,829 s  17.4 GB  stopped: ``dfp100`` SIGNOFF FAIL on ``record``
+                                                              alone (28 passed), whose figures were release
+                                                              1.5's (setup -8.4363 against -7.1763 ns)
+   the rest of the target, step by  791f8f7 1,847 s  --      exit 0; spares, their failing case and the moved
+   step                                                       SRAM's floorplan check pass; ``dfp100_sram``
+                                                              stage checks pass and its sign-off is SIGNOFF
+                                                              OPEN, 29 passed, on the new views
+   ================================ ======= ======== ======= ===================================================
 
 The first two targets timed their databases on the views of release 1.5,
 since their checkouts predate the new views; sign-off's slack check then
