@@ -28,7 +28,8 @@ four, and the ID register tells them apart (section 7.2). ``dfp100`` is the
 two-bank block as a speed grade for ``clk`` at 10.0 ns. It reads the ID of
 ``dfp`` and differs from it only in the latency of the depth stream (section
 4.1). ``dfp4`` and ``dfp100`` implement revision 1.1. Every bound in this
-document is in cycles of the clock named, whatever its period.
+document is in cycles of the clock named, whatever its period. A count of
+cycles from one event to another includes the cycles of both.
 
 2. Ports
 ========
@@ -129,14 +130,15 @@ and imaginary part ``im``. An event adds ``cos(phase)`` to ``re`` and
 starts at zero when its row opens.
 
 Additions saturate at -32768 and 32767. A pixel is marked overflowed when
-the exact sum of either component, in either period, leaves that range at
-some point of the row; a result of exactly -32768 or 32767 is not an
-overflow. Because a bank may hold a pixel's sum as two partial sums that are
-added at readout with the same saturation (section 5.2), a pixel may also be
-marked overflowed when only the sum of its positive terms or only the sum of
-its negative terms leaves the range; this needs more than 258 events on one
-pixel and period with opposing phases. The sketch of an overflowed pixel takes
-no part in the fusion.
+the exact final sum of either component, in either period, lies outside that
+range; a result of exactly -32768 or 32767 is not an overflow. Because a bank
+may hold a pixel's sum as two partial sums that are added at readout with the
+same saturation (section 5.2), a pixel may also be marked overflowed when its
+exact sum leaves the range during the row and returns, or when only the sum
+of its positive terms or only that of its negative terms leaves it; each
+needs more than 258 events on one pixel and period. An unmarked pixel carries
+its exact sums. The sketch of an overflowed pixel takes no part in the
+fusion.
 
 Events on one pixel are summed in any order with the same result, whatever
 the lanes and cycles they arrive in: back to back, one or two cycles apart,
@@ -190,7 +192,8 @@ in order, and the last carries the end-of-row flag. With ``depth_ready`` high th
 leave at one every two cycles, so a row takes 255 cycles from its first pixel
 to its last. With ``depth_ready`` high, the first pixel of a pass leaves at most 128
 cycles after the later of the row end that starts it and the last pixel of
-the pass before it.
+the pass before it. A pass that emits nothing counts here as if it had sent
+its 128 pixels with ``depth_ready`` high.
 
 The products differ only in the latency of the pixel pipeline. From the
 same inputs, with ``depth_ready`` high, each pixel of ``dfp100`` leaves
@@ -224,10 +227,13 @@ nothing. Each row that loses any pixel in either way adds 1 to ``OVERRUN``, with
 32 cycles after the row end that cuts or drops it. A waiting pass starts when
 the running pass has read its whole row, which is never before the running
 pass has 32 or fewer pixels left to send.
-The lost pixels of a cut pass are the columns from some column K to 127,
-which are those not yet taken into the fusion when the next row ends. A
-dropped pass leaves the line buffer and its row tags unchanged. Passes run in
-row order, and at most one waits behind the running pass. The flush pass is
+The lost pixels of a cut pass are, in each bank, its columns from the first
+one that the bank had not read when the next row ends. A bank reads at most
+four of its columns ahead of the fusion, so every column ``4 * NUM_BANKS`` or
+more past the first lost column is lost. A dropped pass leaves the line
+buffer and its row tags unchanged. Passes run in row order. Apart from a
+waiting flush pass, which runs first, at most one pass waits behind the
+running pass. The flush pass is
 never cut or dropped, and is run only when the pass of row 95 ran.
 
 4.3 Neighbours and weights
@@ -368,8 +374,10 @@ The table gives the fields of ``depth_data``.
 ----------
 
 The registers are 32 bits wide and word aligned. Address bits 1:0 are
-ignored. Every access takes wait states while it crosses to the ``clk``
-domain, and completes within 16 ``pclk`` cycles, counting its setup cycle. Reads of reserved bits
+ignored. Every access that crosses to the ``clk`` domain takes wait states;
+an access that section 8.1 ends with an error before it crosses may complete
+without one. Every access completes within 16 ``pclk`` cycles, counting its
+setup cycle. Reads of reserved bits
 return 0 and writes to them are ignored. An access to an address not in the
 map completes with ``apb_pslverr`` high, reads 0 and has no effect. A write
 to a read-only register other than a counter is ignored without an error.
@@ -401,7 +409,8 @@ The register map is given below. Reset values apply after ``rst_n``.
    ======== ============= ===== ============ =========================================
 
 The counters (type CNT) saturate at 65535. A read does not change a counter,
-and a write of any value clears it. When a clear falls in the same ``clk`` cycle as k counts, the
+and a write of any value clears it. A dropped event is counted within 8
+``clk`` cycles after the cycle in which it is on the pins. When a clear falls in the same ``clk`` cycle as k counts, the
 counter holds k afterwards, so no count is lost. DROPn of a bank that does
 not exist reads 0. In ``dfp4`` all four drop counters count, and in ``dfp``
 DROP2 and DROP3 read 0.
@@ -446,15 +455,19 @@ settings.
 ``rst_n`` clears the whole ``clk`` domain at once: the lanes, queues, bank
 flags, line buffer flags, passes, output, counters and registers. It does not
 clear the SRAMs, which the flags make unneeded. While ``rst_n`` is low,
-events are ignored and ``depth_valid`` is low. The TDC pins are ignored until
-8 ``clk`` cycles after the release. After it no row is open and the line
-buffer holds no row, so the first pass emits nothing.
+events are ignored and ``depth_valid`` is low. The TDC pins are ignored at
+the first four rising edges of ``clk`` after the release and taken from the
+sixth; at the fifth the outcome depends on the phase of the release and is
+free. After the release no row is open and the line buffer holds no row, so
+the first pass emits nothing.
 
 An APB access that is in progress when ``rst_n`` falls completes with
 ``apb_pslverr`` high, or normally if its acknowledge was already crossing to
 ``pclk`` or ``apb_pready`` was already high; whether a write in it has taken
-effect is free, and its register is reset anyway. An access starts in the
-first ``pclk`` cycle with ``apb_psel`` high. Counting the rising edges of
+effect is free, and its register is reset anyway. The read data of an
+access that completes with ``apb_pslverr`` high because of ``rst_n`` are
+free. An access starts at the rising edge of ``pclk`` that first samples
+``apb_psel`` high. Counting the rising edges of
 ``pclk`` after the release of ``rst_n``, an access that starts while
 ``rst_n`` is low or at the first to third edge completes with
 ``apb_pslverr`` high and no effect, and an access that starts at the fifth
