@@ -80,9 +80,12 @@ The table lists the findings on the plan with spill words.
    ==== ========================================================= ======== =================================================== ===============================
    T1   seven 0.5 ns stages with a 5% derate give 3.68 ns         serious  six stages of at most 0.50 ns, gates as the last    runs R008 and R009
         against 3.5 ns                                                     stage, cloned where needed
-   T2   ``rst_n`` cleared a synchronizer whose output reached     serious  the bridge sees the ``clk`` domain's reset state    bench ``test=reset``, sign-off
-        ``presetn``-domain flops asynchronously, so an access              through a plain synchronizer reset by ``presetn``   crossings check
-        could complete as a success and leave the request high             only
+   T2   ``rst_n`` cleared a synchronizer whose output reached     serious  ``u_main_alive``, cleared by ``rst_n``, is          bench ``test=reset``, sign-off
+        ``presetn``-domain flops asynchronously, so an access              synchronized again by ``u_main_ready``, which the   crossings check
+        could complete as a success and leave the request high             state machine uses; otherwise ``main_alive``
+                                                                           enters only the D input of ``apb_pslverr``, a port
+                                                                           register read a ``pclk`` cycle later, for an
+                                                                           outcome that interface section 8.1 leaves free
    T3   a write reached the ``clk`` domain before its APB         minor    the interface states the window in which the order  bench ``test=regs``
         transfer completed, so a row start in between used the             is free; a clear with k counts leaves k
         new value against the stated rule
@@ -126,10 +129,10 @@ in the specification's text alone.
    ==== ========================================================= ======== =================================================== ===============================
 
 No fault was found in the RTL for any of the cases. The reviewer also noted
-that section 8.1 does not say which read data an access cut by ``rst_n``
+that section 8.1 did not say which read data an access cut by ``rst_n``
 after its acknowledge returns (the bridge returns ``pslverr`` with the held
-read data); this predates revision 1.1 and is left open in the
-specification.
+read data); section 8.1 of the interface specification now states that the
+read data of such an access are free.
 
 6. Review of the four-bank derivative
 =====================================

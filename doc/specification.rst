@@ -53,10 +53,24 @@ registers without reset, so a reset never changes data that the far side may
 be sampling. Clearing a request or an acknowledge level never starts or
 completes a transfer. The ``clk`` side executes a request only when it has
 seen the request low since its own reset, so a request raised before a
-``rst_n`` pulse is never executed after it. The ``pclk`` side sees ``rst_n``
-through a plain two-flop synchronizer of the ``clk`` domain's reset state,
-reset by ``presetn`` only, so the bridge never sees an unsynchronized reset
-edge, and it ends an outstanding access with an error. Each reset must be held for 4 ``pclk`` cycles, which
+``rst_n`` pulse is never executed after it.
+
+On the ``pclk`` side, ``u_main_alive`` is a two-flop reset synchronizer of
+the ``rst_n`` pin: it is cleared by ``rst_n``, not by ``presetn``, and rises
+two ``pclk`` edges after the release. ``u_main_ready``, a second two-flop
+synchronizer of its output without reset, is what the bridge's state machine
+uses: an access that starts while it is low completes with an error, and an
+outstanding access is ended with one when it falls, so the state machine
+never sees an unsynchronized edge. The one other use of ``main_alive`` is in
+the error of an access that completes after its acknowledge has crossed
+(``apb_pslverr`` takes ``reg_error``, ``!main_ready`` or ``!main_alive``), so
+that a reset that falls after the decision to complete normally still marks
+the access. There an ``rst_n`` assertion close to the ``pclk`` edge reaches
+the D input of the ``apb_pslverr`` register without synchronization. This is
+harmless: in functional mode that register drives only the port, the master
+samples it a full ``pclk`` cycle later, which leaves that cycle for it to
+settle, and section 8.1 of the interface specification allows either outcome
+for such an access. Each reset must be held for 4 ``pclk`` cycles, which
 covers both synchronizers.
 
 3. Ports and budgets

@@ -89,7 +89,7 @@ reason = "APB reset pin, asserted asynchronously and released through its synchr
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_apb_bridge.u_main_alive.first_stage", "u_apb_bridge.u_main_alive.sync_out", "u_reset_sync.first_stage", "u_reset_sync.second_stage"]
-reason = "main reset pin: its clk synchronizer, and the pclk synchronizer that tells the bridge the clk domain is in reset"
+reason = "main reset pin: its clk synchronizer u_reset_sync, and u_main_alive, a pclk reset synchronizer cleared by rst_n whose output u_main_ready synchronizes again for the bridge's state machine; u_main_alive.sync_out also enters the D input of apb_pslverr unsynchronized, a port register that the master samples a full pclk cycle later, for an access whose outcome interface specification section 8.1 leaves free"
 
 [[crossing]]
 scheme = "qualified"
