@@ -258,3 +258,12 @@ scan shift and four-state simulations of section 4 run on the base; the
 sign-off's gate-level simulation runs the bench on all three databases.
 The layout of ``dfp4`` is not built yet, so its bench has run on the RTL
 only, and none of the netlist checks of section 4 has run at four banks.
+
+The bench's reference and the Python model take the lost pixels of a cut
+pass as the columns from one column K to 127. Section 4.2 of the interface
+specification allows more: each bank loses the columns from the first one it
+had not read, so a column less than ``4 * NUM_BANKS`` past the first lost
+column may still be present. A run that reaches such a cut is reported as a
+mismatch by both references although the block meets the specification.
+Neither reference was changed for it, and the bench's stimuli were not
+extended to reach such a cut.
