@@ -78,6 +78,9 @@ every DEF byte for byte, so these figures hold for the same layouts.
 - The characterisation's own limits: the phase search's steps and window,
   the read patterns run, and the read deck's clock at ss
   (`signoff/pending`).
+- The bench's and the model's references for a cut pass accept only the
+  lost columns K to 127, fewer outcomes than interface section 4.2 allows
+  ([verification](doc/verification.rst) section 5).
 - Earlier items, among them `dfp100`'s sink and loop skew, `dfp4`'s tree aims,
   metal fill and the spare flops off scan.
 
