@@ -164,9 +164,16 @@ was still growing, and no transient had started. Runs of the plain netlist
 in the same form were stopped after 55 minutes, still parsing. The check's
 simulations time out after a few minutes each, and it reads the buses bit by
 bit, about a thousand transients a corner, so it cannot finish on this
-machine: its ``logic``, ``arcs`` and ``reference`` items stay open with a
-``tool:`` reason, and the project's re-simulation of the binding arcs stands
-in (section 8).
+machine: its ``logic`` and ``arcs`` items stay open with a ``tool:``
+reason, and the project's re-simulation of the binding arcs stands in
+(section 8). Tried again with signoff 1.6d after release 1.6 (run R024),
+each corner's first transient was still reading the netlist at the check's
+own time-out of 30 minutes, at up to 4.0 GB. In that run the ``reference``
+item compared nothing and reported N/A: it finds no kit cell at any of the
+three corners, although the kit ships a typical view of the macro at 1.8 V,
+25 C. That item is listed as open under the project's row
+``sram-kit-reference`` (``tool:``), and the comparison with the kit's
+typical view at its own grid points (section 9) stands in.
 
 With the evaluated models, a transient parses in about two minutes and
 holds about 0.9 GB. The table gives the measured runs of the characterisation
@@ -235,8 +242,10 @@ figures are therefore given for the read of ones only.
    ``signoff run`` ``--only``         OpenSTA and Yosys read the views, their conditions and pins
    ``lock,liberty,rebuilt``           agree with the corners and the other views, and the committed
                                       views equal those rebuilt by ``make sram-views``
-   sign-off ``logic``, ``arcs``,      not run: pending rows with a ``tool:`` reason (section 6)
-   ``reference``
+   sign-off ``logic``, ``arcs``       open at the check's own time-out: pending rows with a ``tool:``
+                                      reason (section 6, run R024)
+   sign-off ``reference``             N/A, no kit table found at the corners; open under a project
+                                      row with a ``tool:`` reason (section 6, run R024)
    ================================== ===============================================================
 
 In release 1.4 the re-simulation check did not pass: its short read deck

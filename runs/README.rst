@@ -116,3 +116,4 @@ Records
 * ``r021_release_1_4.rst``: release 1.4: the SRAM characterised at three corners, its views, every database re-timed on them by path class, the levers of each product, and the release run from a clean checkout.
 * ``r022_release_1_5.rst``: release 1.5: the SRAM stage on five databases (input hold, read-data registers beside their pins, clock branches), its trials, the macro's clock phases, each product's reach, hand-off views on the project's SRAM views, and the release run from a clean checkout.
 * ``r023_release_1_6.rst``: release 1.6: the slow SRAM read traced to the port's previous data, history decks and new views, the fast corner's period, every database re-timed, the ``rtl`` failure of ``dfp100_sram`` and the two skew figures explained, and the release run in clean checkouts.
+* ``r024_models_check_retry.rst``: the models check's ``tool:`` rows tried again: ``logic`` and ``arcs`` stopped by the check's time-out, ``reference`` N/A.

@@ -70,8 +70,9 @@ every DEF byte for byte, so these figures hold for the same layouts.
 - The SRAM pulse width and period, which need 5.35 ns high, 9.50 ns low and
   14.85 ns at ss.
 - The SRAM output slew of 1.35 (ff) to 2.90 ns (ss), over the 1.0 ns limit.
-- The models check's `logic`, `arcs` and `reference` items (`tool:` rows,
-  tried again in R023).
+- The models check's `logic` and `arcs` items (`tool:` rows; tried again
+  in R024, stopped by the check's own time-out while reading the netlist)
+  and its `reference` item, N/A as it finds no kit table (`tool:` row).
 - SRAM input hold at ff on the released `dfp4`, `dfp4_eco` and `dfp100`.
 - `dfp_sram`'s sign-off skew figure, 0.611 ns by each register's active
   edge (one scan lockup latch), against 0.490 ns by the rising edge.
