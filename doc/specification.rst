@@ -42,9 +42,13 @@ The block has two clocks, two resets and two timing modes.
    ============ ======== =================================== ===============================================
 
 Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns on both clocks in
-both modes. Timing uses 5% OCV derates on cells and nets. The SRAMs have a
-typical view only and carry a 10% derate, so every figure through them is an
-estimate.
+both modes. Timing uses 5% OCV derates on cells and nets. The SRAMs are
+timed on the project's own views at the three sign-off corners (SRAM timing
+views at the sign-off corners, sections 1 and 5), derated by 10% on the
+released databases and by 5% on their SRAM stages. The read data reach
+their registers with transitions of up to 2.9 ns at the slow corner, over
+the cells' maximum transition of 1.5 ns, so the setup of those registers,
+and with it each read's slack, is an estimate.
 
 The register handshake between the domains uses return-to-zero request and
 acknowledge levels. The address, write data and write flag are held in

@@ -256,8 +256,18 @@ flush pass runs, and sums that land exactly on the saturation limits. Scan
 is checked by the shift simulation of the netlist, not by the bench. The
 scan shift and four-state simulations of section 4 run on the base; the
 sign-off's gate-level simulation runs the bench on all three databases.
-The layout of ``dfp4`` is not built yet, so its bench has run on the RTL
-only, and none of the netlist checks of section 4 has run at four banks.
+At four banks, ``make signoff-dfp4`` proves the synthesized netlist and the
+routed netlists of ``dfp4``, ``dfp4_eco`` and their two SRAM stages equal to
+the ``dfp4`` RTL, with the routed proof's failing case, and runs the scan
+shift simulation through all eight chains and the four-state simulation on
+the final netlist of ``dfp4``; its last whole run (R023, commit 431b0dd)
+passed each. In the same run the sign-off's gate-level simulation passed all
+twelve bench runs of ``designs/dfp4.json``, with cells at zero delay, on the
+synthesized netlist and on the final netlists of ``dfp4``, ``dfp4_eco``,
+``dfp4_sram`` and ``dfp4_eco_sram``. Not run at four banks: the failing
+cases of the shift and four-state simulations, and both simulations on the
+netlists of ``dfp4_eco`` and the stages. The revision checks of section 4
+do not apply, since ``dfp4`` has no release 1.0 and no metal revision.
 
 The bench's reference and the Python model take the lost pixels of a cut
 pass as the columns from one column K to 127. Section 4.2 of the interface
